@@ -36,8 +36,10 @@ The two clocks are asynchronous. In scan shift both run at 10 ns.
 ``rst_n`` resets the core domain (``clk``) and ``presetn`` the APB domain
 (``pclk``). Both are active low and asynchronous at the pins. Each is
 synchronized by two flip-flops in its own domain and then acts
-synchronously. A domain leaves reset three of its clock cycles after its
-reset pin rises.
+synchronously. The APB domain leaves reset three ``pclk`` cycles after
+``presetn`` rises. The core reset runs through a four-stage pipeline to the
+partitions, so the core domain leaves reset seven ``clk`` cycles after
+``rst_n`` rises.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -80,7 +82,9 @@ Reset of the APB domain alone
   the link resumes at the next step boundary). A commit whose parameters
   the core side has already captured is still loaded. A commit still
   waiting for a free parameter set, and a row access not yet started, are
-  cancelled. A row write that has started completes.
+  cancelled. A row write that has started completes. A cancelled commit may
+  leave the spare parameter set partly written. That set is not used until
+  the next commit loads it in full.
 
 Both resets together
   Both sets of rules apply. The SRAM contents are kept.
@@ -436,7 +440,8 @@ The plan's lane has an 11-bit row, but its two low bits would always equal
 ``k``. The lane carries the 9-bit bank row and two more flags, so that no bit
 is constant.
 
-``wout_valid`` is high when at least one lane is valid. The lanes are
+``wout_valid`` is high when at least one lane is valid. A lane with no
+item is all zeros. The lanes are
 independent: a lane may run ahead of another by any number of items.
 
 A step is done when its marker has been transferred on every lane. The
@@ -555,7 +560,9 @@ nothing.
 a register.
 
 ``STEP_COUNT``, ``ERROR_COUNT`` and the status bits are sampled from the
-core domain and lag it by up to 16 ``pclk`` cycles.
+core domain and lag it by up to 16 ``pclk`` cycles. ``STEP_COUNT`` wraps at
+16 bits. ``HALTED`` and ``DRAINED`` read 0 while ``CORE_READY`` is clear.
+Reads of ``COMMIT`` and ``ROW_CMD`` return 0 without an error.
 
 Committing parameters
   Write the six parameter registers, then ``COMMIT``. The write to
@@ -586,8 +593,11 @@ Row access
   then write ``ROW_CMD``. The write to ``ROW_CMD`` is refused unless
   ``HALTED`` and ``DRAINED`` are set and ``ROW_BUSY`` is clear, and
   ``STATUS.ROW_ERROR`` is then set until the next accepted ``ROW_CMD``.
-  ``ROW_BUSY`` is set until the access is done, which takes at most 8
-  ``pclk`` cycles. Writes to ``ROW_INDEX``, ``ROW_WEIGHT`` and
+  A ``ROW_CMD`` value other than 1 or 2 is refused in the same way. If the
+  core side finds the block no longer halted and drained when the request
+  arrives, the access is dropped and ``ROW_ERROR`` is set, without
+  ``apb_pslverr``. ``ROW_BUSY`` is set until the access is done, which takes
+  at most 8 ``pclk`` cycles. Writes to ``ROW_INDEX``, ``ROW_WEIGHT`` and
   ``ROW_MOMENTS`` are refused while ``ROW_BUSY`` is set. A row write changes
   no moment or weight other than the row's, and does not advance the random
   source.

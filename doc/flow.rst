@@ -1,0 +1,190 @@
+Implementation flow
+===================
+
+Parotia-WUE is built in three levels. The ingress (``wue_ingress``) and the
+update bank (``wue_bank``) are hardened once each, and the top
+(``wue_top``) places the ingress and four copies of the bank from their
+views. Every level goes through the same stages, each a Yosys or OpenROAD
+Tcl script that reads the previous checkpoint and writes the next one. Make
+drives the stages with a fixed thread count.
+
+Running the flow
+----------------
+
+You run a stage of one level from the root of the checkout::
+
+    make synth LEVEL=wue_bank
+    make place LEVEL=wue_ingress
+
+or name the level in the target (``make wue_bank-synth``). The two
+partitions are independent up to their views, so they can run side by
+side::
+
+    make -j2 wue_bank-place wue_ingress-place
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``synth``
+     - synthesized netlist and cell report
+   * - ``synth-timing``
+     - timing of the synthesized netlist at SS
+   * - ``floorplan``, ``pdn``, ``place``
+     - physical checkpoints (``flow/physical.mk``)
+   * - ``ci-flow``
+     - the bank through global placement, as CI runs it
+   * - ``model``
+     - the Murphi models (``model/murphi/run_models.sh``)
+   * - ``bench``
+     - the testbench (``tests/run_bench.sh``)
+   * - ``clean``
+     - removes the level's build folder
+
+.. list-table:: Variables
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``LEVEL``
+     - ``wue_bank``
+     - level to build
+   * - ``THREADS``
+     - 4
+     - threads given to every tool
+   * - ``BUILD_ROOT``
+     - ``build``
+     - folder that holds one folder per level
+   * - ``VT_LIST``
+     - ``LVT RVT``
+     - threshold voltages, the first of which gives the flip-flops
+   * - ``CORNER``
+     - ``SS``
+     - Liberty corner read by ``flow/platform.tcl``
+
+The per-level settings (utilization, die size, routing layers, partitions
+and macros) are in ``flow/settings.mk``, grouped by stage.
+
+Outputs
+-------
+
+Each level writes to ``build/LEVEL/``. The folder may be a link to a cache
+or a plain empty folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Stage
+   * - ``1_synth.v``, ``1_synth.stat``
+     - synthesis netlist, cell report with a ``summary`` line
+   * - ``2_floorplan.odb``
+     - floorplan with scan flops
+   * - ``3_pdn.odb``
+     - power grid
+   * - ``4_place.odb``
+     - placement with scan chains
+   * - ``logs/``
+     - one log per stage
+   * - ``reports/``
+     - timing and check reports
+   * - ``stamps/``
+     - input hashes of each stage
+
+Reruns
+------
+
+Make decides reruns by content. Before a stage runs, ``scripts/stamp.sh``
+hashes the stage's inputs (its scripts, ``flow/settings.mk``, the RTL or the
+constraints, and the previous checkpoint) and the settings given on the
+command line into ``stamps/STAGE``. The stamp is rewritten only when a hash
+differs, and the stage output depends on the stamp alone. A fresh checkout
+over an old build folder therefore rebuilds nothing, and a changed script
+reruns its stage and every stage whose input then changes. The stamp script
+prints which inputs changed. A stage that fails leaves no output, so it runs
+again next time.
+
+Synthesis
+---------
+
+``flow/synth.tcl`` serves every level. It reads the RTL (``rtl/*.v``; the
+models in ``rtl/models/`` are for simulation only) with the Liberty views of
+the cells and of ``fakeregfile_128x64`` at SS, which makes the macro a black
+box. The top reads the ports of ``wue_ingress`` and ``wue_bank`` only, so
+the partitions stay black boxes in its netlist.
+
+The script flattens the level, names each flip-flop after its register so
+that equivalence checking matches them, and then gates the clocks of
+registers that share an enable with ``ICGx1_ASAP7_75t_R`` (``SE`` tied low,
+connected to ``scan_en`` in the floorplan stage). It maps flip-flops to
+``DFFHQNx*`` of the first threshold voltage, because ``DFFHQx4`` has no scan
+twin, and maps the logic with ABC for delay at the 1,111 ps period. Adders
+are left to ABC, and the kit's full and half adder cells are not used. The
+clock gate of ``wue_clock_gate`` and the flops of
+``wue_sync`` are kept as written.
+
+The ``summary`` line of ``1_synth.stat`` gives the cells, flip-flops, clock
+gates and the SLVT share, which must stay at or below 35% at every level.
+
+Constraints
+-----------
+
+There is one SDC for each level and mode in ``sdc/``, in ps and fF. The
+functional mode (``func``) runs ``clk`` at 1,111 ps and, at the top,
+``pclk`` at 10 ns. Scan shift (``shift``) runs every clock at 10 ns with
+``scan_en`` and ``test_mode`` held high. Every mode sets 33 ps of setup and
+5 ps of hold uncertainty, 5% derates on cells and nets, and 10% on the
+typical-only row memory.
+
+Port delays count from the mean clock arrival at the registers
+(``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``), so they follow the
+clock tree once it is built. The views of a partition must be written from
+an SDC without a driving cell, because ``write_timing_model`` adds the
+driver into every arc. Set ``::skip_driving_cell`` to 1 before you read the
+SDC in that step.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Every port of a partition is registered inside it, so a path between two
+partitions, or between a partition and the top's own logic, runs from one
+flip-flop to another across the top. The period of 1,111 ps is shared out
+as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Budget
+   * - clock-to-output and wire to the output port, in the driving partition
+     - 40% (444 ps)
+   * - wire in the top, over at most about 250 um of M6 and M7
+     - 20% (222 ps)
+   * - input port to the capturing register with its setup, in the
+       receiving partition
+     - 40% (444 ps)
+
+Each partition SDC therefore sets 60% of the period (667 ps) as the input
+delay and as the output delay of every port, with a minimum of 0. In scan
+shift every port has 5 ns.
+
+Top budgets
+~~~~~~~~~~~
+
+The top's port delays are those of the interface: 445 ps on the gradient
+link, 500 ps on the egress link, 5 ns on the APB slave and ``irq`` against
+``pclk``, and 40% of the period on the scan and test ports (chain 4 is on
+``pclk``). ``rst_n`` and ``presetn`` are asynchronous in functional mode.
+Their wire to the first synchronizer stage is bounded to 1 ns by
+``set_max_delay -ignore_clock_latency`` and their hold check is removed.
+Paths between ``clk`` and ``pclk`` are bounded the same way in both
+directions. Clock groups are never used, since they would remove the bound.
+
+Checks in the flow
+------------------
+
+An OpenROAD stage that reads an SDC fails when a name in it matches nothing.
+``scripts/check_sdc_log.sh`` reads the stage log for OpenSTA's ``not
+found`` and ``no valid objects`` warnings.

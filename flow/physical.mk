@@ -1,0 +1,75 @@
+# Physical stages
+
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/floorplan_$(subst wue_,,$(LEVEL)).tcl flow/scan_replace.tcl flow/platform.tcl
+PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/libraries.tcl
+PHYSICAL_SETTINGS = flow/settings.mk flow/physical.mk
+BLOCK_VIEWS = $(BLOCK_LEFS) $(BLOCK_LIBS_SS)
+
+# The ingress column is as tall as two bank rows
+FLOORPLAN_NEIGHBOURS_wue_ingress = build/wue_bank/2_floorplan.odb
+FLOORPLAN_NEIGHBOURS = $(FLOORPLAN_NEIGHBOURS_$(LEVEL))
+
+.PHONY: floorplan pdn place global-place check-floorplan layout-png ci-flow
+
+# Floorplan, macros, pins, taps and scan flops
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(STAMPS)/floorplan: $(BUILD)/1_synth.v $(FLOORPLAN_NEIGHBOURS) FORCE
+	@$(STAMP) $@ -v "UTILIZATION=$(UTILIZATION)" $(FLOORPLAN_SCRIPTS) $(PHYSICAL_SETTINGS) $(BUILD)/1_synth.v \
+	    $(FLOORPLAN_NEIGHBOURS) $(BLOCK_VIEWS)
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "$(LEVEL): floorplan, log in $(LOGS)/2_floorplan.log"
+	@$(OPENROAD_RUN) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
+	@grep -E "^(floorplan|scan replacement):" $(LOGS)/2_floorplan.log
+
+# Power grid
+pdn: $(BUILD)/3_pdn.odb
+
+$(STAMPS)/pdn: $(BUILD)/2_floorplan.odb FORCE
+	@$(STAMP) $@ flow/pdn.tcl $(PHYSICAL_SETTINGS) $(BUILD)/2_floorplan.odb
+
+$(BUILD)/3_pdn.odb: $(STAMPS)/pdn
+	@echo "$(LEVEL): power grid, log in $(LOGS)/3_pdn.log"
+	@$(OPENROAD_RUN) flow/pdn.tcl > $(LOGS)/3_pdn.log 2>&1 || { tail -20 $(LOGS)/3_pdn.log; exit 1; }
+	@grep -E "PSM-0040|PSM-00[0-9][0-9].*(unconnected|not connected)" $(LOGS)/3_pdn.log
+
+# Global placement and scan stitching, the part that CI runs
+global-place: $(BUILD)/4_1_global.odb
+
+$(STAMPS)/global_place: $(BUILD)/3_pdn.odb FORCE
+	@$(STAMP) $@ $(PLACE_SCRIPTS) $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(BUILD)/3_pdn.odb
+
+$(BUILD)/4_1_global.odb: $(STAMPS)/global_place
+	@echo "$(LEVEL): global placement, log in $(LOGS)/4_1_global.log"
+	@STOP_AFTER_GLOBAL=1 $(OPENROAD_RUN) flow/place.tcl > $(LOGS)/4_1_global.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/4_1_global.log; exit 1; }
+	@grep -E "^scan stitching:" $(LOGS)/4_1_global.log
+
+# Whole placement with repair at the slow corner
+place: $(BUILD)/4_place.odb
+
+$(STAMPS)/place: $(BUILD)/3_pdn.odb FORCE
+	@$(STAMP) $@ $(PLACE_SCRIPTS) $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(BUILD)/3_pdn.odb
+
+$(BUILD)/4_place.odb: $(STAMPS)/place
+	@echo "$(LEVEL): placement, log in $(LOGS)/4_place.log"
+	@$(OPENROAD_RUN) flow/place.tcl > $(LOGS)/4_place.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/4_place.log; exit 1; }
+	@grep -E "^(Design area|worst slack|tns)" $(LOGS)/4_place.log
+	@$(MAKE) --no-print-directory layout-png
+
+# Floorplan and scan targets of a placed database
+CHECK_DB ?= $(firstword $(wildcard $(BUILD)/4_place.odb $(BUILD)/4_1_global.odb))
+
+check-floorplan:
+	@echo "$(LEVEL): floorplan check of $(CHECK_DB)"
+	@CHECK_DB=$(CHECK_DB) CHAIN_FILE=$(BUILD)/scan_chains.txt $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+# Layout picture
+layout-png:
+	@$(PYTHON_EXE) scripts/layout_png.py $(BUILD)/4_place.def $(BUILD)/$(LEVEL)_place.png
+
+# Flow of the main partition through global placement
+ci-flow:
+	@$(MAKE) --no-print-directory global-place LEVEL=wue_bank
+	@$(MAKE) --no-print-directory check-floorplan LEVEL=wue_bank CHECK_DB=build/wue_bank/4_1_global.odb

@@ -1,0 +1,74 @@
+# Placement
+
+set level $::env(LEVEL)
+set build_dir $::env(BUILD)
+set flow_dir [file dirname [file normalize [info script]]]
+set platform_dir $::env(PLATFORM_DIR)
+read_db $build_dir/3_pdn.odb
+source $flow_dir/libraries.tcl
+
+# Read the functional constraints and fail on any name that matches nothing
+sta::redirect_string_begin
+read_sdc $::env(SDC_FUNC)
+set sdc_messages [sta::redirect_string_end]
+puts -nonewline $sdc_messages
+set unmatched [regexp -all -line {^\[WARNING STA-[0-9]+\].*not found} $sdc_messages]
+if {$unmatched > 0} {
+    error "place: FAIL $unmatched constraints in $::env(SDC_FUNC) match nothing"
+}
+
+# Estimate wires as the platform's correlation does
+source $platform_dir/setRC.tcl
+set_dont_use $::env(DONT_USE)
+
+# Place globally for timing
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.64}]
+global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+
+source $flow_dir/scan_stitch.tcl
+
+# Fail on any endpoint without a constraint or clock
+sta::redirect_string_begin
+check_setup -verbose
+set setup_messages [sta::redirect_string_end]
+puts -nonewline $setup_messages
+if {[regexp -line {^Warning: } $setup_messages]} {
+    error "place: FAIL check_setup is not clean after global placement"
+}
+
+write_db $build_dir/4_1_global.odb
+if {[info exists ::env(STOP_AFTER_GLOBAL)] && $::env(STOP_AFTER_GLOBAL)} {
+    puts "place: stopped after global placement"
+    exit
+}
+
+# Drop the hold-room blockages before legalizing
+# The detailed placer treats partial blockages as hard, and hold repair will need the space they kept free.
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
+# Repair slew, load and setup at the slow corner
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 4
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report the placed design
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
+
+write_db $build_dir/4_place.odb
+write_def $build_dir/4_place.def

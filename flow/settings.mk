@@ -1,0 +1,70 @@
+# Flow settings
+
+# Tools
+THREADS ?= 4
+YOSYS ?= yosys
+OPENROAD ?= openroad
+FLOW_HOME ?= /opt/orfs/flow
+
+# Kit views
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# The first threshold voltage named gives the flip-flops, ties and buffers.
+# SLVT may be added later, up to 35% of the cells of a level.
+VT_LIST ?= LVT RVT
+vt_tag = $(patsubst %VT,%,$(1))
+CELL_LEFS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+cell_libs = $(foreach vt,$(VT_LIST), \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+LIB_FILES_SS = $(strip $(call cell_libs,SS))
+LIB_FILES_TT = $(strip $(call cell_libs,TT))
+LIB_FILES_FF = $(strip $(call cell_libs,FF))
+
+# Cells kept out of mapping and repair. DFFHQx4 has no scan twin, and the
+# clock gates and scan flops are placed by the flow's own steps only.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Row memory macro, typical view only. Synthesis reads it at every level
+# because the wrapper is among the RTL files.
+RAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+RAM_LIB = $(LIB_DIR)/fakeregfile_128x64.lib
+MACRO_LEFS_wue_bank = $(RAM_LEF)
+MACRO_LIBS_wue_bank = $(RAM_LIB)
+
+# Hardened partitions under the top, placed from their views
+BLOCKS_wue_top = wue_ingress wue_bank
+
+# Synthesis
+CLOCK_PERIOD = 1111
+CLOCK_GATE_MIN_FLOPS = 4
+SYNTH_BLACKBOXES_wue_top = wue_ingress wue_bank
+
+# Floorplan
+UTILIZATION_wue_bank = 52
+UTILIZATION_wue_ingress = 54
+DIE_AREA_wue_top = 0 0 272 181
+
+# Routing
+TOP_LAYER_wue_bank = M5
+TOP_LAYER_wue_ingress = M5
+TOP_LAYER_wue_top = M7
+
+# Settings of the level in hand
+MACRO_LEFS = $(MACRO_LEFS_$(LEVEL))
+MACRO_LIBS = $(MACRO_LIBS_$(LEVEL))
+BLOCKS = $(BLOCKS_$(LEVEL))
+BLOCK_LEFS = $(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)/views/$(block).lef)
+block_libs = $(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)/views/$(block).$(1).lib)
+BLOCK_LIBS_SS = $(call block_libs,SS)
+BLOCK_LIBS_TT = $(call block_libs,TT)
+BLOCK_LIBS_FF = $(call block_libs,FF)
+SYNTH_BLACKBOXES = $(SYNTH_BLACKBOXES_$(LEVEL))
+UTILIZATION = $(UTILIZATION_$(LEVEL))
+DIE_AREA = $(DIE_AREA_$(LEVEL))
+TOP_LAYER = $(TOP_LAYER_$(LEVEL))

@@ -1,0 +1,1012 @@
+# Parotia-WUE testbench case generator
+
+import os
+import random
+import struct
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import wue_model as wm
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+CASES = os.path.join(ROOT, "tests", "cases")
+
+CONFIG_MAGIC = 0x57554500
+
+# Registers
+ID = 0x000
+CTRL = 0x004
+STATUS = 0x008
+IRQ_STATUS = 0x00C
+STEP_COUNT = 0x010
+ERROR_COUNT = 0x014
+PARAMS = [0x020, 0x024, 0x028, 0x02C, 0x030, 0x034]
+COMMIT = 0x038
+ROW_INDEX = 0x040
+ROW_WEIGHT = 0x044
+ROW_MOMENTS = 0x048
+ROW_CMD = 0x04C
+
+HALT = 1
+STEP_IRQ_EN = 2
+ERROR_IRQ_EN = 4
+RESET_IRQ_EN = 8
+HALTED = 1
+DRAINED = 2
+COMMIT_PENDING = 4
+ROW_BUSY = 8
+CORE_READY = 16
+ROW_ERROR = 32
+STEP_DONE = 1
+PAIR_ERROR = 2
+CORE_RESET = 4
+
+# Program operations, as the testbench decodes them
+L_END, L_BEAT, L_SYNC, L_MARK, L_IDLE, L_LATENCY, L_GAP = range(7)
+(A_END, A_WRITE, A_READ, A_POLL, A_WAIT, A_SYNC, A_CORE_RESET, A_APB_RESET,
+ A_WAIT_RESETS, A_CHECK_BEATS, A_POLL_IRQ, A_READY, A_WAIT_BEATS) = range(13)
+M_BUSY_START, M_BUSY_END, M_HOT_START, M_HOT_END, M_RANDOM_START, M_RANDOM_END, \
+    M_IDLE_START, M_IDLE_END = range(1, 9)
+
+FULL_MASK = (1 << 48) - 1
+# Row, marker, parity and marker count only, for rows whose contents are not written
+ORDER_MASK = FULL_MASK & ~(((1 << 32) - 1) << 10) & ~(0xF << 44)
+
+CORE_RESET_CYCLES = 48
+APB_RESET_CYCLES = 4
+
+
+def f32(value):
+    return struct.unpack(">I", struct.pack(">f", value))[0]
+
+
+def bf16(value):
+    return f32(value) >> 16
+
+
+def pair(row, gradient, enable=1, reserved=0):
+    return (enable, reserved, row, gradient)
+
+
+def no_pair():
+    return (0, 0, 0, 0)
+
+
+def pack_pairs(pairs):
+    data = 0
+    for index, (enable, reserved, row, gradient) in enumerate(pairs):
+        word = (enable << 31) | ((reserved & 0xF) << 27) | ((row & 0x7FF) << 16) | (gradient & 0xFFFF)
+        data |= word << (32 * index)
+    return data
+
+
+def step_params(step, eps=1e-8, lr=None, beta2=0.999, eps_bits=None):
+    # Vary the set with the step so that a wrong set shows in the weights
+    if lr is None:
+        lr = 1e-3 * (1.0 + 0.125 * (step % 8))
+    beta1 = 0.9 if step % 2 == 0 else 0.875
+    c1 = 1.0 - beta1
+    c2 = 1.0 - beta2
+    return [f32(lr), f32(beta1), f32(beta2), f32(c1), f32(c2),
+            f32(eps) if eps_bits is None else eps_bits]
+
+
+class Run:
+    def __init__(self, name, seed, ready_low=0, valid_gap=0):
+        self.name = name
+        self.random = random.Random(seed)
+        self.engine = wm.Engine()
+        self.link = []
+        self.apb = []
+        self.ready_low = ready_low
+        self.valid_gap = valid_gap
+        self.sync_id = 0
+        self.lane_masks = {}
+        self.ctrl = 0
+        self.core_resets = 0
+        self.link_cycles = 0
+        self.apb_cycles = 0
+
+    # Link program
+
+    def beat(self, pairs, last=False, gap=0, latency_lane=None, abortable=False, model=True):
+        op = L_LATENCY if latency_lane is not None else L_BEAT
+        argument = gap if latency_lane is None else latency_lane
+        if latency_lane is not None and gap:
+            raise ValueError("a latency beat has no gap")
+        self.link.append((op << 184) | (argument << 160) | (int(abortable) << 130)
+                         | (int(last) << 128) | pack_pairs(pairs))
+        self.link_cycles += 1 + gap
+        if model:
+            self.engine.beat(pairs, last)
+
+    def idle(self, cycles):
+        self.link.append((L_IDLE << 184) | (cycles << 160))
+        self.link_cycles += cycles
+
+    def mark(self, mark_id):
+        self.link.append((L_MARK << 184) | (mark_id << 160))
+
+    def gap_percent(self, percent):
+        self.link.append((L_GAP << 184) | (percent << 160))
+
+    def sync(self):
+        self.sync_id += 1
+        self.link.append((L_SYNC << 184) | (self.sync_id << 160))
+        self.apb.append((A_SYNC << 120) | self.sync_id)
+        self.link_cycles = self.apb_cycles = max(self.link_cycles, self.apb_cycles)
+
+    # APB program
+
+    def apb_entry(self, op, address=0, data=0, mask=0xFFFFFFFF, argument=0, error=False):
+        self.apb.append((op << 120) | (int(error) << 112) | (address << 96)
+                        | (mask << 64) | ((data & 0xFFFFFFFF) << 32) | (argument & 0xFFFFFFFF))
+
+    def write(self, address, data, error=False, ignore=False):
+        self.apb_entry(A_WRITE, address, data, error=int(error) | (int(ignore) << 1))
+        self.apb_cycles += 20
+
+    def read(self, address, data, mask=0xFFFFFFFF, error=False):
+        self.apb_entry(A_READ, address, data, mask, error=error)
+        self.apb_cycles += 20
+
+    def poll(self, address, data, mask=0xFFFFFFFF, tries=2000):
+        self.apb_entry(A_POLL, address, data, mask, argument=tries)
+        self.apb_cycles += 200
+
+    def wait(self, pclk_cycles):
+        self.apb_entry(A_WAIT, argument=pclk_cycles)
+        self.apb_cycles += 10 * pclk_cycles
+
+    def check_beats(self, count):
+        self.apb_entry(A_CHECK_BEATS, data=count)
+
+    def wait_beats(self, count, timeout=200000):
+        self.apb_entry(A_WAIT_BEATS, data=count, argument=timeout)
+
+    def poll_irq(self, value, timeout=100):
+        self.apb_entry(A_POLL_IRQ, data=value, argument=timeout)
+        self.apb_cycles += 10 * 20
+
+    def ready_percent(self, percent):
+        self.apb_entry(A_READY, data=percent)
+
+    def set_ctrl(self, value):
+        self.ctrl = value
+        self.write(CTRL, value)
+
+    def commit(self, params, model=True, ignore=False, wait=True):
+        # Parameter writes are refused while a commit is pending, so a commit normally waits until it is loaded
+        for address, value in zip(PARAMS, params):
+            self.write(address, value, ignore=ignore)
+        self.write(COMMIT, 1, ignore=ignore)
+        if wait:
+            self.wait_commit()
+        if model:
+            self.engine.commit(params)
+
+    def commit_step(self, step, wait=True, **options):
+        self.commit(step_params(step, **options), wait=wait)
+
+    def commit_ahead(self):
+        # Commit the next two steps; the earlier steps must have been applied
+        while self.engine.commits < self.engine.step + 2:
+            self.commit_step(self.engine.commits)
+
+    def check_steps(self):
+        self.engine.flush()
+        self.poll(STEP_COUNT, self.engine.steps_done & 0xFFFF, 0xFFFF)
+
+    def wait_commit(self):
+        self.poll(STATUS, 0, COMMIT_PENDING, tries=4000)
+
+    def halt_and_drain(self):
+        self.set_ctrl(self.ctrl | HALT)
+        self.poll(STATUS, HALTED | DRAINED | CORE_READY, HALTED | DRAINED | CORE_READY | ROW_BUSY)
+
+    def resume(self):
+        self.set_ctrl(self.ctrl & ~HALT)
+
+    def row_write(self, row, value):
+        self.write(ROW_INDEX, row)
+        self.write(ROW_WEIGHT, value >> 32)
+        self.write(ROW_MOMENTS, value & 0xFFFFFFFF)
+        self.write(ROW_CMD, 2)
+        self.poll(STATUS, 0, ROW_BUSY, tries=20)
+        self.engine.row_write(row, value)
+
+    def row_check(self, row):
+        value = self.engine.row_read(row)
+        self.write(ROW_INDEX, row)
+        self.write(ROW_CMD, 1)
+        self.poll(STATUS, 0, ROW_BUSY, tries=20)
+        self.read(ROW_WEIGHT, value >> 32)
+        self.read(ROW_MOMENTS, value & 0xFFFFFFFF)
+
+    def core_reset(self, delay=0, length=CORE_RESET_CYCLES):
+        self.apb_entry(A_CORE_RESET, argument=(delay << 16) | length)
+
+    def apb_reset(self, delay=0, length=APB_RESET_CYCLES):
+        self.apb_entry(A_APB_RESET, argument=(delay << 16) | length)
+
+    def wait_resets(self):
+        self.apb_entry(A_WAIT_RESETS)
+        self.apb_cycles += 100
+
+    # Lanes
+
+    def skip_lanes_until_reset(self):
+        # Items of this stretch are lost in the reset, so the lanes take any item until the reset ends
+        self.engine.flush()
+        for bank in range(4):
+            self.engine.lanes[bank].append(("skip", self.core_resets + 1))
+
+    def model_core_reset(self):
+        self.core_resets += 1
+        self.engine.core_reset()
+
+    # Rows and gradients
+
+    def random_row_value(self):
+        weight = f32(self.random.gauss(0.0, 1.0))
+        moment = bf16(self.random.gauss(0.0, 0.01))
+        second = bf16(abs(self.random.gauss(0.0, 1e-4)))
+        return (weight << 32) | (moment << 16) | second
+
+    def load_rows(self, rows):
+        for row in rows:
+            self.row_write(row, self.random_row_value())
+
+    def gradient(self, scale=0.01):
+        return bf16(self.random.gauss(0.0, scale))
+
+    # Output
+
+    def write_files(self, watchdog=None):
+        self.engine.flush()
+        self.link.append(L_END << 184)
+        self.apb.append(A_END << 120)
+        folder = os.path.join(CASES, self.name)
+        os.makedirs(folder, exist_ok=True)
+        header = "// Generated by model/wue_cases.py, do not edit\n"
+        with open(os.path.join(folder, "link.hex"), "w") as handle:
+            handle.write(header)
+            for entry in self.link:
+                handle.write("%048x\n" % entry)
+        with open(os.path.join(folder, "apb.hex"), "w") as handle:
+            handle.write(header)
+            for entry in self.apb:
+                handle.write("%032x\n" % entry)
+        counts = []
+        for bank in range(4):
+            items = self.engine.lanes[bank]
+            mask = self.lane_masks.get(bank, {})
+            with open(os.path.join(folder, "lane%d.hex" % bank), "w") as handle:
+                handle.write(header)
+                for index, item in enumerate(items):
+                    if isinstance(item, tuple):
+                        handle.write("%024x\n" % (item[1] << 1))
+                        continue
+                    item_mask = mask.get(index, FULL_MASK)
+                    handle.write("%024x\n" % ((item_mask << 48) | item))
+            counts.append(len(items))
+        if watchdog is None:
+            watchdog = 3 * max(self.link_cycles, self.apb_cycles) + 50000
+        words = [CONFIG_MAGIC, len(self.link), len(self.apb)] + counts + [
+            self.ready_low, self.valid_gap, watchdog]
+        with open(os.path.join(folder, "config.hex"), "w") as handle:
+            handle.write(header)
+            for word in words:
+                handle.write("%08x\n" % word)
+        print("%-12s %6d link, %6d APB, lanes %s, watchdog %d cycles"
+              % (self.name, len(self.link), len(self.apb), counts, watchdog))
+
+
+def start(run, rows=()):
+    # Bring the block up halted, load the rows and commit the first two steps
+    run.poll(STATUS, CORE_READY, CORE_READY)
+    run.halt_and_drain()
+    run.load_rows(rows)
+
+
+def mark_order_only(run, first_items):
+    # Compare only the order fields of update items from first_items on
+    for bank in range(4):
+        run.lane_masks[bank] = {i: ORDER_MASK for i in range(first_items[bank], len(run.engine.lanes[bank]))
+                                if not isinstance(run.engine.lanes[bank][i], tuple)
+                                and not (run.engine.lanes[bank][i] >> 42) & 1}
+
+
+# Runs
+
+def spread_step(run, rows_per_bank, beats, step_offset, last=True):
+    for index in range(beats):
+        slot = (step_offset + index) % rows_per_bank
+        pairs = [pair(4 * slot + bank, run.gradient()) for bank in range(4)]
+        run.beat(pairs, last=last and index == beats - 1)
+
+
+def workload():
+    run = Run("workload", 1)
+    rows_per_bank = 36
+    steps = 4
+    beats = 512
+    start(run, range(4 * rows_per_bank))
+    run.commit_step(0)
+    run.commit_step(1)
+    run.resume()
+    run.sync()
+
+    # Idle segment
+    run.mark(M_IDLE_START)
+    run.idle(3000)
+    run.mark(M_IDLE_END)
+
+    # Sustained segment, committing each step as soon as its set is free
+    run.mark(M_BUSY_START)
+    for step in range(steps):
+        spread_step(run, rows_per_bank, beats, step * beats)
+    run.mark(M_BUSY_END)
+    run.wait(340)
+    for step in range(2, steps):
+        run.commit_step(step)
+        run.wait_commit()
+    run.sync()
+
+    run.halt_and_drain()
+    run.poll(STEP_COUNT, steps, 0xFFFF)
+    run.read(ERROR_COUNT, 0)
+    for row in range(0, 4 * rows_per_bank, 9):
+        run.row_check(row)
+    run.write_files()
+
+
+def hot():
+    run = Run("hot", 2)
+    steps = 4
+    beats = 200
+    start(run, range(4))
+    run.commit_step(0)
+    run.commit_step(1)
+    run.resume()
+    run.sync()
+    run.mark(M_HOT_START)
+    for step in range(steps):
+        for index in range(beats):
+            run.beat([pair(bank, run.gradient()) for bank in range(4)], last=index == beats - 1)
+    run.mark(M_HOT_END)
+    for step in range(2, steps):
+        run.commit_step(step)
+        run.wait_commit()
+    run.sync()
+    run.halt_and_drain()
+    run.poll(STEP_COUNT, steps, 0xFFFF)
+    for row in range(4):
+        run.row_check(row)
+    run.write_files()
+
+
+def random_rows():
+    run = Run("random", 3)
+    steps = 4
+    beats = 256
+    # The rows are not loaded, so lane values are unknown and only their order is compared
+    start(run, [])
+    for row in range(2048):
+        run.engine.rows[row] = 0
+    run.commit_step(0)
+    run.commit_step(1)
+    run.resume()
+    run.sync()
+    run.mark(M_RANDOM_START)
+    for step in range(steps):
+        for index in range(beats):
+            pairs = [pair(4 * run.random.randrange(512) + bank, run.gradient()) for bank in range(4)]
+            run.beat(pairs, last=index == beats - 1)
+    run.mark(M_RANDOM_END)
+    for step in range(2, steps):
+        run.commit_step(step)
+        run.wait_commit()
+    run.sync()
+    run.halt_and_drain()
+    run.poll(STEP_COUNT, steps, 0xFFFF)
+    run.engine.flush()
+    mark_order_only(run, [0, 0, 0, 0])
+    run.write_files()
+
+
+def window():
+    run = Run("window", 4)
+    rows = list(range(0, 128)) + [300, 301, 302, 303]
+    start(run, rows)
+    for step in range(2):
+        run.commit_step(step)
+    run.resume()
+    run.sync()
+    g = run.gradient
+
+    # Two pairs of one beat on row 300, then a hit on that entry
+    run.beat([pair(300, g()), pair(5, g()), pair(300, g()), no_pair()])
+    run.beat([pair(300, g()), no_pair(), no_pair(), no_pair()])
+
+    # Full window with row 100 oldest, then row 7 and row 100 in one beat
+    run.beat([pair(100, g()), no_pair(), no_pair(), no_pair()])
+    for row in range(8, 8 + 21):
+        run.beat([pair(row, g()), no_pair(), no_pair(), no_pair()])
+    run.beat([pair(7, g()), pair(100, g()), no_pair(), no_pair()], last=True)
+
+    # Same rows with a full window before a step end
+    for row in range(24):
+        run.beat([pair(32 + row, g()), no_pair(), no_pair(), no_pair()])
+    run.beat([pair(3, g()), pair(32, g()), pair(33, g()), pair(3, g())])
+
+    # Hot row with three new rows in every beat
+    for index in range(40):
+        run.beat([pair(1, g())] + [pair(64 + (3 * index + k) % 60, g()) for k in range(3)])
+
+    # Eviction order with singles and groups of new rows
+    for index in range(30):
+        count = 1 + index % 4
+        run.beat([pair(run.random.randrange(128), g()) for _ in range(count)]
+                 + [no_pair()] * (4 - count))
+    run.beat([no_pair()] * 4, last=True)
+
+    # Every grouping of four pairs by row, with magnitudes that make the add order visible
+    patterns = ["aaaa", "aaab", "aaba", "abaa", "abbb", "aabb", "abab", "abba",
+                "aabc", "abac", "abca", "abbc", "abcb", "abcc", "abcd"]
+    magnitudes = [1.0, 3.0e-3, -1.0, 7.0e-4]
+    for round_index in range(3):
+        for number, pattern in enumerate(patterns):
+            names = {}
+            pairs = []
+            for position, letter in enumerate(pattern):
+                if letter not in names:
+                    names[letter] = 300 + len(names) if round_index == 0 else (17 * number + 5 * len(names) + round_index) % 128
+                pairs.append(pair(names[letter], bf16(magnitudes[position] * (1 + 0.1 * round_index))))
+            if round_index == 2:
+                pairs[number % 4] = pair(pairs[number % 4][2], pairs[number % 4][3], enable=0)
+            run.beat(pairs, last=number == len(patterns) - 1 and round_index == 2)
+        if round_index == 0:
+            run.commit_step(2)
+            run.wait_commit()
+    run.sync()
+    run.halt_and_drain()
+    for row in [300, 301, 302, 303, 100, 7, 1, 32]:
+        run.row_check(row)
+    run.write_files()
+
+
+def bursts_run():
+    # The link stops at each step boundary until the next commit, so commits follow the steps
+    run = Run("bursts", 5)
+    rows = range(64)
+    start(run, rows)
+    run.commit_step(0)
+    run.commit_step(1)
+    run.resume()
+    run.sync()
+    plan = []
+    for burst in range(40):
+        length = run.random.randint(1, 24)
+        plan.append((length, burst % 5 == 4, run.random.randint(40, 400)))
+    steps = sum(1 for p in plan if p[1]) + 1
+    beats_before = 0
+    step = 0
+    for length, ends, idle in plan:
+        for index in range(length):
+            count = run.random.randint(1, 4)
+            pairs = [pair(run.random.randrange(64), run.gradient()) for _ in range(count)]
+            pairs += [no_pair()] * (4 - count)
+            run.random.shuffle(pairs)
+            run.beat(pairs, last=ends and index == length - 1)
+        run.idle(idle)
+    run.beat([no_pair()] * 4, last=True)
+    for number in range(2, steps):
+        run.commit_step(number)
+        run.wait_commit()
+    run.sync()
+    run.halt_and_drain()
+    run.poll(STEP_COUNT, steps, 0xFFFF)
+    for row in range(0, 64, 5):
+        run.row_check(row)
+    run.write_files()
+
+
+def steps_run():
+    run = Run("steps", 6)
+    rows = range(32)
+    start(run, rows)
+    run.set_ctrl(HALT | STEP_IRQ_EN)
+    run.commit_step(0)
+    run.resume()
+    run.sync()
+    g = run.gradient
+
+    # Wait for step done before the next commit, so the link waits at the boundary
+    for index in range(6):
+        run.beat([pair(index, g()), pair(index + 8, g()), no_pair(), no_pair()], last=index == 5)
+    run.beat([pair(20, g())] + [no_pair()] * 3)
+    run.beat([pair(21, g())] + [no_pair()] * 3, last=True)
+    run.poll(IRQ_STATUS, STEP_DONE, STEP_DONE)
+    run.poll_irq(1)
+    run.write(IRQ_STATUS, STEP_DONE)
+    run.wait(30)
+    run.check_beats(6)
+    run.read(STATUS, 0, COMMIT_PENDING)
+    run.commit_step(1)
+    run.wait_beats(8)
+    run.poll(STEP_COUNT, 2, 0xFFFF)
+    run.poll(IRQ_STATUS, STEP_DONE, STEP_DONE)
+    run.write(IRQ_STATUS, STEP_DONE)
+    run.poll_irq(0)
+    run.commit_step(2)
+    run.wait_commit()
+    run.sync()
+
+    # Halt set in the middle of a step takes effect after its last beat
+    for index in range(4):
+        run.beat([pair(index + 4, g())] + [no_pair()] * 3)
+    run.sync()
+    run.set_ctrl(HALT | STEP_IRQ_EN)
+    run.wait(20)
+    run.sync()
+    for index in range(4):
+        run.beat([pair(index + 12, g())] + [no_pair()] * 3, last=index == 3)
+    held_beat = [pair(24, g())] + [no_pair()] * 3
+    run.beat(held_beat, last=True, model=False)
+    run.wait_beats(4)
+    run.poll(STATUS, HALTED | DRAINED, HALTED | DRAINED)
+    run.wait(20)
+    run.check_beats(4)
+
+    # Row access between steps
+    run.engine.flush()
+    run.row_check(4)
+    run.row_write(13, run.random_row_value())
+    run.row_check(13)
+    run.row_check(12)
+
+    # A commit two steps ahead of a halted step stays pending
+    run.commit_step(3)
+    run.wait_commit()
+    run.commit_step(4)
+    run.wait_commit()
+    run.commit_step(5, wait=False)
+    run.read(STATUS, COMMIT_PENDING, COMMIT_PENDING)
+    run.write(COMMIT, 1, error=True)
+    run.write(PARAMS[0], f32(5.0), error=True)
+    run.read(PARAMS[0], step_params(5)[0])
+
+    # A row write sent as the link resumes is refused or dropped, and the row keeps its value
+    run.write(ROW_INDEX, 30)
+    run.write(ROW_WEIGHT, 0x7F800000)
+    run.write(ROW_MOMENTS, 0x12345678)
+    run.resume()
+    run.write(ROW_CMD, 2, ignore=True)
+    run.poll(STATUS, ROW_ERROR, ROW_ERROR | ROW_BUSY)
+    run.engine.beat(held_beat, True)
+    run.wait_beats(5)
+    run.sync()
+
+    # Row access while the link runs is refused
+    run.beat([pair(25, g())] + [no_pair()] * 3)
+    run.sync()
+    run.wait(20)
+    run.write(ROW_INDEX, 25)
+    run.write(ROW_CMD, 1, error=True)
+    run.read(STATUS, ROW_ERROR, ROW_ERROR | ROW_BUSY)
+    run.write(ROW_CMD, 2, error=True)
+    run.wait_commit()
+    run.sync()
+    run.beat([pair(26, g())] + [no_pair()] * 3, last=True)
+
+    # Isolated one-pair steps for the latency figure
+    for step in range(5, 13):
+        run.idle(60)
+        run.beat([pair(step + 2, g())] + [no_pair()] * 3, last=True, latency_lane=(step + 2) % 4)
+    for step in range(6, 13):
+        run.commit_step(step)
+        run.wait_commit()
+    run.sync()
+    run.halt_and_drain()
+    run.read(STATUS, ROW_ERROR, ROW_ERROR)
+    run.row_check(25)
+    run.read(STATUS, 0, ROW_ERROR)
+    run.check_steps()
+    for row in range(0, 32, 3):
+        run.row_check(row)
+    run.write_files()
+
+
+def special_run():
+    run = Run("special", 7)
+    rows = list(range(64))
+    start(run, [])
+    values = {}
+    for row in rows:
+        values[row] = run.random_row_value()
+    values[0] = f32(1.0) << 32
+    values[1] = (f32(2.0) << 32) | 0x7F80
+    values[2] = (f32(-1.0) << 32) | (bf16(0.5) << 16) | bf16(1.0)
+    values[3] = (f32(0.5) << 32) | (0x7FC1 << 16)
+    values[4] = (f32(3.0) << 32) | (0xFF80 << 16) | 0x0001
+    values[5] = (0x7F7FFFFF << 32) | (bf16(-1e30) << 16) | bf16(1e30)
+    values[6] = (0x00000007 << 32) | 0x00010001
+    values[7] = (f32(1.0) << 32) | bf16(1e-30)
+    values[19] = (f32(1.0) << 32) | (bf16(1e30) << 16)
+    values[20] = (f32(-2.0) << 32) | (bf16(-1e30) << 16)
+    for row in rows:
+        run.row_write(row, values[row])
+
+    # Zero epsilon, for the clamp of v = 0
+    run.commit(step_params(0, eps=0.0))
+    run.commit(step_params(1, eps_bits=0x00000010))
+    run.resume()
+    run.sync()
+    run.beat([pair(0, 0x0000), pair(1, bf16(1.0)), pair(2, 0x8000), pair(3, bf16(0.25))])
+    run.beat([pair(4, 0x7FC1), pair(5, 0x0001), pair(6, 0x8003), pair(7, bf16(2.0 ** 64))])
+    run.beat([pair(8, bf16(2.0 ** 64)), pair(9, bf16(-(2.0 ** 100))), pair(10, bf16(1e-38)), pair(11, 0x7F80)])
+    run.beat([pair(19, bf16(1e-20)), pair(20, bf16(1e-20)), no_pair(), no_pair()])
+    run.beat([pair(12, 0xFF80), pair(12, 0x7F80), pair(13, 0x7F7F), pair(13, 0x7F7F)], last=True)
+
+    # Subnormal epsilon
+    run.beat([pair(0, 0x0000), pair(1, 0x0000), pair(14, 0x0000), pair(15, bf16(1e-20))])
+    run.beat([pair(16, bf16(3e38)), pair(16, bf16(3e38)), pair(17, 0x0080), pair(18, 0x8080)], last=True)
+
+    # Decay of v at beta2 = 0.999 with stochastic rounding, each row revisited every 32 beats
+    run.sync()
+    for step in range(2, 8):
+        run.commit(step_params(step, beta2=0.999, eps=1e-12))
+        run.wait_commit()
+    for step in range(2, 8):
+        for index in range(320):
+            gradient = bf16(0.5) if step == 2 and index < 32 else 0x0000
+            run.beat([pair(32 + index % 32, gradient), no_pair(), no_pair(), no_pair()],
+                     last=index == 319)
+    run.sync()
+    run.halt_and_drain()
+    run.check_steps()
+    for row in list(range(0, 21)) + [32, 33, 47]:
+        run.row_check(row)
+    run.write_files()
+
+
+def backpressure_run():
+    run = Run("backpressure", 8, ready_low=40, valid_gap=30)
+    rows = range(128)
+    start(run, rows)
+    run.commit_step(0)
+    run.commit_step(1)
+    run.resume()
+    run.sync()
+    steps = 5
+    for step in range(steps):
+        length = run.random.randint(60, 160)
+        for index in range(length):
+            pairs = []
+            for _ in range(4):
+                if run.random.random() < 0.85:
+                    pairs.append(pair(run.random.randrange(128), run.gradient()))
+                else:
+                    pairs.append(no_pair())
+            run.beat(pairs, last=index == length - 1, gap=run.random.choice([0, 0, 0, 1, 5]))
+    for step in range(2, steps):
+        run.commit_step(step)
+        run.wait_commit()
+    run.sync()
+    run.halt_and_drain()
+    run.poll(STEP_COUNT, steps, 0xFFFF)
+    for row in range(0, 128, 7):
+        run.row_check(row)
+    run.write_files()
+
+
+def errors_run():
+    run = Run("errors", 9)
+    rows = range(16)
+    start(run, rows)
+
+    # Identity and reset values
+    run.read(ID, 0x57554501)
+    run.read(STEP_COUNT, 0, 0xFFFF)
+    run.read(ERROR_COUNT, 0, 0xFFFF)
+    run.read(IRQ_STATUS, 0, 0x7)
+
+    # Unmapped addresses and read-only registers
+    for address in [0x018, 0x01C, 0x03C, 0x050, 0x100, 0xFFC]:
+        run.write(address, 0x12345678, error=True)
+        run.read(address, 0, 0, error=True)
+    for address in [ID, STATUS, STEP_COUNT, ERROR_COUNT]:
+        run.write(address, 0xFFFFFFFF, error=True)
+    run.read(ID, 0x57554501)
+    run.read(CTRL, HALT)
+    run.read(COMMIT, 0)
+    run.read(ROW_CMD, 0)
+
+    # Row command values other than read and write
+    run.poll(STATUS, HALTED | DRAINED, HALTED | DRAINED | ROW_BUSY)
+    for command in [0, 3, 0xFFFFFFFF]:
+        run.write(ROW_INDEX, 2)
+        run.write(ROW_CMD, command, error=True)
+        run.read(STATUS, ROW_ERROR, ROW_ERROR | ROW_BUSY)
+    run.row_check(2)
+    run.read(STATUS, 0, ROW_ERROR)
+
+    # Dropped pairs with the error interrupt
+    run.set_ctrl(HALT | ERROR_IRQ_EN)
+    run.commit_step(0)
+    run.commit_step(1)
+    run.resume()
+    run.sync()
+    g = run.gradient
+    run.beat([pair(1, g(), reserved=1), pair(2, g()), pair(3, g(), reserved=8), pair(4, g(), enable=0, reserved=15)])
+    run.beat([pair(5, g()), pair(6, g(), reserved=4), no_pair(), pair(7, g())], last=True)
+    run.sync()
+    run.poll(ERROR_COUNT, 3, 0xFFFF)
+    run.poll(IRQ_STATUS, PAIR_ERROR, PAIR_ERROR)
+    run.poll_irq(1)
+    run.write(IRQ_STATUS, PAIR_ERROR)
+    run.wait(4)
+    run.read(IRQ_STATUS, 0, PAIR_ERROR)
+    run.poll_irq(0)
+
+    # Step done is set but gives no interrupt while its enable is low
+    run.poll(IRQ_STATUS, STEP_DONE, STEP_DONE)
+    run.poll_irq(0, timeout=20)
+    run.set_ctrl(ERROR_IRQ_EN | STEP_IRQ_EN)
+    run.poll_irq(1)
+    run.write(IRQ_STATUS, STEP_DONE)
+    run.poll_irq(0)
+
+    # Parameter writes while a commit is pending
+    run.commit_step(2)
+    run.wait_commit()
+    run.sync()
+    run.beat([pair(8, g(), reserved=2)] + [no_pair()] * 3)
+    run.sync()
+    run.commit_step(3, wait=False)
+    run.read(STATUS, COMMIT_PENDING, COMMIT_PENDING)
+    for address in PARAMS:
+        run.write(address, 0, error=True)
+    run.write(COMMIT, 0, error=True)
+    run.sync()
+    run.beat([pair(9, g())] + [no_pair()] * 3, last=True)
+    run.sync()
+    run.wait_commit()
+    run.poll(ERROR_COUNT, 4, 0xFFFF)
+    run.sync()
+    run.beat([pair(10, g(), reserved=15), pair(10, g())] + [no_pair()] * 2, last=True)
+    run.sync()
+    run.poll(ERROR_COUNT, 5, 0xFFFF)
+    run.halt_and_drain()
+    run.check_steps()
+    for row in range(1, 11):
+        run.row_check(row)
+    run.write_files()
+
+
+def resets_run():
+    run = Run("resets", 10)
+    rows = list(range(32))
+    junk_rows = list(range(64, 96))
+    start(run, rows)
+    run.set_ctrl(HALT | RESET_IRQ_EN)
+
+    def clean_traffic(steps, beats=12):
+        for step in range(steps):
+            for index in range(beats):
+                pairs = [pair(run.random.choice(rows), run.gradient()) for _ in range(4)]
+                run.beat(pairs, last=index == beats - 1)
+
+    def junk_traffic(beats):
+        for index in range(beats):
+            pairs = [pair(run.random.choice(junk_rows), run.gradient()) for _ in range(4)]
+            run.beat(pairs, last=index % 16 == 15, abortable=True, model=False)
+
+    def core_reset_done(check_flag, model=True):
+        if model:
+            run.model_core_reset()
+        run.poll(STATUS, CORE_READY, CORE_READY | COMMIT_PENDING | ROW_BUSY)
+        if check_flag:
+            run.poll(IRQ_STATUS, CORE_RESET, CORE_RESET)
+            run.poll_irq(1)
+        run.write(IRQ_STATUS, 0x7)
+        run.poll(STEP_COUNT, 0, 0xFFFF)
+        run.poll(ERROR_COUNT, 0, 0xFFFF)
+
+    def clean_segment():
+        # Run two short steps and check them bit-exact
+        run.halt_and_drain()
+        run.commit_ahead()
+        run.resume()
+        run.sync()
+        clean_traffic(2)
+        run.sync()
+        run.halt_and_drain()
+        run.check_steps()
+
+    # First commit after the power-up reset, with a beat offered from the first cycle
+    run.resume()
+    run.sync()
+    run.beat([pair(1, run.gradient()), pair(2, run.gradient()), no_pair(), no_pair()], last=True)
+    run.wait(20)
+    run.check_beats(0)
+    run.commit_step(0)
+    run.wait_beats(1)
+    run.sync()
+    clean_segment()
+
+    # Core reset in the middle of a step with a commit pending, then a beat in the first cycle
+    run.commit_ahead()
+    run.resume()
+    run.sync()
+    run.skip_lanes_until_reset()
+    for index in range(6):
+        run.beat([pair(run.random.choice(rows), run.gradient()) for _ in range(4)], model=False)
+    run.sync()
+    run.commit(step_params(run.engine.step + 2), model=False, wait=False)
+    run.read(STATUS, COMMIT_PENDING, COMMIT_PENDING)
+    run.core_reset()
+    run.wait_resets()
+    run.model_core_reset()
+    run.sync()
+    run.beat([pair(3, run.gradient())] + [no_pair()] * 3, last=True)
+    core_reset_done(check_flag=True, model=False)
+    run.commit_ahead()
+    run.wait_beats(1)
+    run.sync()
+    clean_segment()
+
+    # Core reset alone while beats flow
+    run.commit_ahead()
+    run.skip_lanes_until_reset()
+    run.resume()
+    run.sync()
+    junk_traffic(400)
+    run.wait(6)
+    run.core_reset()
+    run.wait_resets()
+    run.sync()
+    core_reset_done(check_flag=False)
+    clean_segment()
+
+    # APB reset alone while beats flow, with no commit open
+    run.commit_ahead()
+    run.resume()
+    run.sync()
+    clean_traffic(3, beats=300)
+    run.commit_step(run.engine.commits)
+    run.wait_commit()
+    run.wait(2)
+    run.apb_reset()
+    run.wait_resets()
+    run.read(CTRL, 0)
+    run.read(STATUS, 0, COMMIT_PENDING)
+    run.commit_step(run.engine.commits)
+    run.wait_commit()
+    run.sync()
+    run.halt_and_drain()
+    run.check_steps()
+    for row in rows[::4]:
+        run.row_check(row)
+
+    # An APB access in the first cycle after the APB reset
+    run.apb_reset()
+    run.read(ID, 0x57554501)
+    run.wait_resets()
+    run.set_ctrl(HALT | RESET_IRQ_EN)
+    clean_segment()
+
+    # Both resets together while beats flow
+    run.commit_ahead()
+    run.skip_lanes_until_reset()
+    run.resume()
+    run.sync()
+    junk_traffic(300)
+    run.wait(5)
+    run.core_reset()
+    run.apb_reset()
+    run.wait_resets()
+    run.sync()
+    core_reset_done(check_flag=False)
+    run.read(CTRL, 0)
+    run.set_ctrl(HALT | RESET_IRQ_EN)
+    clean_segment()
+
+    # Core reset swept over the cycles of a commit
+    for delay in range(0, 60, 5):
+        run.skip_lanes_until_reset()
+        for address, value in zip(PARAMS, step_params(0)):
+            run.write(address, value, ignore=True)
+        run.core_reset(delay=delay)
+        run.write(COMMIT, 1, ignore=True)
+        run.wait_resets()
+        core_reset_done(check_flag=False)
+
+    # Reset once more with nothing open, because a commit written while the core was in reset may be loaded or cancelled
+    run.skip_lanes_until_reset()
+    run.core_reset()
+    run.wait_resets()
+    core_reset_done(check_flag=False)
+    clean_segment()
+
+    # Core reset swept over the cycles of a row write
+    for delay in range(0, 96, 8):
+        row = rows[delay // 8]
+        value = run.random_row_value()
+        run.halt_and_drain()
+        run.write(ROW_INDEX, row)
+        run.write(ROW_WEIGHT, value >> 32)
+        run.write(ROW_MOMENTS, value & 0xFFFFFFFF)
+        run.skip_lanes_until_reset()
+        run.core_reset(delay=delay)
+        run.write(ROW_CMD, 2, ignore=True)
+        run.wait_resets()
+        core_reset_done(check_flag=False)
+        run.halt_and_drain()
+        run.row_write(row, value)
+        run.row_check(row)
+    clean_segment()
+
+    # APB reset swept over the cycles of a commit; the commit is then repeated with the same values
+    for delay in range(0, 60, 5):
+        run.skip_lanes_until_reset()
+        run.core_reset()
+        run.wait_resets()
+        core_reset_done(check_flag=False)
+        for address, value in zip(PARAMS, step_params(0)):
+            run.write(address, value)
+        run.apb_reset(delay=delay)
+        run.write(COMMIT, 1, ignore=True)
+        run.wait_resets()
+        run.poll(STATUS, CORE_READY, CORE_READY | COMMIT_PENDING)
+        run.commit(step_params(0))
+        run.wait_commit()
+        run.sync()
+        run.beat([pair(rows[delay // 5], run.gradient())] + [no_pair()] * 3, last=True)
+        run.sync()
+        run.set_ctrl(HALT | RESET_IRQ_EN)
+        run.halt_and_drain()
+        run.check_steps()
+
+    # APB reset swept over the cycles of a row write
+    for delay in range(0, 96, 8):
+        row = rows[12 + delay // 8]
+        value = run.random_row_value()
+        run.set_ctrl(HALT | RESET_IRQ_EN)
+        run.halt_and_drain()
+        run.write(ROW_INDEX, row)
+        run.write(ROW_WEIGHT, value >> 32)
+        run.write(ROW_MOMENTS, value & 0xFFFFFFFF)
+        run.apb_reset(delay=delay)
+        run.write(ROW_CMD, 2, ignore=True)
+        run.wait_resets()
+        run.set_ctrl(HALT | RESET_IRQ_EN)
+        run.halt_and_drain()
+        run.row_write(row, value)
+        run.row_check(row)
+    run.skip_lanes_until_reset()
+    run.core_reset()
+    run.wait_resets()
+    core_reset_done(check_flag=False)
+    clean_segment()
+    for row in rows[::3]:
+        run.row_check(row)
+    run.write_files()
+
+
+def main():
+    workload()
+    hot()
+    random_rows()
+    window()
+    bursts_run()
+    steps_run()
+    special_run()
+    backpressure_run()
+    errors_run()
+    resets_run()
+
+
+if __name__ == "__main__":
+    main()

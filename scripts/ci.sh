@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads="${THREADS:-4}"
+passed=0
+failed=0
+failures=""
+
+# Run one named step and count it
+step() {
+    local name="$1"
+    shift
+    echo "CI: $name"
+    local log="build/ci/${name//[^A-Za-z0-9_.-]/_}.log"
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "CI: $name passed"
+        tail -n 3 "$log"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "CI: $name FAILED, last lines of $log:"
+        tail -n 40 "$log"
+    fi
+}
+
+mkdir -p build/ci
+
+# Function checks at every level
+for level in wue_bank wue_ingress wue_top; do
+    step "$level-function" signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage \
+        --out "build/ci/signoff-$level" -j "$threads"
+done
+
+# Flow of the bank through global placement
+step "wue_bank-flow" make ci-flow THREADS="$threads"
+
+# Floorplan and scan targets on the placed bank
+step "wue_bank-floorplan" make check-floorplan LEVEL=wue_bank THREADS="$threads"
+
+# Early constraint checks at every level
+step "wue_bank-early" signoff run signoff/wue_bank.toml --early build/wue_bank/3_3_gpl.odb \
+    --out build/ci/early-wue_bank -j "$threads"
+step "wue_ingress-early" signoff run signoff/wue_ingress.toml --early build/wue_ingress/1_synth.v \
+    --out build/ci/early-wue_ingress -j "$threads"
+step "wue_top-early" signoff run signoff/wue_top.toml --early build/wue_top/1_synth.v \
+    --out build/ci/early-wue_top -j "$threads"
+
+echo "CI: failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,26 @@
+include = "signoff/wue_ingress.limits.toml"
+design = "designs/wue_ingress.json"
+
+[files]
+synth = "build/wue_ingress/1_synth.v"
+odb = "build/wue_ingress/6_final.odb"
+gds = "build/wue_ingress/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/wue_ingress.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/wue_ingress.shift.sdc"]
+
+# The bench around the ingress holds the banks and their row memories
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flip-flops in the floorplan stage and the chains are stitched after global placement"
