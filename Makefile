@@ -23,7 +23,7 @@ PLATFORM_INPUTS = flow/platform.tcl flow/settings.mk
 
 # Yosys's abc hangs where TMPDIR is long and TERM is unset
 export TMPDIR = /tmp
-export TERM ?= xterm
+export TERM = xterm
 
 export LEVEL THREADS FLOW_HOME PLATFORM_DIR BUILD_ROOT BUILD LOGS REPORTS
 export TECH_LEF CELL_LEFS MACRO_LEFS BLOCK_LEFS

@@ -115,18 +115,29 @@ the cells and of ``fakeregfile_128x64`` at SS, which makes the macro a black
 box. The top reads the ports of ``wue_ingress`` and ``wue_bank`` only, so
 the partitions stay black boxes in its netlist.
 
-The script flattens the level, names each flip-flop after its register so
-that equivalence checking matches them, and then gates the clocks of
+The script flattens the level and names each flip-flop after its register
+so that equivalence checking matches them. Registers are kept out of memory
+read ports for the same reason. It then gates the clocks of
 registers that share an enable with ``ICGx1_ASAP7_75t_R`` (``SE`` tied low,
 connected to ``scan_en`` in the floorplan stage). It maps flip-flops to
 ``DFFHQNx*`` of the first threshold voltage, because ``DFFHQx4`` has no scan
-twin, and maps the logic with ABC for delay at the 1,111 ps period. Adders
-are left to ABC, and the kit's full and half adder cells are not used. The
+twin. ABC then maps the logic for delay with the flow's speed script
+(``$FLOW_HOME/scripts/abc_speed.script``, read where it lies), a driver of
+``BUFx2`` and a load of 3.9 fF. Adders are left to ABC, and the kit's full
+and half adder cells are not used. The
 clock gate of ``wue_clock_gate`` and the flops of
 ``wue_sync`` are kept as written.
 
 The ``summary`` line of ``1_synth.stat`` gives the cells, flip-flops, clock
 gates and the SLVT share, which must stay at or below 35% at every level.
+
+``make synth-timing`` times the netlist at SS with the functional SDC. No
+cell is placed yet, so the script stacks every cell at the core centre and
+lets ``repair_design`` buffer it. Note that a net of high fanout then becomes
+a chain of ``load_slew`` buffers, which placement replaces by a tree. The
+list at the end of ``reports/1_synth_timing.rpt`` gives the worst path from
+each start register, which shows the logic paths behind such a chain. The
+top can be timed only once the partitions' views exist.
 
 Constraints
 -----------

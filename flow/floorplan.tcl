@@ -45,13 +45,9 @@ proc port_names {patterns} {
 # Die and core edges fall on multiples of 2.16 um in y (eight rows, 45 M4 tracks) and 0.432 um in x
 # (eight sites, nine M5 tracks), so macro pins and partition pins land on tracks.
 set site asap7sc7p5t
-set row_height 0.27
 set y_grid 2.16
 set x_grid 0.432
 set core_margin 2.16
-set macro_master [[ord::get_db] findMaster fakeregfile_128x64]
-set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
-set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
 
 source $flow_dir/floorplan_[string map {wue_ ""} $level].tcl
 

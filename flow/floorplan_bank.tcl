@@ -2,8 +2,11 @@
 
 set utilization [expr {$::env(UTILIZATION) / 100.0}]
 set macro_halo 2.16
+set macro_master [[ord::get_db] findMaster fakeregfile_128x64]
+set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
+set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
 
-# Size the core from the cell area at the plan's aspect ratio
+# Size the core from the cell area at a 3:2 aspect ratio
 # The core is at least two macros and a window for the disp_ pins tall.
 set aspect 1.5
 set pin_window 12.96

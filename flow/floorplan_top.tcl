@@ -15,7 +15,14 @@ foreach inst [$block getInsts] {
         wue_bank { lappend banks $inst }
     }
 }
-set banks [lsort -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} $banks]
+set bank_names {}
+foreach bank $banks {
+    lappend bank_names [$bank getName]
+}
+set banks {}
+foreach name [lsort -dictionary $bank_names] {
+    lappend banks [$block findInst $name]
+}
 if {$ingress == "" || [llength $banks] != 4} {
     error "floorplan: expected one wue_ingress and four wue_bank instances"
 }

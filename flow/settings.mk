@@ -42,6 +42,8 @@ BLOCKS_wue_top = wue_ingress wue_bank
 
 # Synthesis
 CLOCK_PERIOD = 1111
+# Gate only enables of four or more flip-flops, because a smaller group
+# saves less than its clock gate costs in area and tree balance.
 CLOCK_GATE_MIN_FLOPS = 4
 SYNTH_BLACKBOXES_wue_top = wue_ingress wue_bank
 

@@ -22,8 +22,9 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 read_slang --top $level {*}$rtl_files
 hierarchy -check -top $level
 
-# Elaborate, flatten and map to generic gates
-synth -top $level -flatten -noabc -run :check
+# Elaborate, flatten and map to generic gates. Registers stay out of
+# memory read ports so that they keep their RTL names.
+synth -top $level -flatten -nordff -noabc -run :check
 
 # Name flip-flops after their registers
 splitnets
@@ -52,7 +53,7 @@ foreach library $::env(LIB_FILES_SS) {
     lappend liberty_args -liberty $library
 }
 setundef -zero
-abc -D $::env(CLOCK_PERIOD) -constr $build/abc.constr {*}$liberty_args {*}$dont_use_args
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -D $::env(CLOCK_PERIOD) -constr $build/abc.constr {*}$liberty_args {*}$dont_use_args
 
 # Tie constants and buffer feedthroughs
 splitnets

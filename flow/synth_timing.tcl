@@ -30,3 +30,19 @@ report_worst_slack -max -digits 1 >> $report
 report_tns -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
 check_setup -verbose >> $report
+
+# List the worst path from each start register, bus bits together
+set starts {}
+set listing [open $report a]
+puts $listing "\nworst path of each start register"
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    set start [get_full_name [get_property $path startpoint]]
+    regsub -all {\[[0-9]+\]} $start {[*]} register
+    if {[dict exists $starts $register] || [dict size $starts] >= 20} {
+        continue
+    }
+    dict set starts $register 1
+    set end [get_full_name [get_property $path endpoint]]
+    puts $listing [format "%9.1f  %s -> %s" [get_property $path slack] $start $end]
+}
+close $listing

@@ -40,7 +40,10 @@ module wue_bank_adam (
     wire [15:0] m_rounded;
     wire [15:0] v_rounded;
     wire        clamp_lookup;
-    integer     stage;
+    integer moment_index;
+    integer clamp_index;
+    integer step_index;
+    integer weight_index;
 
     // Carry the gradient to the moment stage
     always @(posedge clk) begin
@@ -162,10 +165,10 @@ module wue_bank_adam (
             m_stage[9] <= m_rounded;
             v_stage[9] <= v_rounded;
         end
-        for (stage = 10; stage <= 21; stage = stage + 1) begin
-            if (update_stage[stage - 1]) begin
-                m_stage[stage] <= m_stage[stage - 1];
-                v_stage[stage] <= v_stage[stage - 1];
+        for (moment_index = 10; moment_index <= 21; moment_index = moment_index + 1) begin
+            if (update_stage[moment_index - 1]) begin
+                m_stage[moment_index] <= m_stage[moment_index - 1];
+                v_stage[moment_index] <= v_stage[moment_index - 1];
             end
         end
     end
@@ -183,9 +186,9 @@ module wue_bank_adam (
     always @(posedge clk) begin
         if (update_stage[11])
             clamp_stage[12] <= clamp_lookup;
-        for (stage = 13; stage <= 21; stage = stage + 1) begin
-            if (update_stage[stage - 1])
-                clamp_stage[stage] <= clamp_stage[stage - 1];
+        for (clamp_index = 13; clamp_index <= 21; clamp_index = clamp_index + 1) begin
+            if (update_stage[clamp_index - 1])
+                clamp_stage[clamp_index] <= clamp_stage[clamp_index - 1];
         end
     end
 
@@ -193,9 +196,9 @@ module wue_bank_adam (
     always @(posedge clk) begin
         if (update_stage[10])
             step_stage[11] <= lr_m1;
-        for (stage = 12; stage <= 17; stage = stage + 1) begin
-            if (update_stage[stage - 1])
-                step_stage[stage] <= step_stage[stage - 1];
+        for (step_index = 12; step_index <= 17; step_index = step_index + 1) begin
+            if (update_stage[step_index - 1])
+                step_stage[step_index] <= step_stage[step_index - 1];
         end
     end
 
@@ -213,9 +216,9 @@ module wue_bank_adam (
     always @(posedge clk) begin
         if (update_stage[4])
             weight_stage[5] <= read_row[63:32];
-        for (stage = 6; stage <= 19; stage = stage + 1) begin
-            if (update_stage[stage - 1])
-                weight_stage[stage] <= weight_stage[stage - 1];
+        for (weight_index = 6; weight_index <= 19; weight_index = weight_index + 1) begin
+            if (update_stage[weight_index - 1])
+                weight_stage[weight_index] <= weight_stage[weight_index - 1];
         end
     end
 

@@ -32,7 +32,7 @@ module wue_ingress_channel #(
     reg [2:0] read_lane;
     reg [2*LANES-1:0] write_slot;
     reg [2*LANES-1:0] read_slot;
-    reg [42:0] store [0:DEPTH-1];
+    reg [43*DEPTH-1:0] store;
     reg credit_in;
 
     // Select this bank's items
@@ -50,61 +50,60 @@ module wue_ingress_channel #(
     wire [2:0] older_count = {2'b00, older_step[0]} + {2'b00, older_step[1]} + {2'b00, older_step[2]}
                            + {2'b00, older_step[3]};
 
-    reg [3:0] offset [0:4];
+    reg [19:0] offset;
     integer s;
     integer t;
     always @(*) begin
         for (s = 0; s < 4; s = s + 1) begin
-            offset[s] = 4'd0;
+            offset[4*s +: 4] = 4'd0;
             if (older_step[s]) begin
                 for (t = 0; t < s; t = t + 1) begin
-                    offset[s] = offset[s] + {3'b000, older_step[t]};
+                    offset[4*s +: 4] = offset[4*s +: 4] + {3'b000, older_step[t]};
                 end
             end else begin
-                offset[s] = {1'b0, older_count} + {3'b000, item_marker};
+                offset[4*s +: 4] = {1'b0, older_count} + {3'b000, item_marker};
                 for (t = s + 1; t < 4; t = t + 1) begin
-                    offset[s] = offset[s] + {3'b000, newer_step[t]};
+                    offset[4*s +: 4] = offset[4*s +: 4] + {3'b000, newer_step[t]};
                 end
             end
         end
-        offset[4] = {1'b0, older_count};
+        offset[16 +: 4] = {1'b0, older_count};
     end
 
     wire [4:0] source_valid = {item_marker, mine};
 
-    function [42:0] source_item;
-        input integer index;
-        begin
-            if (index == 4) begin
-                source_item = {1'b1, item_marker_parity, 41'd0};
-            end else begin
-                source_item = {1'b0, item_parity[index], item_row[11*index+2 +: 9], item_sum[32*index +: 32]};
-            end
+    // Form the five candidate items
+    wire [43*5-1:0] source_item;
+    generate
+        for (l = 0; l < 4; l = l + 1) begin : g_source
+            assign source_item[43*l +: 43] = {1'b0, item_parity[l], item_row[11*l+2 +: 9], item_sum[32*l +: 32]};
         end
-    endfunction
+    endgenerate
+    assign source_item[43*4 +: 43] = {1'b1, item_marker_parity, 41'd0};
 
     // Route every item to its lane
     reg [LANES-1:0] lane_write;
-    reg [42:0]      lane_item [0:LANES-1];
+    reg [43*LANES-1:0] lane_item;
     reg [3:0]       position;
     reg [3:0]       written;
-    integer n;
+    integer route;
+    integer count_lane;
     integer m;
     always @(*) begin
         written = 4'd0;
-        for (n = 0; n < LANES; n = n + 1) begin
-            lane_write[n] = 1'b0;
-            lane_item[n] = 43'd0;
+        for (route = 0; route < LANES; route = route + 1) begin
+            lane_write[route] = 1'b0;
+            lane_item[43*route +: 43] = 43'd0;
         end
         for (m = 0; m < 5; m = m + 1) begin
-            position = {1'b0, write_lane} + offset[m];
+            position = {1'b0, write_lane} + offset[4*m +: 4];
             if (position >= LANES) begin
                 position = position - LANES;
             end
-            for (n = 0; n < LANES; n = n + 1) begin
-                if (source_valid[m] && position == n[3:0]) begin
-                    lane_write[n] = 1'b1;
-                    lane_item[n] = lane_item[n] | source_item(m);
+            for (route = 0; route < LANES; route = route + 1) begin
+                if (source_valid[m] && position == route[3:0]) begin
+                    lane_write[route] = 1'b1;
+                    lane_item[43*route +: 43] = lane_item[43*route +: 43] | source_item[43*m +: 43];
                 end
             end
             written = written + {3'b000, source_valid[m]};
@@ -113,7 +112,8 @@ module wue_ingress_channel #(
 
     // Drain one item per cycle while a credit is held
     wire        pop  = (count != 5'd0) & (credits != 4'd0);
-    wire [42:0] head = store[{read_lane, read_slot[2*read_lane +: 2]}];
+    wire [4:0]  head_index = {read_lane, read_slot[2*read_lane +: 2]};
+    wire [42:0] head       = store[43*head_index +: 43];
 
     wire [3:0] next_lane_sum = {1'b0, write_lane} + written;
 
@@ -134,9 +134,9 @@ module wue_ingress_channel #(
             pending <= pending + {2'b00, reserve} - {4'b0000, pop};
             count <= count + {1'b0, written} - {4'b0000, pop};
             write_lane <= (next_lane_sum >= LANES) ? next_lane_sum[2:0] - LANES : next_lane_sum[2:0];
-            for (n = 0; n < LANES; n = n + 1) begin
-                if (lane_write[n]) begin
-                    write_slot[2*n +: 2] <= write_slot[2*n +: 2] + 2'd1;
+            for (count_lane = 0; count_lane < LANES; count_lane = count_lane + 1) begin
+                if (lane_write[count_lane]) begin
+                    write_slot[2*count_lane +: 2] <= write_slot[2*count_lane +: 2] + 2'd1;
                 end
             end
             if (pop) begin
@@ -147,12 +147,22 @@ module wue_ingress_channel #(
         end
     end
 
-    always @(posedge clk) begin
-        for (n = 0; n < LANES; n = n + 1) begin
-            if (lane_write[n]) begin
-                store[{n[2:0], write_slot[2*n +: 2]}] <= lane_item[n];
+    // Store items by lane and slot
+    genvar lane;
+    genvar slot;
+    generate
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
+            for (slot = 0; slot < 4; slot = slot + 1) begin : g_slot
+                always @(posedge clk) begin
+                    if (lane_write[lane] && (write_slot[2*lane +: 2] == slot)) begin
+                        store[43*(4*lane+slot) +: 43] <= lane_item[43*lane +: 43];
+                    end
+                end
             end
         end
+    endgenerate
+
+    always @(posedge clk) begin
         if (pop) begin
             disp_data <= head;
         end

@@ -167,24 +167,26 @@ module wue_ingress_window_data #(
         end
     endgenerate
 
-    integer k;
+    integer live_stage;
+    integer word_stage;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            for (k = 1; k <= 6; k = k + 1) begin
-                group_live[k] <= 4'd0;
+            for (live_stage = 1; live_stage <= 6; live_stage = live_stage + 1) begin
+                group_live[live_stage] <= 4'd0;
             end
-            for (k = 1; k <= 7; k = k + 1) begin
-                leave_live[k] <= 4'd0;
+            for (live_stage = 1; live_stage <= 7; live_stage = live_stage + 1) begin
+                leave_live[live_stage] <= 4'd0;
             end
             marker_live <= 7'd0;
         end else begin
             group_live[1] <= group_valid;
-            for (k = 2; k <= 6; k = k + 1) begin
-                group_live[k] <= group_live[k-1];
+            for (live_stage = 2; live_stage <= 6; live_stage = live_stage + 1) begin
+                group_live[live_stage] <= group_live[live_stage-1];
             end
             leave_live[1] <= leave_valid;
-            for (k = 2; k <= 7; k = k + 1) begin
-                leave_live[k] <= leave_live[k-1];
+            for (live_stage = 2; live_stage <= 7; live_stage = live_stage + 1) begin
+                leave_live[live_stage] <= leave_live[live_stage-1];
             end
             marker_live <= {marker_live[6:1], marker_valid};
         end
@@ -194,25 +196,25 @@ module wue_ingress_window_data #(
         if (|group_valid) begin
             group_word[1] <= group_in;
         end
-        for (k = 2; k <= 6; k = k + 1) begin
-            if (|group_live[k-1]) begin
-                group_word[k] <= group_word[k-1];
+        for (word_stage = 2; word_stage <= 6; word_stage = word_stage + 1) begin
+            if (|group_live[word_stage-1]) begin
+                group_word[word_stage] <= group_word[word_stage-1];
             end
         end
         if (|leave_valid) begin
             leave_word[1] <= leave_in;
         end
-        for (k = 2; k <= 7; k = k + 1) begin
-            if (|leave_live[k-1]) begin
-                leave_word[k] <= leave_word[k-1];
+        for (word_stage = 2; word_stage <= 7; word_stage = word_stage + 1) begin
+            if (|leave_live[word_stage-1]) begin
+                leave_word[word_stage] <= leave_word[word_stage-1];
             end
         end
         if (marker_valid) begin
             marker_step[1] <= marker_parity;
         end
-        for (k = 2; k <= 7; k = k + 1) begin
-            if (marker_live[k-1]) begin
-                marker_step[k] <= marker_step[k-1];
+        for (word_stage = 2; word_stage <= 7; word_stage = word_stage + 1) begin
+            if (marker_live[word_stage-1]) begin
+                marker_step[word_stage] <= marker_step[word_stage-1];
             end
         end
     end

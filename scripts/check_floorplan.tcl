@@ -82,8 +82,19 @@ if {[info exists ::env(UTILIZATION)] && $::env(UTILIZATION) != ""} {
     result utilization 1 [format "%.1f%% of the core" $utilization]
 }
 
+# Tell a legalized database from a globally placed one
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set off_sites 0
+foreach inst $cells {
+    if {([lindex [$inst getLocation] 0] - [$core xMin]) % $site_width != 0} {
+        incr off_sites
+    }
+}
+set legalized [expr {$off_sites == 0}]
+
 # Check the keep-outs around macros
 # A row memory keeps a 2.16 um halo free of cells. Partitions at the top are only checked for overlap.
+# Before legalization, up to 0.5% of the cells may still stand in a halo, which has no rows.
 set intruders 0
 foreach macro $macros {
     set box [$macro getBBox]
@@ -107,7 +118,9 @@ foreach macro $macros {
         }
     }
 }
-result keep-outs [expr {$intruders == 0}] "$intruders cells or macros inside a keep-out"
+set allowed [expr {$legalized ? 0 : [llength $cells] / 200}]
+result keep-outs [expr {$intruders <= $allowed}] \
+    "$intruders cells or macros inside a keep-out, [expr {$legalized ? "legalized" : "global placement, $allowed allowed"}]"
 
 # Check that each row memory's pin edge faces the logic
 set turned 0

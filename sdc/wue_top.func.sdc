@@ -68,22 +68,25 @@ set_input_delay {*}$apb -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$apb -max $apb_test [get_ports {scan_out[4]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[4]}]
 
-# Resets
-# rst_n is asynchronous and enters a two-flop synchronizer, so its wire to the first stage is bounded and hold is not timed
+# Asynchronous resets. Each enters a two-flop synchronizer in its own
+# domain. The zero input delay only gives OpenSTA a start for the bound.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$apb 0 [get_ports presetn]
+# rst_n is asynchronous, so its wire to the synchronizer is bounded instead of timed to clk
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-# rst_n has no clock at the pin, so a hold check against clk means nothing
+# rst_n has no clock at the pin, so hold is not checked
 set_false_path -hold -from [get_ports rst_n]
-# presetn is asynchronous and enters a two-flop synchronizer, so its wire to the first stage is bounded and hold is not timed
+# presetn is asynchronous, so its wire to the synchronizer is bounded instead of timed to pclk
 set_max_delay 1000 -ignore_clock_latency -from [get_ports presetn]
-# presetn has no clock at the pin, so a hold check against pclk means nothing
+# presetn has no clock at the pin, so hold is not checked
 set_false_path -hold -from [get_ports presetn]
 
 # Crossings between clk and pclk
-# clk to pclk goes through synchronizers and held handshake data only, so the wire is bounded to one core period
+# clk to pclk passes only synchronizers and held handshake data, so its wire is bounded
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-# pclk to clk goes through synchronizers and held handshake data only, so the wire is bounded to one core period
+# pclk to clk passes only synchronizers and held handshake data, so its wire is bounded
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# The clocks are asynchronous, so hold between them is not defined
+# clk and pclk are asynchronous, so hold between them is not checked
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-# The clocks are asynchronous, so hold between them is not defined
+# pclk and clk are asynchronous, so hold between them is not checked
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -46,11 +46,11 @@ set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # Crossings between clk and pclk
-# clk to pclk goes through synchronizers and held handshake data only, so the wire is bounded to one core period
+# clk to pclk passes only synchronizers and held handshake data, so its wire is bounded
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-# pclk to clk goes through synchronizers and held handshake data only, so the wire is bounded to one core period
+# pclk to clk passes only synchronizers and held handshake data, so its wire is bounded
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# The clocks are asynchronous, so hold between them is not defined
+# clk and pclk are asynchronous, so hold between them is not checked
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-# The clocks are asynchronous, so hold between them is not defined
+# pclk and clk are asynchronous, so hold between them is not checked
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -5,13 +5,16 @@ const
   ROWS: 3;
   PAIRS: 2;
   WINDOW: 2;
-  SLOTS: 3;
+  SLOTS: 4;
   STEPS: 3;
   STEP_BEATS: 2;
   DISP_CREDITS: 1;
 
   -- resets allowed in one run: 0 checks traffic alone, 1 adds one reset of either domain
   RESETS: 0;
+
+  -- halts allowed in one run, each with row access
+  HALTS: 0;
 
   -- commit n waits until every bank retired the marker of step n - LOAD_LAG
   LOAD_LAG: 2;
@@ -43,8 +46,8 @@ type
     token_b: boolean;
   end;
 
-  commit_state_t: enum { COMMIT_IDLE, COMMIT_WAIT_LOW, COMMIT_WAIT_SET, COMMIT_LOAD, COMMIT_ACK };
-  row_state_t: enum { ROW_IDLE, ROW_WAIT_LOW, ROW_WAIT_DRAIN, ROW_ACTIVE, ROW_ACK };
+  commit_state_t: enum { COMMIT_IDLE, COMMIT_WAIT_SET, COMMIT_LOAD, COMMIT_ACK };
+  row_state_t: enum { ROW_IDLE, ROW_WAIT_DRAIN, ROW_ACTIVE, ROW_ACK };
 
 var
   -- software and APB domain
@@ -213,11 +216,11 @@ begin
   core_commit_req := false;
   core_row_req := false;
   core_halt := false;
-  commit_state := COMMIT_WAIT_LOW;
+  commit_state := COMMIT_IDLE;
   commit_ack := false;
   undefine captured;
   commits_loaded := 0;
-  row_state := ROW_WAIT_LOW;
+  row_state := ROW_IDLE;
   row_ack := false;
   step := 0;
   beats := 0;
@@ -395,7 +398,7 @@ begin
   commit_pending := false;
   commit_req := false;
   halt_reg := false;
-  halts_left := 1;
+  halts_left := HALTS;
   row_busy := false;
   row_req := false;
   seen_ack := false;
@@ -406,8 +409,6 @@ begin
   seen_done := 0;
   reset_core();
   core_in_reset := false;
-  commit_state := COMMIT_IDLE;
-  row_state := ROW_IDLE;
 end;
 endruleset;
 
@@ -423,7 +424,6 @@ begin
   commit_req := true;
 end;
 
--- Allow one halt in a run, which bounds the states that halt and row access add.
 rule "software sets halt"
   !apb_in_reset & !halt_reg & halts_left > 0
 ==>
@@ -527,6 +527,7 @@ rule "core reset ends"
   core_in_reset & !seen_ready
 ==>
 begin
+  assert !commit_req & !row_req "request line high when the core leaves reset";
   core_in_reset := false;
 end;
 
@@ -562,8 +563,7 @@ end;
 -- The APB reset lasts until the core side has closed both handshakes, as the minimum presetn length guarantees.
 rule "APB reset ends"
   apb_in_reset & !apb_clearing & !commit_ack & !row_ack
-  & (commit_state = COMMIT_IDLE | commit_state = COMMIT_WAIT_LOW)
-  & (row_state = ROW_IDLE | row_state = ROW_WAIT_LOW)
+  & commit_state = COMMIT_IDLE & row_state = ROW_IDLE
 ==>
 begin
   apb_in_reset := false;
@@ -602,8 +602,7 @@ begin
 end;
 
 rule "loader sees request low"
-  !core_in_reset & !core_commit_req
-  & (commit_state = COMMIT_WAIT_LOW | commit_state = COMMIT_WAIT_SET)
+  !core_in_reset & !core_commit_req & commit_state = COMMIT_WAIT_SET
 ==>
 begin
   commit_state := COMMIT_IDLE;
@@ -662,8 +661,7 @@ begin
 end;
 
 rule "row access sees request low"
-  !core_in_reset & !core_row_req
-  & (row_state = ROW_WAIT_LOW | row_state = ROW_WAIT_DRAIN)
+  !core_in_reset & !core_row_req & row_state = ROW_WAIT_DRAIN
 ==>
 begin
   row_state := ROW_IDLE;

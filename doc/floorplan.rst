@@ -1,0 +1,235 @@
+Floorplan and placement
+=======================
+
+Parotia-WUE is built as two hardened partitions and a top. The bank
+(``wue_bank``) is placed four times from one abstract, the ingress
+(``wue_ingress``) once, and the top (``wue_top``) holds both as blocks with
+its own logic in a strip along the north edge. Each level goes through the
+same stages, each with its own script and checkpoint:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Checkpoint
+   * - floorplan, macros, pins, taps, scan flops
+     - ``flow/floorplan.tcl`` with ``flow/floorplan_bank.tcl``,
+       ``flow/floorplan_ingress.tcl`` or ``flow/floorplan_top.tcl``, and
+       ``flow/scan_replace.tcl``
+     - ``build/LEVEL/2_floorplan.odb``
+   * - power grid
+     - ``flow/pdn.tcl``
+     - ``build/LEVEL/3_pdn.odb``
+   * - global placement and scan stitching
+     - ``flow/place.tcl`` with ``flow/scan_stitch.tcl``
+     - ``build/LEVEL/4_1_global.odb``
+   * - repair and detailed placement
+     - ``flow/place.tcl``
+     - ``build/LEVEL/4_place.odb``
+
+You run a stage with ``make LEVEL-STAGE`` (for example ``make wue_bank-place``),
+or with ``make place LEVEL=wue_bank``. A stage reruns only when one of its
+inputs changes. The ingress floorplan reads the bank's floorplan for its
+height, so you build the bank floorplan first.
+
+Sizes
+-----
+
+Every size is computed by the floorplan script from the synthesized netlist
+after scan replacement, so the core follows the logic as it changes. Edges
+lie on multiples of 2.16 um in y (eight rows, 45 M4 tracks) and 0.432 um in
+x (eight sites, nine M5 tracks), so that the macro pins and the partition
+pins fall on tracks. The die is the core plus a 2.16 um margin on each side.
+
+Bank
+  The core area is the standard cell area plus the four macros, divided by
+  the starting utilization of 52%. The height is chosen for a 3:2 core, and
+  is never less than two macros and a 12.96 um pin window. The width
+  follows from the area.
+
+Ingress
+  The column is as tall as two bank rows and the 6.48 um channel between
+  them, and as wide as its cell area at 54% needs.
+
+Top
+  The core is as wide as the ingress, two banks and two 6.048 um channels.
+  The height makes the die a 3:2 rectangle, and the north strip takes what
+  the bank rows leave. The die grows if the strip would hold the top's own
+  cells at more than 50%.
+
+.. list-table:: Sizes as built (first synthesis)
+   :header-rows: 1
+
+   * - Level
+     - Standard cells
+     - Macros
+     - Core
+     - Die
+     - Utilization
+   * - ``wue_bank``
+     - 6,143 um2 (45,176 cells)
+     - 4 x 280.9 um2
+     - 143.856 x 97.200 um
+     - 148.176 x 101.520 um
+     - 52.0% at the floorplan, 55.3% placed
+   * - ``wue_ingress``
+     - 10,678 um2 (81,825 cells)
+     - none
+     - 96.768 x 205.200 um
+     - 101.088 x 209.520 um
+     - 53.8% at the floorplan, 63% placed
+
+The bank is larger than the first estimate (about 112 x 74 um), because
+the synthesized bank has twice the estimated cells, and the ingress has four
+times its estimate. With both, the top's die comes to about 414 x 276 um,
+with a 56 um north strip.
+
+Bank
+----
+
+The four ``fakeregfile_128x64`` macros stand in two columns of two, flush
+with the west and east core edges and with the north and south core edges.
+A macro has all its pins on its west edge on M4, so the west column is
+mirrored (``MY``) and the east column is not. Every pin edge then faces the
+logic between the columns. Between the two west macros a window of about
+25 um is left, and the dispatch pins (``disp_``) enter there from the
+ingress. The remaining pins lie on the north edge between the macro columns,
+from west to east: ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, the scan
+ports, ``cfg_``, ``sts_`` and ``out_``, so the configuration bus is nearest
+the APB end of the top's strip.
+
+Each macro has a hard placement halo of 2.16 um, in which the rows are cut,
+so no short row beside a macro is left without a tap. In front of each pin
+edge, past the halo, a 4.32 um strip is kept at 30% density during global
+placement. That strip holds about five hold buffers for each macro input
+later. The detailed placer treats partial blockages as hard, so the strips
+are removed after global placement.
+
+Ingress
+-------
+
+The ingress is a tall column on the west of the top. The gradient link
+(``grad_``) takes its west edge, facing the top's own pins. Each dispatch
+channel takes a 12 um span of the east edge centred on its bank's pin
+window. Bank ``b`` stands in row ``b / 2`` and column ``b % 2`` of the top,
+and the nearer bank of a row takes the span below the centre. Clock, reset,
+test, ``cfg_`` and ``sts_`` pins lie on the north edge, toward the strip.
+
+Top
+---
+
+The ingress stands at the west core edge, and the banks stand east of it in
+two rows, all in ``R0``. A mirrored bank would turn its north pins away from
+the strip, so none is mirrored. The channels are 6.048 um between columns
+and 6.48 um between rows, within the 12 um limit, and the north strip lies
+above the upper row and the ingress. The gradient link sits on the west edge
+beside the ingress. Clocks, resets, test and APB pins sit on the west edge
+beside the strip, near the APB registers, and the egress link (``wout_``)
+runs along the north edge above the egress registers.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Partitions
+     - Top
+   * - M1, M2
+     - 0.018 um rails on every row
+     - 0.018 um rails on every row
+   * - M4
+     - the macros' own supply bars
+     -
+   * - M5
+     - 0.12 um straps at 4.32 um, also the supply pins
+     - 0.12 um straps at 4.32 um over the top's own rows
+   * - M8
+     -
+     - 1.6 um straps at 10.8 um
+   * - M9
+     -
+     - 1.6 um straps at 10.8 um, the supply pins for the bumps
+
+In a partition, the M5 straps cross the macros' M4 supply bars and are
+joined to them by a macro grid. At the top, a macro grid over each partition
+drops via stacks from the M8 straps onto the partition's M5 pins, so M6 and
+M7 stay free for signals apart from those stacks. The M8 to M9 cuts are
+spaced at 0.114 um, because the default via array breaks the kit's deck.
+The power grid stage fails if ``check_power_grid`` finds an unconnected
+shape on ``VDD`` or ``VSS``.
+
+Scan
+----
+
+Synthesis maps every flop to ``DFFHQNx*``. The floorplan stage swaps each
+for the ``SDFHx*`` of the same drive and threshold flavor, and ties its
+``SE`` to ``scan_en``. Every inferred clock gate gets ``scan_en`` on its
+``SE``. The gate inside each ``wue_clock_gate`` wrapper (leaf name
+``u_icg``) keeps the test enable of the RTL, which is ``test_mode`` for a
+partition's root gate.
+
+After global placement, the flops of each clock domain are ordered in a
+serpentine over bands of eight rows and cut into chains of equal length. A
+partition has four chains from ``scan_in[i]`` to ``scan_out[i]``. At the top,
+chains 0 to 3 carry the ``clk`` flops and end at ``u_ingress/scan_in[i]``,
+from where the RTL runs them through the partitions, and chain 4 carries the
+``pclk`` flops to ``scan_out[4]``. A chain never ends on a synchronizer's
+first stage, nor on a flop that only feeds the next register of a pipe.
+
+``SDFH`` has only ``QN``, so the data inverts at every flop of a chain. The
+order is written to ``build/LEVEL/scan_chains.txt`` for the shift
+simulation, one ``chain INDEX CLOCK LENGTH START END`` line for each chain,
+then one ``INDEX POSITION INSTANCE`` line for each flop, first flop first.
+
+Placement
+---------
+
+Global placement is timing-driven, with the slow corner's Liberty, the
+functional SDC and the platform's wire estimates (``setRC.tcl``). The
+placement stage then stitches the chains, repairs slew, load and setup,
+legalizes, and reports timing and area. It fails, with a line that begins
+with ``place: FAIL``, when a constraint matches nothing, or when
+``check_setup`` is not clean after stitching, which covers unconstrained
+endpoints and unclocked registers.
+
+.. list-table:: Placed results at SS with estimated parasitics
+   :header-rows: 1
+
+   * - Level
+     - WNS
+     - TNS
+     - Utilization
+     - Runtime (4 threads)
+   * - ``wue_bank``
+     - -272 ps
+     - -59.5 ns
+     - 55.3%
+     - 6 min (placement stage)
+   * - ``wue_ingress``
+     - -744 ps
+     - -697 ns
+     - 63%
+     - 33 min (placement stage)
+
+These figures rest on ideal clocks and on the macro's typical view, so they
+are estimates.
+
+Checks
+------
+
+``make check-floorplan LEVEL=...`` runs ``scripts/check_floorplan.tcl`` on the
+placed database. It checks the utilization against the starting target (or
+the 3:2 shape at the top), that no cell or macro lies in a macro's keep-out,
+that every row memory faces its pins to the logic, that every signal pin
+lies on its side, that the flow's top layer equals the limit and no pin lies
+above it, that the supply pins are on the limit's supply layer, and that the
+chains link every scan flop from its port to its end, through repair
+buffers, with balanced lengths. ``make ci-flow`` runs the bank through
+global placement and then this check.
+
+``make layout-png`` draws the placed level to
+``build/LEVEL/LEVEL_place.png``, with macros in orange, cells in blue and
+pins in red.
