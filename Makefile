@@ -33,7 +33,7 @@ export VT_LIST DONT_USE CLOCK_PERIOD CLOCK_GATE_MIN_FLOPS SYNTH_BLACKBOXES
 export RTL_FILES SDC_FUNC SDC_SHIFT UTILIZATION DIE_AREA TOP_LAYER
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth synth-timing model bench signoff clean
+.PHONY: FORCE synth synth-timing model bench signoff ci clean
 FORCE:
 
 # Synthesis
@@ -78,6 +78,10 @@ model:
 
 bench:
 	tests/run_bench.sh
+
+# Checks of every landing
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
 
 # Sign-off of every level
 signoff:

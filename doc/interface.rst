@@ -157,9 +157,10 @@ The first beat of step ``n`` is accepted only when the parameters of step
 for the first commit, and while you have not committed the parameters of the
 next step, the link stops at the step boundary.
 
-The first beat of a step is also held while the window still holds entries
-of two ended steps. This costs a few cycles only after a step of fewer than
-seven beats.
+The first beat of a step is also held while two ended steps still owe
+their markers. This costs a few cycles only after a step of fewer than
+seven beats. A window full of entries of the current step always takes the
+next beat, including one with ``grad_last``.
 
 Merge rule
 ----------
@@ -225,7 +226,9 @@ Leaving
 Markers
   When the last entry of a step has left (at once, if the step has no
   entry), a step marker goes into every dispatch queue behind that step's
-  updates and ahead of any update of a later step.
+  updates and ahead of any update of a later step. Each channel sends its
+  marker as soon as it holds a credit, without waiting for the other
+  channels.
 
 Order
   Updates of one bank leave the window in recency order (oldest first).
@@ -372,7 +375,10 @@ write edge is the 22nd rising edge of ``clk`` after the edge that captured
 it. A marker takes the same path and neither reads nor writes a row.
 
 A row that is read and written in one cycle never occurs, because the write
-stage is tracked.
+stage is tracked. The registered compare for the next head covers the row
+that issues in the current cycle and every stage up to the one that writes
+in the next cycle. A bank issues only while its output FIFO has room for
+every update and marker in flight, so an issued item always finds room.
 
 Egress link
 -----------

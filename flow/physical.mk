@@ -9,12 +9,12 @@ BLOCK_VIEWS = $(BLOCK_LEFS) $(BLOCK_LIBS_SS)
 FLOORPLAN_NEIGHBOURS_wue_ingress = build/wue_bank/2_floorplan.odb
 FLOORPLAN_NEIGHBOURS = $(FLOORPLAN_NEIGHBOURS_$(LEVEL))
 
-.PHONY: floorplan pdn place global-place check-floorplan layout-png ci-flow
+.PHONY: floorplan pdn place global-place views check-floorplan layout-png ci-flow
 
 # Floorplan, macros, pins, taps and scan flops
 floorplan: $(BUILD)/2_floorplan.odb
 
-$(STAMPS)/floorplan: $(BUILD)/1_synth.v $(FLOORPLAN_NEIGHBOURS) FORCE
+$(STAMPS)/floorplan: $(BUILD)/1_synth.v $(FLOORPLAN_NEIGHBOURS) $(BLOCK_VIEWS) FORCE
 	@$(STAMP) $@ -v "UTILIZATION=$(UTILIZATION)" $(FLOORPLAN_SCRIPTS) $(PHYSICAL_SETTINGS) $(BUILD)/1_synth.v \
 	    $(FLOORPLAN_NEIGHBOURS) $(BLOCK_VIEWS)
 
@@ -39,7 +39,7 @@ $(BUILD)/3_pdn.odb: $(STAMPS)/pdn
 global-place: $(BUILD)/4_1_global.odb
 
 $(STAMPS)/global_place: $(BUILD)/3_pdn.odb FORCE
-	@$(STAMP) $@ $(PLACE_SCRIPTS) $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(BUILD)/3_pdn.odb
+	@$(STAMP) $@ $(PLACE_SCRIPTS) $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(BUILD)/3_pdn.odb $(BLOCK_LIBS_SS)
 
 $(BUILD)/4_1_global.odb: $(STAMPS)/global_place
 	@echo "$(LEVEL): global placement, log in $(LOGS)/4_1_global.log"
@@ -50,13 +50,48 @@ $(BUILD)/4_1_global.odb: $(STAMPS)/global_place
 place: $(BUILD)/4_place.odb
 
 $(STAMPS)/place: $(BUILD)/3_pdn.odb FORCE
-	@$(STAMP) $@ $(PLACE_SCRIPTS) $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(BUILD)/3_pdn.odb
+	@$(STAMP) $@ $(PLACE_SCRIPTS) $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(BUILD)/3_pdn.odb $(BLOCK_LIBS_SS)
 
 $(BUILD)/4_place.odb: $(STAMPS)/place
 	@echo "$(LEVEL): placement, log in $(LOGS)/4_place.log"
 	@$(OPENROAD_RUN) flow/place.tcl > $(LOGS)/4_place.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/4_place.log; exit 1; }
 	@grep -E "^(Design area|worst slack|tns)" $(LOGS)/4_place.log
 	@$(MAKE) --no-print-directory layout-png
+
+# Views of a partition for the top
+# Each view runs in a session of its own, so make -j4 writes them side by side on one thread each.
+OPENROAD_VIEW = $(OPENROAD) -exit -no_init -threads 1
+VIEW_SOURCE = $(BUILD)/$(VIEW_STAGE).odb
+VIEW_FILES = $(BUILD)/views/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(LEVEL).$(corner).lib)
+
+views: $(VIEW_FILES)
+
+$(STAMPS)/views_LEF: $(VIEW_SOURCE) FORCE
+	@$(STAMP) $@ -v "VIEW_STAGE=$(VIEW_STAGE)" flow/views.tcl $(VIEW_SOURCE)
+
+$(STAMPS)/views_%: $(VIEW_SOURCE) FORCE
+	@$(STAMP) $@ -v "VIEW_STAGE=$(VIEW_STAGE)" flow/views.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(VIEW_SOURCE)
+
+$(BUILD)/views/$(LEVEL).lef: $(STAMPS)/views_LEF
+	@mkdir -p $(LOGS)
+	@echo "$(LEVEL): abstract, log in $(LOGS)/views_LEF.log"
+	@VIEW=LEF $(OPENROAD_VIEW) flow/views.tcl > $(LOGS)/views_LEF.log 2>&1 || { tail -20 $(LOGS)/views_LEF.log; exit 1; }
+	@grep "^views:" $(LOGS)/views_LEF.log
+
+$(BUILD)/views/$(LEVEL).%.lib: $(STAMPS)/views_%
+	@mkdir -p $(LOGS)
+	@echo "$(LEVEL): $* timing model, log in $(LOGS)/views_$*.log"
+	@VIEW=$* $(OPENROAD_VIEW) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+	@$(CHECK_SDC_LOG) $(LOGS)/views_$*.log
+	@grep "^views:" $(LOGS)/views_$*.log
+
+# Build the partitions' views ahead of the top
+# The recursive make decides by the partition's own stamps whether its views are stale.
+define block_views_rule
+$(BUILD_ROOT)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_ROOT)/$(1)/views/$(1).$(corner).lib) &: FORCE
+	@$$(MAKE) --no-print-directory views LEVEL=$(1)
+endef
+$(foreach block,$(BLOCKS),$(eval $(call block_views_rule,$(block))))
 
 # Floorplan and scan targets of a placed database
 CHECK_DB ?= $(firstword $(wildcard $(BUILD)/4_place.odb $(BUILD)/4_1_global.odb))

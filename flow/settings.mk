@@ -12,8 +12,9 @@ LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 # The first threshold voltage named gives the flip-flops, ties and buffers.
-# SLVT may be added later, up to 35% of the cells of a level.
-VT_LIST ?= LVT RVT
+# Synthesis maps to the others except SLVT, which only timing repair may
+# swap in, because the kit allows it on at most 35% of the cells of a level.
+VT_LIST ?= LVT RVT SLVT
 vt_tag = $(patsubst %VT,%,$(1))
 CELL_LEFS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 cell_libs = $(foreach vt,$(VT_LIST), \
@@ -42,6 +43,13 @@ BLOCKS_wue_top = wue_ingress wue_bank
 
 # Synthesis
 CLOCK_PERIOD = 1111
+# Map every path for this delay and not only the worst one. Without a target
+# the mapper recovers area up to the depth of the slowest cone of the level.
+# The period less uncertainty (33), scan flop clock to output and setup
+# (110) and late derate leaves about 920 ps, and placed wires take about a
+# sixth of that.
+ABC_DELAY_TARGET = 780
+export ABC_DELAY_TARGET
 # Gate only enables of four or more flip-flops, because a smaller group
 # saves less than its clock gate costs in area and tree balance.
 CLOCK_GATE_MIN_FLOPS = 4
@@ -70,3 +78,12 @@ SYNTH_BLACKBOXES = $(SYNTH_BLACKBOXES_$(LEVEL))
 UTILIZATION = $(UTILIZATION_$(LEVEL))
 DIE_AREA = $(DIE_AREA_$(LEVEL))
 TOP_LAYER = $(TOP_LAYER_$(LEVEL))
+
+# Partition views and the top
+# Views are written from the placed partitions until the routed ones exist.
+VIEW_STAGE = 4_place
+VIEW_CORNERS = SS TT FF
+TOP_CHANNEL_X = 6.048
+TOP_CHANNEL_Y = 6.48
+TOP_STRIP_UTILIZATION = 50
+export VIEW_STAGE TOP_CHANNEL_X TOP_CHANNEL_Y TOP_STRIP_UTILIZATION

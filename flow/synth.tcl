@@ -42,7 +42,7 @@ set flop_library [lsearch -inline -glob $::env(LIB_FILES_SS) *_SEQ_*]
 dfflibmap -liberty $flop_library {*}$dont_use_args
 opt
 
-# Map logic for delay at the clock period
+# Map logic for delay
 set tag [string map {VT ""} [lindex $::env(VT_LIST) 0]]
 set constraints [open $build/abc.constr w]
 puts $constraints "set_driving_cell BUFx2_ASAP7_75t_$tag"
@@ -53,7 +53,19 @@ foreach library $::env(LIB_FILES_SS) {
     lappend liberty_args -liberty $library
 }
 setundef -zero
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -D $::env(CLOCK_PERIOD) -constr $build/abc.constr {*}$liberty_args {*}$dont_use_args
+
+# Write the mapping script with the delay target
+set target $::env(ABC_DELAY_TARGET)
+set template [open $::env(FLOW_HOME)/scripts/abc_speed.script]
+set script [read $template]
+close $template
+regsub -all -line {^(&nf|upsize -c|dnsize -c)$} $script "\\1 -D $target" script
+set mapping [open $build/abc_speed.script w]
+puts -nonewline $mapping $script
+close $mapping
+
+# Keep SLVT out of mapping
+abc -script $build/abc_speed.script -constr $build/abc.constr {*}$liberty_args {*}$dont_use_args -dont_use *_ASAP7_75t_SL
 
 # Tie constants and buffer feedthroughs
 splitnets

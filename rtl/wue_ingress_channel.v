@@ -87,7 +87,7 @@ module wue_ingress_channel #(
     reg [3:0]       position;
     reg [3:0]       written;
     integer route;
-    integer count_lane;
+    integer lane_index;
     integer m;
     always @(*) begin
         written = 4'd0;
@@ -134,13 +134,19 @@ module wue_ingress_channel #(
             pending <= pending + {2'b00, reserve} - {4'b0000, pop};
             count <= count + {1'b0, written} - {4'b0000, pop};
             write_lane <= (next_lane_sum >= LANES) ? next_lane_sum[2:0] - LANES : next_lane_sum[2:0];
-            for (count_lane = 0; count_lane < LANES; count_lane = count_lane + 1) begin
-                if (lane_write[count_lane]) begin
-                    write_slot[2*count_lane +: 2] <= write_slot[2*count_lane +: 2] + 2'd1;
+
+            // Step the slot pointers with a fixed index per lane. Yosys writes a variable part-select
+            // target back as a select with a negative offset, which Verilator evaluates as offset zero.
+            for (lane_index = 0; lane_index < LANES; lane_index = lane_index + 1) begin
+                if (lane_write[lane_index]) begin
+                    write_slot[2*lane_index +: 2] <= write_slot[2*lane_index +: 2] + 2'd1;
+                end
+                if (pop && (read_lane == lane_index)) begin
+                    read_slot[2*lane_index +: 2] <= read_slot[2*lane_index +: 2] + 2'd1;
                 end
             end
+
             if (pop) begin
-                read_slot[2*read_lane +: 2] <= read_slot[2*read_lane +: 2] + 2'd1;
                 read_lane <= (read_lane == LANES - 1) ? 3'd0 : read_lane + 3'd1;
             end
             disp_valid <= pop;

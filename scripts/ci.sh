@@ -34,14 +34,15 @@ for level in wue_bank wue_ingress wue_top; do
         --out "build/ci/signoff-$level" -j "$threads"
 done
 
-# Flow of the bank through global placement
+# Flow of the bank through global placement, with its floorplan and scan check
 step "wue_bank-flow" make ci-flow THREADS="$threads"
 
-# Floorplan and scan targets on the placed bank
-step "wue_bank-floorplan" make check-floorplan LEVEL=wue_bank THREADS="$threads"
+# Synthesis of the other levels for their early checks
+step "wue_ingress-synth" make synth LEVEL=wue_ingress THREADS="$threads"
+step "wue_top-synth" make synth LEVEL=wue_top THREADS="$threads"
 
 # Early constraint checks at every level
-step "wue_bank-early" signoff run signoff/wue_bank.toml --early build/wue_bank/3_3_gpl.odb \
+step "wue_bank-early" signoff run signoff/wue_bank.toml --early build/wue_bank/4_1_global.odb \
     --out build/ci/early-wue_bank -j "$threads"
 step "wue_ingress-early" signoff run signoff/wue_ingress.toml --early build/wue_ingress/1_synth.v \
     --out build/ci/early-wue_ingress -j "$threads"

@@ -6,6 +6,24 @@ synth = "build/wue_bank/1_synth.v"
 odb = "build/wue_bank/6_final.odb"
 gds = "build/wue_bank/6_final.gds"
 
+# Partition port budgets: 60% of the period outside, see doc/flow.rst
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.6666]
+output_ns = [0.0, 0.6666]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["sdc/wue_bank.func.sdc"]

@@ -19,6 +19,19 @@ sdc = ["sdc/wue_top.shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]
 
+# Partitions hardened once and placed as blocks
+[[macro]]
+name = "wue_bank"
+lef = "build/wue_bank/views/wue_bank.lef"
+gds = "build/wue_bank/6_final.gds"
+lib = { slow = "build/wue_bank/views/wue_bank.SS.lib", typical = "build/wue_bank/views/wue_bank.TT.lib", fast = "build/wue_bank/views/wue_bank.FF.lib" }
+
+[[macro]]
+name = "wue_ingress"
+lef = "build/wue_ingress/views/wue_ingress.lef"
+gds = "build/wue_ingress/6_final.gds"
+lib = { slow = "build/wue_ingress/views/wue_ingress.SS.lib", typical = "build/wue_ingress/views/wue_ingress.TT.lib", fast = "build/wue_ingress/views/wue_ingress.FF.lib" }
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -8,6 +8,7 @@ module wue_tb;
     localparam APB_DEPTH = 8192;
     localparam LANE_DEPTH = 16384;
     localparam CONFIG_MAGIC = 32'h57554500;
+    localparam STALL_GAP = 11;
 
     // Link program operations
     localparam L_END = 0;
@@ -17,6 +18,8 @@ module wue_tb;
     localparam L_IDLE = 4;
     localparam L_LATENCY = 5;
     localparam L_GAP = 6;
+    localparam L_READY = 7;
+    localparam L_REPEAT = 8;
 
     // APB program operations
     localparam A_END = 0;
@@ -32,6 +35,7 @@ module wue_tb;
     localparam A_POLL_IRQ = 10;
     localparam A_READY = 11;
     localparam A_WAIT_BEATS = 12;
+    localparam A_IRQ_SEEN = 13;
 
     // Figure marks
     localparam M_BUSY_START = 1;
@@ -114,6 +118,7 @@ module wue_tb;
     integer apb_count = 0;
     integer lane_count [0:3];
     integer lane_index [0:3];
+    integer lane_update_cycle [0:3];
     integer ready_low_percent = 0;
     integer valid_gap_percent = 0;
 
@@ -130,6 +135,7 @@ module wue_tb;
     integer resets_running = 0;
     reg core_reset_window = 1'b1;
     reg apb_reset_window = 1'b1;
+    reg irq_seen = 1'b0;
 
     // Throughput and latency figures
     reg counting = 1'b0;
@@ -195,6 +201,7 @@ module wue_tb;
         for (int k = 0; k < 4; k++) begin
             lane_count[k] = config_words[3 + k];
             lane_index[k] = 0;
+            lane_update_cycle[k] = -1000;
         end
         ready_low_percent = config_words[7];
         valid_gap_percent = config_words[8];
@@ -360,27 +367,32 @@ module wue_tb;
         integer sync_resets;
         integer gap_percent;
         integer idle_cycles;
+        integer repeats;
         wait (checks_on);
         @(posedge clk);
         #0.05;
         gap_percent = valid_gap_percent;
         sync_resets = core_resets_started;
+        repeats = 1;
         while (link_pointer < link_count) begin
             entry = link_program[link_pointer];
             case (entry[191:184])
                 L_END: link_pointer = link_count;
                 L_BEAT, L_LATENCY: begin
-                    idle_cycles = entry[183:160];
-                    if (gap_percent > 0) begin
-                        while ($urandom_range(99) < gap_percent)
-                            idle_cycles = idle_cycles + 1;
+                    repeat (repeats) begin
+                        idle_cycles = entry[183:160];
+                        if (gap_percent > 0) begin
+                            while ($urandom_range(99) < gap_percent)
+                                idle_cycles = idle_cycles + 1;
+                        end
+                        repeat (idle_cycles) begin
+                            @(posedge clk);
+                            #0.05;
+                        end
+                        if (!(entry[130] && core_resets_started != sync_resets))
+                            offer_beat(entry, sync_resets);
                     end
-                    repeat (idle_cycles) begin
-                        @(posedge clk);
-                        #0.05;
-                    end
-                    if (!(entry[130] && core_resets_started != sync_resets))
-                        offer_beat(entry, sync_resets);
+                    repeats = 1;
                 end
                 L_SYNC: begin
                     link_sync = entry[183:160];
@@ -395,6 +407,8 @@ module wue_tb;
                     #0.05;
                 end
                 L_GAP: gap_percent = entry[183:160];
+                L_READY: ready_low_percent = entry[183:160];
+                L_REPEAT: repeats = entry[183:160];
                 default: fail($sformatf("bad link entry %0d", link_pointer));
             endcase
             link_pointer = link_pointer + 1;
@@ -533,6 +547,12 @@ module wue_tb;
                         fail($sformatf("APB entry %0d: irq %b, expected %b", apb_pointer, irq, data[0]));
                 end
                 A_READY: ready_low_percent = data;
+                A_IRQ_SEEN: begin
+                    if (argument != 0 && irq_seen !== data[0])
+                        fail($sformatf("APB entry %0d: irq %s since the last check", apb_pointer,
+                                       irq_seen ? "was high" : "stayed low"));
+                    irq_seen = 1'b0;
+                end
                 A_WAIT_BEATS: begin
                     tries = 0;
                     while (beats_accepted - beats_base < data && tries < argument) begin
@@ -561,7 +581,7 @@ module wue_tb;
     end
 
     // Lane checkers
-    // Expected records hold a compare mask in bits 95:48 and the lane in bits 47:0
+    // Expected records hold a compare mask in bits 95:49, a stall flag in bit 48 and the lane in bits 47:0
     function automatic [95:0] expected_item(input integer lane, input integer index);
         case (lane)
             0: expected_item = lane0_expected[index];
@@ -604,8 +624,13 @@ module wue_tb;
                         if ((got[47:1] & want[95:49]) !== (want[47:1] & want[95:49]))
                             fail($sformatf("lane %0d item %0d: got %s, expected %s",
                                            k, lane_index[k], decode_item(got), decode_item(want[47:0])));
+                        if (want[48] && cycle - lane_update_cycle[k] < STALL_GAP)
+                            fail($sformatf("lane %0d item %0d: left %0d cycles after the previous update, expected a stall of at least %0d",
+                                           k, lane_index[k], cycle - lane_update_cycle[k], STALL_GAP));
                         lane_index[k] = lane_index[k] + 1;
                     end
+                    if (!got[42])
+                        lane_update_cycle[k] = cycle;
                     if (latency_armed && latency_lane == k && !got[42]) begin
                         latency_armed = 1'b0;
                         if (latency_value < 0)
@@ -643,6 +668,8 @@ module wue_tb;
     end
 
     always @(negedge pclk) begin
+        if (checks_on && presetn && irq === 1'b1)
+            irq_seen = 1'b1;
         apb_low_cycles <= presetn ? 0 : apb_low_cycles + 1;
         if (checks_on && !presetn && apb_low_cycles >= 3 && apb_pready !== 1'b0)
             fail("apb_pready high during APB reset");
