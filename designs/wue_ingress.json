@@ -69,7 +69,9 @@
    "+test=special",
    "+test=backpressure",
    "+test=errors",
-   "+test=resets"
+   "+test=resets",
+   "+test=protocol",
+   "+test=interrupts"
   ],
   "instance": "dut.u_ingress"
  },

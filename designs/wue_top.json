@@ -74,13 +74,17 @@
    "+test=special",
    "+test=backpressure",
    "+test=errors",
-   "+test=resets"
+   "+test=resets",
+   "+test=protocol",
+   "+test=interrupts"
   ]
  },
  "spec": "doc/interface.rst",
  "model": "model/wue_model.py",
  "macros": [
-  "fakeregfile_128x64"
+  "fakeregfile_128x64",
+  "wue_bank",
+  "wue_ingress"
  ],
  "platform": "asap7",
  "flow": {

@@ -54,9 +54,36 @@ Ingress
 
 Top
   The core is as wide as the ingress, two banks and two 6.048 um channels.
-  The height makes the die a 3:2 rectangle, and the north strip takes what
-  the bank rows leave. The die grows if the strip would hold the top's own
-  cells at more than 50%.
+  The partitions take the two bank rows, with a 6.48 um channel between the
+  rows and another above the upper row, which is also the ingress column
+  and its channel. The height makes the die a 3:2 rectangle, and the north
+  strip takes what the partitions leave. The die grows if the strip would
+  hold the top's own cells at more than 50%.
+
+.. list-table:: Top outline from the partitions' sizes
+   :header-rows: 1
+
+   * - Size
+     - Derivation
+     - Value
+   * - core width
+     - 101.088 + 2 x 148.176 + 2 x 6.048 (ingress, banks, channels)
+     - 409.536 um
+   * - die width
+     - 409.536 + 2 x 2.16
+     - 413.856 um
+   * - partition rows
+     - 2 x 101.520 + 2 x 6.480
+     - 216.000 um
+   * - core height
+     - 413.856 / 1.5 - 2 x 2.16 = 271.584, rounded up to 2.16 um
+     - 272.160 um
+   * - north strip
+     - 272.160 - 216.000
+     - 56.160 um
+   * - die
+     - 413.856 x 276.480 um, aspect 1.497
+     - 114,423 um2
 
 .. list-table:: Sizes as built (first synthesis)
    :header-rows: 1
@@ -80,10 +107,18 @@ Top
      - 101.088 x 209.520 um
      - 53.8% at the floorplan, 63% placed
 
+   * - ``wue_top``
+     - 1,556 um2 (9,694 cells)
+     - 4 x 15,042.8 + 21,180.0 um2 (partitions)
+     - 409.536 x 272.160 um
+     - 413.856 x 276.480 um
+     - 74.4% with the partitions, 6.8% of the strip at the floorplan
+
 The bank is larger than the first estimate (about 112 x 74 um), because
 the synthesized bank has twice the estimated cells, and the ingress has four
-times its estimate. With both, the top's die comes to about 414 x 276 um,
-with a 56 um north strip.
+times its estimate. The top's die therefore comes to 414 x 276 um instead of
+the planned 272 x 181 um. The top's own cells fill little of the strip,
+because the 3:2 shape, not their area, sets its height.
 
 Bank
 ----
@@ -119,14 +154,63 @@ test, ``cfg_`` and ``sts_`` pins lie on the north edge, toward the strip.
 Top
 ---
 
+The top reads each partition from its views in ``build/LEVEL/views/``: an
+abstract LEF (``LEVEL.lef``) and a Liberty timing model for each corner
+(``LEVEL.SS.lib``, ``LEVEL.TT.lib``, ``LEVEL.FF.lib``). ``make views``
+writes them with ``flow/views.tcl`` from the partition's latest checkpoint
+(``VIEW_STAGE`` in ``flow/settings.mk``, now ``4_place``), each in an
+OpenROAD session of its own with one corner loaded and with the functional
+SDC read without its driving cell. A top stage rebuilds the views first
+when the partition's checkpoint has changed. Views written from a placed
+partition have ideal clocks and estimated wires, so every top figure that
+rests on them is an estimate.
+
 The ingress stands at the west core edge, and the banks stand east of it in
-two rows, all in ``R0``. A mirrored bank would turn its north pins away from
-the strip, so none is mirrored. The channels are 6.048 um between columns
-and 6.48 um between rows, within the 12 um limit, and the north strip lies
-above the upper row and the ingress. The gradient link sits on the west edge
-beside the ingress. Clocks, resets, test and APB pins sit on the west edge
-beside the strip, near the APB registers, and the egress link (``wout_``)
-runs along the north edge above the egress registers.
+two rows. Bank ``b`` stands in row ``b / 2`` and column ``b % 2``. Every
+partition is placed in ``R0``, because each mirror makes the top's wires
+longer. ``MY`` would move a bank's ``disp_`` pins to its east edge, away
+from the ingress, and put ``cfg_`` at the east end of its north pins, away
+from the APB registers. ``MX`` would turn the north pins of the lower row
+toward the south edge of the die. The east column's dispatch wires
+therefore cross the west bank on M6 and M7 (about 160 um from pin to pin),
+and the lower row's ``out_``, ``cfg_`` and ``sts_`` wires cross the upper
+bank (about 110 um). Both lie within the 250 um of the partition budget.
+
+.. list-table:: Channels as built
+   :header-rows: 1
+
+   * - Channel
+     - Width
+   * - ingress to ``u_bank0`` and ``u_bank2``
+     - 6.048 um
+   * - ``u_bank0`` to ``u_bank1``, ``u_bank2`` to ``u_bank3``
+     - 6.048 um
+   * - ``u_bank0`` to ``u_bank2``, ``u_bank1`` to ``u_bank3``
+     - 6.480 um
+   * - ingress and upper row to the strip
+     - 6.480 um
+
+The floorplan stage measures each partition against its nearest
+neighbours on the east and north, and stops if a channel is wider than
+12 um. The channels keep their rows for the repeaters that repair puts on
+wires between partitions. During global placement a partial blockage at
+10% density lies over every channel, so the top's own logic stays in the
+strip. The placement stage removes it before repair, together with the
+banks' hold room.
+
+Each gradient pin (``grad_``) is placed on M4 at the height of the ingress
+pin that it feeds, so the link crosses only the 2.16 um margin. Clocks,
+resets, test and APB pins lie on the west edge beside the strip. Note that
+the placer pulls the APB registers (``u_apb``) east of the ingress, toward
+the configuration logic, because their 10 ns paths give them no weight. A
+placement region that held them above the ingress made global placement
+diverge (GPL-0305), so they are left where the placer puts them.
+
+The egress link (``wout_``) lies on the north edge in two groups: lanes 0
+and 2 above the west bank column's ``out_`` pins and lanes 1 and 3 above
+the east column's, with ``wout_valid`` and ``wout_ready`` ahead of lane 0.
+Lane ``k`` is ``wout_data[48k+47:48k]`` and carries bank ``k``, so the
+egress registers of a lane sit between its bank and its pins.
 
 Power grid
 ----------
@@ -156,8 +240,10 @@ Power grid
 In a partition, the M5 straps cross the macros' M4 supply bars and are
 joined to them by a macro grid. At the top, a macro grid over each partition
 drops via stacks from the M8 straps onto the partition's M5 pins, so M6 and
-M7 stay free for signals apart from those stacks. The M8 to M9 cuts are
-spaced at 0.114 um, because the default via array breaks the kit's deck.
+M7 stay free for signals apart from those stacks. The cuts of the M5 to M8
+stacks are spaced at 0.08 um and the M8 to M9 cuts at 0.114 um, because
+pdngen's default arrays leave them closer than the kit's deck allows. The
+top's own M5 straps never cross a partition.
 The power grid stage fails if ``check_power_grid`` finds an unconnected
 shape on ``VDD`` or ``VSS``.
 
@@ -213,9 +299,16 @@ endpoints and unclocked registers.
      - -697 ns
      - 63%
      - 33 min (placement stage)
+   * - ``wue_top``
+     - +109 ps
+     - 0
+     - 7.1% of the strip
+     - 3 min (placement stage)
 
 These figures rest on ideal clocks and on the macro's typical view, so they
-are estimates.
+are estimates. The top's also rest on the partitions' placed views. Its
+worst path runs from ``wout_ready`` through the skid buffer's load enable
+to the 192 egress data registers.
 
 Checks
 ------

@@ -196,8 +196,10 @@ is in doc/floorplan.rst.
 Sizes
 -----
 
-The sizes below are the first synthesis's, in ASAP7 cells after mapping.
-The window size ``WINDOW_ENTRIES`` is set from them.
+The sizes below are the first synthesis's (``make synth``), in ASAP7 cells
+after mapping, with LVT flip-flops and no SLVT. ``WINDOW_ENTRIES`` stays at
+24: at 16, the smallest value allowed, the ingress still had 67,642 cells,
+so no window size brings it near its estimate.
 
 .. list-table::
    :header-rows: 1
@@ -205,12 +207,31 @@ The window size ``WINDOW_ENTRIES`` is set from them.
    * - Level
      - Estimate
      - First synthesis
+     - Flip-flops
+     - Main contents
    * - ingress
      - 21,000
-     - to be measured
+     - 88,581
+     - 9,167
+     - window sums and their 16 read ports, 11 FP32 adders, tag loop,
+       four dispatch queues of 20 items
    * - bank, each
      - 23,000
-     - to be measured
+     - 46,699
+     - 5,783
+     - 9 FP32 multipliers and 5 adders, 32-item output FIFO
    * - top's own
      - 9,000
-     - to be measured
+     - 9,694
+     - 2,532
+     - four 8-item lane buffers, APB registers, crossings
+
+The block therefore holds about 285,000 placed cells, not 122,000. The
+corrected sizes are the ones above. No function was padded or cut to reach
+them. The ingress is over its size bar (1.5 times the planned 42,000 cells),
+and the plan to bring it down is to reduce the read ports on the window's
+partial sums and the depth of the dispatch queues.
+
+The partition outlines follow from these sizes at the starting
+utilizations (doc/floorplan.rst): the bank is 148 x 102 um and the ingress
+101 x 210 um, against 112 x 74 um and 34 x 154 um in the first cut.

@@ -61,44 +61,43 @@ foreach bank $banks index {0 1 2 3} {
 }
 
 # Measure the channels
-# Each partition is measured to its nearest neighbour on the east and on the north, and a partition
+# Each partition is measured to its nearest neighbours on the east and on the north, and a partition
 # with none on the north is measured to the strip.
 set partitions [concat [list $ingress] $banks]
+set channels {}
 set channel_errors 0
 foreach first $partitions {
     set a [$first getBBox]
-    set east ""
-    set north ""
-    set north_name strip
+    set facing {}
     foreach second $partitions {
         set b [$second getBBox]
         if {[$b xMin] >= [$a xMax] && [$b yMin] < [$a yMax] && [$a yMin] < [$b yMax]} {
-            set gap [expr {([$b xMin] - [$a xMax]) / double($dbu)}]
-            if {$east == "" || $gap < $east} {
-                set east $gap
-                set east_name [$second getName]
-            }
+            lappend facing [list east [expr {[$b xMin] - [$a xMax]}] [$second getName] \
+                [list [$a xMax] [expr {max([$a yMin], [$b yMin])}] [$b xMin] [expr {min([$a yMax], [$b yMax])}]]]
         }
         if {[$b yMin] >= [$a yMax] && [$b xMin] < [$a xMax] && [$a xMin] < [$b xMax]} {
-            set gap [expr {([$b yMin] - [$a yMax]) / double($dbu)}]
-            if {$north == "" || $gap < $north} {
-                set north $gap
-                set north_name [$second getName]
-            }
+            lappend facing [list north [expr {[$b yMin] - [$a yMax]}] [$second getName] \
+                [list [expr {max([$a xMin], [$b xMin])}] [$a yMax] [expr {min([$a xMax], [$b xMax])}] [$b yMin]]]
         }
     }
-    if {$north == ""} {
-        set north [expr {$strip_low - [$a yMax] / double($dbu)}]
+    if {[lsearch -index 0 $facing north] < 0} {
+        set strip_edge [expr {round($strip_low * $dbu)}]
+        lappend facing [list north [expr {$strip_edge - [$a yMax]}] strip [list [$a xMin] [$a yMax] [$a xMax] $strip_edge]]
     }
-    set pairs [list $north_name $north]
-    if {$east != ""} {
-        lappend pairs $east_name $east
-    }
-    foreach {name gap} $pairs {
-        puts [format "floorplan: channel %s to %s %.3f um" [$first getName] $name $gap]
-        if {$gap > $channel_limit} {
-            puts [format "floorplan: FAIL channel %s to %s is wider than %.1f um" [$first getName] $name $channel_limit]
-            incr channel_errors
+    foreach side {north east} {
+        set sided [lsort -integer -index 1 [lsearch -all -inline -index 0 $facing $side]]
+        foreach entry $sided {
+            lassign $entry side gap name box
+            if {$gap > [lindex $sided 0 1]} {
+                continue
+            }
+            lappend channels $box
+            set gap [expr {$gap / double($dbu)}]
+            puts [format "floorplan: channel %s to %s %.3f um" [$first getName] $name $gap]
+            if {$gap > $channel_limit} {
+                puts [format "floorplan: FAIL channel %s to %s is wider than %.1f um" [$first getName] $name $channel_limit]
+                incr channel_errors
+            }
         }
     }
 }
@@ -106,16 +105,13 @@ if {$channel_errors > 0} {
     error "floorplan: $channel_errors channels over $channel_limit um"
 }
 
-# Keep the top's cells in the north strip
-# The rows under the strip are removed, so the channels carry wires only and taps go to the strip alone.
-set removed 0
-foreach row [$block getRows] {
-    if {[[$row getBBox] yMin] < round($strip_low * $dbu)} {
-        odb::dbRow_destroy $row
-        incr removed
-    }
+# Keep the top's own logic out of the channels during global placement
+# The channel rows stay for the repeaters that repair inserts on wires between partitions. The
+# placement stage removes these partial blockages before repair, as it does the banks' hold room.
+foreach box $channels {
+    set blockage [odb::dbBlockage_create $block {*}$box]
+    $blockage setMaxDensity 10
 }
-puts "floorplan: $removed rows under the strip removed"
 
 # Place each gradient pin level with its ingress pin
 # The link passes straight into the ingress, so each wire crosses only the core margin on M4.

@@ -33,13 +33,14 @@ if {$level != "wue_top"} {
     add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.0
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
-    add_pdn_connect -grid core -layers {M5 M8}
-    # Space the M8 to M9 cuts to the deck's pitch, which pdngen's default array breaks.
-    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+    # Space the stacked V5 to V7 cuts at 80 nm and the V8 cuts at 114 nm. pdngen's default arrays
+    # leave them closer than the kit's deck allows, although the technology LEF accepts them.
+    add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08}
+    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
     # Drop via stacks from M8 onto the partitions' M5 pins
     define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {wue_bank wue_ingress}
-    add_pdn_connect -grid partitions -layers {M5 M8}
+    add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.08 0.08}
 }
 
 pdngen

@@ -69,6 +69,9 @@ views: $(VIEW_FILES)
 $(STAMPS)/views_LEF: $(VIEW_SOURCE) FORCE
 	@$(STAMP) $@ -v "VIEW_STAGE=$(VIEW_STAGE)" flow/views.tcl $(VIEW_SOURCE)
 
+# Keep the corner stamps, which make would otherwise delete as intermediate files
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(STAMPS)/views_$(corner))
+
 $(STAMPS)/views_%: $(VIEW_SOURCE) FORCE
 	@$(STAMP) $@ -v "VIEW_STAGE=$(VIEW_STAGE)" flow/views.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(VIEW_SOURCE)
 

@@ -101,15 +101,27 @@ foreach index $chains {
     set end_target [expr {[dict exists $scan_outputs $index] ? [dict get $scan_outputs $index] : "NULL"}]
     set end_kind port
     set chain_clock ""
-    foreach iterm [$start_net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
-            set end_target $iterm
-            set end_kind partition
-            set chain_clock [clock_source [[$inst findITerm clk] getNet]]
-            lappend served $chain_clock
+    set repeaters {}
+    set nets [list $start_net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
+                set end_target $iterm
+                set end_kind partition
+                set chain_clock [clock_source [[$inst findITerm clk] getNet]]
+                lappend served $chain_clock
+            } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                lappend repeaters $inst
+                lappend nets [[$inst findITerm Y] getNet]
+            }
         }
     }
+    dict set chain_repeaters $index $repeaters
     if {$end_target == "NULL"} {
         error "scan stitching: chain $index has neither scan_out\[$index\] nor a partition to end in"
     }
@@ -210,8 +222,17 @@ foreach index $chains {
     }
 
     # Hand the chain output to the port or partition pin
+    # Repair may already have buffered the wire from scan_in to the partition. Those buffers drive
+    # nothing once the partition pin moves to the chain, so they are removed, last first.
     if {[dict get $chain_end_kind $index] == "partition"} {
         $end_target connect $net
+        foreach inst [lreverse [dict get $chain_repeaters $index]] {
+            set output_net [[$inst findITerm Y] getNet]
+            if {$output_net != "NULL" && [llength [$output_net getITerms]] == 1 && [llength [$output_net getBTerms]] == 0} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output_net
+            }
+        }
     } else {
         set old_net [$end_target getNet]
         $end_target disconnect

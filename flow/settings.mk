@@ -43,13 +43,10 @@ BLOCKS_wue_top = wue_ingress wue_bank
 
 # Synthesis
 CLOCK_PERIOD = 1111
-# Map every path for this delay and not only the worst one. Without a target
-# the mapper recovers area up to the depth of the slowest cone of the level.
-# The period less uncertainty (33), scan flop clock to output and setup
-# (110) and late derate leaves about 920 ps, and placed wires take about a
-# sixth of that.
-ABC_DELAY_TARGET = 780
-export ABC_DELAY_TARGET
+# Modules mapped apart from the rest of their level. In the ingress the tag
+# loop and the window's read multiplexer are far deeper than an FP32 adder,
+# and mapped together they would leave the adders with as much depth.
+SYNTH_MAP_APART_wue_ingress = wue_ingress_window_tag wue_fp32_add
 # Gate only enables of four or more flip-flops, because a smaller group
 # saves less than its clock gate costs in area and tree balance.
 CLOCK_GATE_MIN_FLOPS = 4
@@ -75,6 +72,8 @@ BLOCK_LIBS_SS = $(call block_libs,SS)
 BLOCK_LIBS_TT = $(call block_libs,TT)
 BLOCK_LIBS_FF = $(call block_libs,FF)
 SYNTH_BLACKBOXES = $(SYNTH_BLACKBOXES_$(LEVEL))
+SYNTH_MAP_APART = $(SYNTH_MAP_APART_$(LEVEL))
+export SYNTH_MAP_APART
 UTILIZATION = $(UTILIZATION_$(LEVEL))
 DIE_AREA = $(DIE_AREA_$(LEVEL))
 TOP_LAYER = $(TOP_LAYER_$(LEVEL))

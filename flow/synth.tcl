@@ -19,8 +19,20 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 }
 
 # Read the RTL
-read_slang --top $level {*}$rtl_files
+set apart $::env(SYNTH_MAP_APART)
+if {[llength $apart] > 0} {
+    read_slang --top $level --best-effort-hierarchy {*}$rtl_files
+} else {
+    read_slang --top $level {*}$rtl_files
+}
 hierarchy -check -top $level
+
+# Keep some modules whole until they are mapped
+# The mapper recovers area on every path of a module up to the depth of its
+# slowest cone, so these are mapped apart from the deep loops around them.
+foreach module $apart {
+    setattr -mod -set keep_hierarchy 1 "$module\$*"
+}
 
 # Elaborate, flatten and map to generic gates. Registers stay out of
 # memory read ports so that they keep their RTL names.
@@ -42,7 +54,7 @@ set flop_library [lsearch -inline -glob $::env(LIB_FILES_SS) *_SEQ_*]
 dfflibmap -liberty $flop_library {*}$dont_use_args
 opt
 
-# Map logic for delay
+# Map logic for delay at the clock period
 set tag [string map {VT ""} [lindex $::env(VT_LIST) 0]]
 set constraints [open $build/abc.constr w]
 puts $constraints "set_driving_cell BUFx2_ASAP7_75t_$tag"
@@ -54,18 +66,12 @@ foreach library $::env(LIB_FILES_SS) {
 }
 setundef -zero
 
-# Write the mapping script with the delay target
-set target $::env(ABC_DELAY_TARGET)
-set template [open $::env(FLOW_HOME)/scripts/abc_speed.script]
-set script [read $template]
-close $template
-regsub -all -line {^(&nf|upsize -c|dnsize -c)$} $script "\\1 -D $target" script
-set mapping [open $build/abc_speed.script w]
-puts -nonewline $mapping $script
-close $mapping
-
 # Keep SLVT out of mapping
-abc -script $build/abc_speed.script -constr $build/abc.constr {*}$liberty_args {*}$dont_use_args -dont_use *_ASAP7_75t_SL
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -D $::env(CLOCK_PERIOD) -constr $build/abc.constr {*}$liberty_args {*}$dont_use_args -dont_use *_ASAP7_75t_SL
+
+# Flatten the mapped modules
+setattr -mod -unset keep_hierarchy
+flatten
 
 # Tie constants and buffer feedthroughs
 splitnets

@@ -40,5 +40,23 @@ set_clock_latency -source 0 [all_clocks]
 
 # Write the timing model
 write_timing_model -library_name ${level}_$view -cell_name $level $view_dir/$level.$view.lib.new
+
+# Zero the clock tree path of a partition without a tree
+# write_timing_model times the untreed clock net as propagated (9 ns in the ingress at SS), and the top
+# then moves every output arc by that much. The arcs themselves are timed with the ideal clock.
+if {[string match 4_* $stage]} {
+    set file [open $view_dir/$level.$view.lib.new]
+    set text [read $file]
+    close $file
+    set count [regsub -all {(timing_type : (min|max)_clock_tree_path;\s+cell_rise\(scalar\) \{\s+values\(")[-0-9.]+("\);\s+\}\s+cell_fall\(scalar\) \{\s+values\(")[-0-9.]+} \
+        $text {\10.00000\30.00000} text]
+    if {$count == 0} {
+        error "views: no clock tree path found in the $view model"
+    }
+    set file [open $view_dir/$level.$view.lib.new w]
+    puts -nonewline $file $text
+    close $file
+    puts "views: $count clock tree paths zeroed, because $stage has no clock tree"
+}
 file rename -force $view_dir/$level.$view.lib.new $view_dir/$level.$view.lib
 puts "views: $level $view timing model from $stage.odb"

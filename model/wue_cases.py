@@ -1,5 +1,6 @@
 # Parotia-WUE testbench case generator
 
+import itertools
 import os
 import random
 import struct
@@ -42,9 +43,9 @@ PAIR_ERROR = 2
 CORE_RESET = 4
 
 # Program operations, as the testbench decodes them
-L_END, L_BEAT, L_SYNC, L_MARK, L_IDLE, L_LATENCY, L_GAP = range(7)
+L_END, L_BEAT, L_SYNC, L_MARK, L_IDLE, L_LATENCY, L_GAP, L_READY, L_REPEAT = range(9)
 (A_END, A_WRITE, A_READ, A_POLL, A_WAIT, A_SYNC, A_CORE_RESET, A_APB_RESET,
- A_WAIT_RESETS, A_CHECK_BEATS, A_POLL_IRQ, A_READY, A_WAIT_BEATS) = range(13)
+ A_WAIT_RESETS, A_CHECK_BEATS, A_POLL_IRQ, A_READY, A_WAIT_BEATS, A_IRQ_SEEN) = range(14)
 M_BUSY_START, M_BUSY_END, M_HOT_START, M_HOT_END, M_RANDOM_START, M_RANDOM_END, \
     M_IDLE_START, M_IDLE_END = range(1, 9)
 
@@ -54,6 +55,7 @@ ORDER_MASK = FULL_MASK & ~(((1 << 32) - 1) << 10) & ~(0xF << 44)
 
 CORE_RESET_CYCLES = 48
 APB_RESET_CYCLES = 4
+COMMIT_SWEEP = 120
 
 
 def f32(value):
@@ -102,6 +104,7 @@ class Run:
         self.valid_gap = valid_gap
         self.sync_id = 0
         self.lane_masks = {}
+        self.lane_stalls = {bank: set() for bank in range(4)}
         self.ctrl = 0
         self.core_resets = 0
         self.link_cycles = 0
@@ -129,6 +132,17 @@ class Run:
 
     def gap_percent(self, percent):
         self.link.append((L_GAP << 184) | (percent << 160))
+
+    def link_ready(self, percent):
+        # Set the egress backpressure from the link program, exact to the clk cycle
+        self.link.append((L_READY << 184) | (percent << 160))
+
+    def repeat_beat(self, count, pairs, last=False):
+        self.link.append((L_REPEAT << 184) | (count << 160))
+        self.beat(pairs, last=last, model=False)
+        self.link_cycles += count - 1
+        for index in range(count):
+            self.engine.beat(pairs, last and index == count - 1)
 
     def sync(self):
         self.sync_id += 1
@@ -170,6 +184,10 @@ class Run:
 
     def ready_percent(self, percent):
         self.apb_entry(A_READY, data=percent)
+
+    def irq_seen(self, expected=None):
+        # Check whether irq was high at any pclk edge since the last call, then start over
+        self.apb_entry(A_IRQ_SEEN, data=int(bool(expected)), argument=int(expected is not None))
 
     def set_ctrl(self, value):
         self.ctrl = value
@@ -235,6 +253,14 @@ class Run:
 
     # Lanes
 
+    def expect_stall(self, bank, first_item):
+        # The second update of the bank from first_item on must leave after a tracker stall
+        self.engine.flush()
+        updates = [i for i in range(first_item, len(self.engine.lanes[bank]))
+                   if not isinstance(self.engine.lanes[bank][i], tuple)
+                   and not (self.engine.lanes[bank][i] >> 42) & 1]
+        self.lane_stalls[bank].add(updates[1])
+
     def skip_lanes_until_reset(self):
         # Items of this stretch are lost in the reset, so the lanes take any item until the reset ends
         self.engine.flush()
@@ -288,7 +314,8 @@ class Run:
                         handle.write("%024x\n" % (item[1] << 1))
                         continue
                     item_mask = mask.get(index, FULL_MASK)
-                    handle.write("%024x\n" % ((item_mask << 48) | item))
+                    stall = int(index in self.lane_stalls[bank])
+                    handle.write("%024x\n" % (((item_mask & ~1) << 48) | (stall << 48) | item))
             counts.append(len(items))
         if watchdog is None:
             watchdog = 3 * max(self.link_cycles, self.apb_cycles) + 50000
@@ -473,6 +500,32 @@ def window():
     run.halt_and_drain()
     for row in [300, 301, 302, 303, 100, 7, 1, 32]:
         run.row_check(row)
+
+    # Hits on a full window from every pair position, beat after beat
+    run.commit_ahead()
+    run.resume()
+    run.sync()
+    run.commit_step(run.engine.commits, wait=False)
+    for index in range(120):
+        run.beat([pair(run.random.randrange(26), g()) for _ in range(4)], last=index == 119)
+
+    # Four new rows, then the same rows in other pair orders in the next beats
+    orders = list(itertools.permutations(range(4)))
+    for group in range(80):
+        group_rows = [(4 * group + 29 * k) % 128 for k in range(4)]
+        run.beat([pair(row, g()) for row in group_rows])
+        for index in range(3):
+            order = orders[(3 * group + index) % 24]
+            run.beat([pair(group_rows[order[k]], g()) for k in range(4)], last=group == 79 and index == 2)
+
+    # Merged sums below the normal range become zeros
+    run.beat([pair(40, 0x00C0), pair(40, 0x8080), pair(41, 0x0100), pair(41, 0x80FF)])
+    run.beat([pair(42, 0x8100), pair(42, 0x00FF), pair(40, 0x0080), no_pair()], last=True)
+    run.wait_commit()
+    run.sync()
+    run.halt_and_drain()
+    for row in [0, 9, 25, 40, 41, 42]:
+        run.row_check(row)
     run.write_files()
 
 
@@ -615,6 +668,70 @@ def steps_run():
     run.check_steps()
     for row in range(0, 32, 3):
         run.row_check(row)
+
+    # A row read sent as the link resumes is refused or dropped, and the row registers keep their values
+    for delay in range(4):
+        run.halt_and_drain()
+        run.write(ROW_INDEX, 9)
+        run.write(ROW_WEIGHT, 0x12345678 + delay)
+        run.write(ROW_MOMENTS, 0x9ABCDEF0)
+        run.resume()
+        if delay:
+            run.wait(delay)
+        run.write(ROW_CMD, 1, ignore=True)
+        run.poll(STATUS, ROW_ERROR, ROW_ERROR | ROW_BUSY)
+        run.read(ROW_WEIGHT, 0x12345678 + delay)
+        run.read(ROW_MOMENTS, 0x9ABCDEF0)
+
+    # Row registers are refused while a row read is under way
+    run.halt_and_drain()
+    run.write(ROW_INDEX, 9)
+    run.write(ROW_CMD, 1)
+    run.write(ROW_WEIGHT, 0x0BADF00D, error=True)
+    run.write(ROW_INDEX, 10, error=True)
+    run.poll(STATUS, 0, ROW_BUSY, tries=20)
+    value = run.engine.row_read(9)
+    run.read(ROW_INDEX, 9)
+    run.read(ROW_WEIGHT, value >> 32)
+    run.read(ROW_MOMENTS, value & 0xFFFFFFFF)
+
+    # Commits two steps ahead against one bank that the egress holds back
+    run.load_rows(range(32, 128))
+    for bank in range(4):
+        run.commit_ahead()
+        run.resume()
+        ahead = step_params(run.engine.commits)
+        for address, value in zip(PARAMS, ahead):
+            run.write(address, value)
+        run.sync()
+        run.link_ready(100)
+        for index in range(8):
+            run.beat([pair(4 * ((4 * index + k) % 26) + bank, g()) for k in range(4)], last=index == 7)
+        for index in range(6):
+            run.beat([pair(4 * ((4 * index + k + 3) % 26) + bank, g()) for k in range(4)], last=index == 5)
+        run.beat([pair(4 * k + (bank + 1 + k) % 4, g()) for k in range(4)], last=True)
+        run.beat([pair(4 * k + bank, g()) for k in range(4)], last=True)
+
+        # Load the next commit while the bank still holds the following step
+        run.write(COMMIT, 1)
+        run.engine.commit(ahead)
+        run.read(STATUS, COMMIT_PENDING, COMMIT_PENDING)
+        run.wait(50)
+        run.ready_percent(95)
+        run.wait_commit()
+        ahead = step_params(run.engine.commits)
+        for address, value in zip(PARAMS, ahead):
+            run.write(address, value)
+        run.write(COMMIT, 1)
+        run.engine.commit(ahead)
+        run.read(STATUS, COMMIT_PENDING, COMMIT_PENDING)
+        run.ready_percent(0)
+        run.wait_commit()
+        run.sync()
+        run.halt_and_drain()
+        run.check_steps()
+    for row in range(0, 104, 9):
+        run.row_check(row)
     run.write_files()
 
 
@@ -667,6 +784,34 @@ def special_run():
     run.halt_and_drain()
     run.check_steps()
     for row in list(range(0, 21)) + [32, 33, 47]:
+        run.row_check(row)
+
+    # Rows at both ends of every macro, written and read back
+    macro_rows = [4 * (128 * macro + offset) + bank
+                  for macro in range(4) for offset in (0, 1, 126, 127) for bank in range(4)]
+    for row in macro_rows:
+        run.row_write(row, 0)
+        run.row_check(row)
+
+    # Parameters that pass the merged gradient and the reciprocal square root through to the weight
+    passing = [f32(1.0), 0, 0, f32(1.0), 0, f32(1.0)]
+    scaled = [f32(2.0 ** -10), 0, 0, f32(1.0), f32(1.0), f32(2.0 ** -40)]
+    run.commit(passing)
+    run.commit(scaled)
+    run.resume()
+    run.sync()
+    for number in range(2):
+        step_rows = [row for row in macro_rows if (row >> 2) % 128 in ((0, 127), (1, 126))[number]]
+        for index in range(48):
+            pairs = []
+            for _ in range(4):
+                gradient = bf16(run.random.gauss(0.0, 1.0) * 2.0 ** run.random.randint(-12, 4))
+                pairs.append(pair(run.random.choice(step_rows), gradient))
+            run.beat(pairs, last=index == 47)
+    run.sync()
+    run.halt_and_drain()
+    run.check_steps()
+    for row in macro_rows:
         run.row_check(row)
     run.write_files()
 
@@ -995,6 +1140,248 @@ def resets_run():
     run.write_files()
 
 
+def protocol_run():
+    run = Run("protocol", 11)
+    rows = list(range(64))
+    start(run, rows)
+    g = run.gradient
+
+    def one_beat_step(step_rows, last=True):
+        run.beat([pair(row, g()) for row in step_rows] + [no_pair()] * (4 - len(step_rows)), last=last)
+
+    def settle():
+        run.sync()
+        run.halt_and_drain()
+        run.check_steps()
+
+    def ready_after_core_reset():
+        run.model_core_reset()
+        run.poll(STATUS, CORE_READY, CORE_READY | COMMIT_PENDING | ROW_BUSY)
+        run.poll(STEP_COUNT, 0, 0xFFFF)
+        run.write(IRQ_STATUS, 0x7)
+
+    run.commit_step(0)
+    run.commit_step(1)
+    run.resume()
+    run.sync()
+    one_beat_step(run.random.sample(rows, 4))
+    one_beat_step(run.random.sample(rows, 4))
+    settle()
+
+    # APB reset, then a core reset as the APB side leaves reset
+    for number, delay in enumerate(range(30, 131, 10)):
+        run.commit(step_params(5))
+        run.commit(step_params(6))
+        if number % 2:
+            run.commit(step_params(7), wait=False)
+        run.apb_reset()
+        run.core_reset(delay=delay)
+        run.wait_resets()
+        run.ctrl = 0
+        ready_after_core_reset()
+        run.sync()
+        step_rows = run.random.sample(rows, 4)
+        one_beat_step(step_rows[:2], last=False)
+        one_beat_step(step_rows[2:])
+        run.wait(30)
+        run.check_beats(0)
+        run.commit_step(0)
+        run.wait_beats(2)
+        run.commit_step(1)
+        run.sync()
+        one_beat_step(step_rows)
+        settle()
+
+    # Full window of one step, then four new rows with grad_last
+    run.commit_ahead()
+    run.resume()
+    run.sync()
+    for number in range(2):
+        base = 28 * number
+        for index in range(6):
+            run.beat([pair((base + 4 * index + k) % 64, g()) for k in range(4)])
+        run.beat([pair((base + 24 + k) % 64, g()) for k in range(4)], last=True)
+    settle()
+
+    # The same with single pairs and the egress stopped, so that ended steps stay in the window
+    run.commit_ahead()
+    run.resume()
+    run.sync()
+    run.link_ready(100)
+    for number in range(3):
+        base = 20 * number
+        for index in range(24):
+            run.beat([no_pair(), pair((base + index) % 64, g()), no_pair(), no_pair()])
+        run.beat([pair((base + 24 + k) % 64, g()) for k in range(4)], last=True)
+    run.commit_step(run.engine.commits, wait=False)
+    run.wait(300)
+    run.ready_percent(0)
+    run.wait_commit()
+    settle()
+
+    # Core reset in every cycle from a commit write to the acknowledge
+    run.resume()
+    for delay in range(COMMIT_SWEEP):
+        for address, value in zip(PARAMS, step_params(7)):
+            run.write(address, value)
+        run.core_reset(delay=delay)
+        run.write(COMMIT, 1, ignore=True)
+        run.wait_resets()
+        run.model_core_reset()
+        run.poll(STATUS, 0, COMMIT_PENDING)
+        for address, value in zip(PARAMS, step_params(0)):
+            run.write(address, value)
+        run.poll(STATUS, CORE_READY, CORE_READY)
+        run.write(COMMIT, 1)
+        run.engine.commit(step_params(0))
+        run.wait_commit()
+        run.sync()
+        one_beat_step(run.random.sample(rows, 1 + delay % 4))
+        run.sync()
+        run.check_steps()
+        run.write(IRQ_STATUS, 0x7)
+
+    # Commits 0, 1 and 2 back to back with step 0 a single beat
+    for variant in range(10):
+        run.core_reset()
+        run.wait_resets()
+        ready_after_core_reset()
+        run.resume()
+        run.commit_step(0)
+        run.commit_step(1)
+        step_rows = [1] if variant % 2 == 0 else [8, 1, 2, 3]
+        if variant < 2:
+            run.commit_step(2, wait=False)
+            run.read(STATUS, COMMIT_PENDING, COMMIT_PENDING)
+            run.wait(100)
+            run.read(STATUS, COMMIT_PENDING, COMMIT_PENDING)
+            run.write(COMMIT, 1, error=True)
+            run.sync()
+            one_beat_step(step_rows)
+        else:
+            for address, value in zip(PARAMS, step_params(2)):
+                run.write(address, value)
+            run.sync()
+            run.write(COMMIT, 1)
+            run.engine.commit(step_params(2))
+            run.idle(1 + 4 * (variant - 2))
+            one_beat_step(step_rows)
+        run.wait_commit()
+        run.sync()
+        one_beat_step(step_rows)
+        one_beat_step(step_rows)
+        settle()
+
+    # One row twice in a row on one bank, across a step boundary and after an eviction
+    row = 22
+    bank = row & 3
+    run.commit_ahead()
+    run.resume()
+    run.sync()
+    run.commit_step(run.engine.commits, wait=False)
+    run.engine.flush()
+    first = len(run.engine.lanes[bank])
+    one_beat_step([row])
+    one_beat_step([row])
+    run.expect_stall(bank, first)
+    first = len(run.engine.lanes[bank])
+    one_beat_step([row], last=False)
+    for index in range(8):
+        run.beat([pair(4 * index + other, g()) for other in (0, 1, 3)] + [no_pair()])
+    one_beat_step([row])
+    run.expect_stall(bank, first)
+    run.wait_commit()
+    settle()
+    for row in [1, 2, 3, 8, 22] + rows[::7]:
+        run.row_check(row)
+    run.write_files()
+
+
+def interrupts_run():
+    run = Run("interrupts", 12)
+    rows = list(range(32))
+    start(run, rows)
+    g = run.gradient
+    run.commit_step(0)
+    run.commit_step(1)
+    run.resume()
+
+    # Step done and a pair error at the same time, with the egress released against the beat
+    for offset in range(-40, 41, 2):
+        run.sync()
+        run.link_ready(100)
+        run.beat([pair(row, g()) for row in run.random.sample(rows, 4)], last=True)
+        run.idle(80)
+        bad = [pair(run.random.choice(rows), g(), reserved=1 + offset % 15), pair(run.random.choice(rows), g()),
+               no_pair(), no_pair()]
+        if offset >= 0:
+            run.link_ready(0)
+            if offset:
+                run.idle(offset)
+            run.beat(bad)
+        else:
+            run.beat(bad)
+            run.idle(-offset)
+            run.link_ready(0)
+        run.sync()
+        run.wait(40)
+        run.read(IRQ_STATUS, STEP_DONE | PAIR_ERROR, STEP_DONE | PAIR_ERROR)
+        run.write(IRQ_STATUS, STEP_DONE | PAIR_ERROR)
+        run.read(IRQ_STATUS, 0, STEP_DONE | PAIR_ERROR)
+        run.commit_step(run.engine.commits)
+    run.sync()
+    run.beat([no_pair()] * 4, last=True)
+    run.sync()
+    run.check_steps()
+    run.poll(ERROR_COUNT, run.engine.errors, 0xFFFF)
+
+    # Clear of STEP_DONE swept over the pclk cycle in which the step is done
+    run.set_ctrl(STEP_IRQ_EN)
+    run.write(IRQ_STATUS, 0x7)
+    for wait_cycles in range(26):
+        run.commit_step(run.engine.commits)
+        run.sync()
+        run.link_ready(100)
+        run.beat([pair(row, g()) for row in run.random.sample(rows, 1 + wait_cycles % 4)], last=True)
+        run.sync()
+        run.wait(10)
+        run.irq_seen()
+        run.ready_percent(0)
+        if wait_cycles:
+            run.wait(wait_cycles)
+        run.write(IRQ_STATUS, STEP_DONE)
+        run.wait(40)
+        run.irq_seen(True)
+        run.write(IRQ_STATUS, STEP_DONE)
+        run.read(IRQ_STATUS, 0, STEP_DONE)
+    run.check_steps()
+
+    # ERROR_COUNT counts up to 0xFFFF and stays there
+    run.set_ctrl(ERROR_IRQ_EN)
+    run.commit_step(run.engine.commits)
+    bad = [pair(row, g(), reserved=reserved) for row, reserved in zip(rows, (1, 2, 4, 8))]
+    for target in (0x8000, 0xFFFC, 0x10020):
+        run.sync()
+        run.repeat_beat((target - run.engine.errors) // 4, bad)
+        run.sync()
+        run.poll(ERROR_COUNT, run.engine.errors, 0xFFFF)
+        run.poll_irq(1)
+    run.sync()
+    run.beat([pair(5, g())] + [no_pair()] * 3, last=True)
+    run.sync()
+    run.halt_and_drain()
+    run.check_steps()
+    run.read(ERROR_COUNT, 0xFFFF, 0xFFFF)
+    run.core_reset()
+    run.wait_resets()
+    run.model_core_reset()
+    run.poll(STATUS, CORE_READY, CORE_READY)
+    run.poll(ERROR_COUNT, 0, 0xFFFF)
+    for row in rows[::5]:
+        run.row_check(row)
+    run.write_files()
+
+
 def main():
     workload()
     hot()
@@ -1006,6 +1393,8 @@ def main():
     backpressure_run()
     errors_run()
     resets_run()
+    protocol_run()
+    interrupts_run()
 
 
 if __name__ == "__main__":

@@ -8,6 +8,9 @@ module wue_tb;
     localparam APB_DEPTH = 8192;
     localparam LANE_DEPTH = 16384;
     localparam CONFIG_MAGIC = 32'h57554500;
+
+    // The second of two updates of one row must leave at least this many cycles after the first.
+    // Only the 22-cycle capture-to-write latency is specified, so half of it stands for the stall.
     localparam STALL_GAP = 11;
 
     // Link program operations
@@ -548,9 +551,12 @@ module wue_tb;
                 end
                 A_READY: ready_low_percent = data;
                 A_IRQ_SEEN: begin
-                    if (argument != 0 && irq_seen !== data[0])
-                        fail($sformatf("APB entry %0d: irq %s since the last check", apb_pointer,
-                                       irq_seen ? "was high" : "stayed low"));
+                    if (argument != 0 && irq_seen !== data[0]) begin
+                        if (irq_seen)
+                            fail($sformatf("APB entry %0d: irq was high since the last check", apb_pointer));
+                        else
+                            fail($sformatf("APB entry %0d: irq stayed low since the last check", apb_pointer));
+                    end
                     irq_seen = 1'b0;
                 end
                 A_WAIT_BEATS: begin

@@ -4,10 +4,10 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/tb
+build=${BENCH_DIR:-build/tb}
 models=${BENCH_MODELS:-tests/models/ICGx1_ASAP7_75t_R.v}
 sources=${BENCH_SOURCES:-"rtl/*.v rtl/models/fakeregfile_128x64.v"}
-runs=${BENCH_RUNS:-"workload hot random window bursts steps special backpressure errors resets"}
+runs=${BENCH_RUNS:-"workload hot random window bursts steps special backpressure errors resets protocol interrupts"}
 mkdir -p "$build"
 
 # Check the clock gate cell model

@@ -137,6 +137,29 @@ class Window(unittest.TestCase):
         self.engine.flush()
         self.assertEqual(self.engine.lanes[0], [wm.lane_marker(0, 0)])
 
+    def test_error_count_saturates(self):
+        dropped = [(1, 1, 8, 0x3F80)] * 4
+        for _ in range(16400):
+            self.engine.beat(dropped, False)
+        self.assertEqual(self.engine.errors, 0xFFFF)
+
+    def test_full_window_takes_last_beat(self):
+        for row in range(24):
+            self.engine.beat([(1, 0, row, 0x3F80)] + [(0, 0, 0, 0)] * 3, False)
+        self.engine.beat([(1, 0, 24 + k, 0x3F80) for k in range(4)], True)
+        self.assertEqual(self.engine.step, 1)
+        self.assertEqual(sum(len(self.order(bank)) for bank in range(4)), 28)
+
+
+class PassingParameters(unittest.TestCase):
+
+    def test_weight_carries_the_gradient(self):
+        # lr 1, beta 0, c1 1, c2 0 and eps 1 leave w1 = -(g * rsqrt(1))
+        params = [bits(1.0), 0, 0, bits(1.0), 0, bits(1.0)]
+        gradient = bits(0.3) | 0x5
+        _, w1, _ = wm.adam_update(0, gradient, params, wm.LFSR_RESET)
+        self.assertEqual(w1, wm.negate(wm.mul(gradient, wm.rsqrt(bits(1.0))[0])))
+
 
 if __name__ == "__main__":
     unittest.main(verbosity=2)

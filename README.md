@@ -1,0 +1,72 @@
+# Parotia-WUE
+
+Parotia-WUE is the sparse Adam weight-update engine of one wafer-scale
+training tile, in ASAP7 at 900 MHz. It takes four gradient pairs per cycle
+from the tile's router, merges duplicate rows of a training step in a
+coalescing window, applies the Adam update to the FP32 weight and BF16
+moments of each of the tile's 2,048 rows in four banks (sixteen 128 x 64
+row macros), and returns every updated weight to tile memory. An APB slave
+holds the step parameters and gives indirect access to the rows.
+
+![The top after placement: ingress column, four banks, north strip](runs/wue_top_place.png)
+
+The design is **not signed off**. It has been synthesized at full size and
+the two partitions have been placed. Clock trees, routing, GDS and the
+sign-off run of every level are still open.
+
+## Targets and measured results
+
+Figures come from commit `COMMIT` unless a row names another run. A figure
+from a placed database uses ideal clocks and estimated parasitics.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Full rate, sustained segment | at least 3,990 pairs per 1,000 cycles | 4,000 | testbench `test=workload`, RTL |
+| Hot rows in every beat (DR-1) | full rate | 4,000 | testbench `test=hot`, RTL |
+| Random rows per bank (DR-5) | reported | 3,253 | testbench `test=random`, RTL |
+| Bank latency, port to state write | at most 24 cycles, fixed | 22 | bank unit test |
+| Core clock at SS, setup | 1.111 ns, WNS 0 | bank -272 ps, ingress -744 ps after placement | runs/place_bank_1.rst, runs/place_ingress_1.rst |
+| Cells, ingress | about 21,000 (bar 63,000) | 88,581 | `make synth` |
+| Cells, bank | about 23,000 (bar 69,000) | 46,699 | `make synth` |
+| Cells, top's own | about 9,000 (bar 27,000) | 9,694 | `make synth` |
+| Starting utilization | bank 52%, ingress 54% | 52.0%, 53.8% | floorplan stage |
+| Hold, transition, skew, SLVT share, IR drop, idle power | see the specification | not measured yet | |
+
+## What is closed and what is open
+
+Closed:
+- The specification (doc/interface.rst), the plan (doc/plan.rst), the
+  review table (doc/design_review.rst) and the floorplan (doc/floorplan.rst).
+- The RTL of every level at full size, and the reference model.
+- The top-level testbench: ten runs pass bit-exact against the model on the
+  RTL at every level (`signoff run --only lock,design,bench`).
+- Two Murphi models (`make model`), passing in under five minutes each and
+  failing on their broken variants (doc/models.rst).
+- Constraints for both modes at every level, and the early constraint
+  checks of `signoff run --early`.
+- Synthesis, floorplan, power grid, scan replacement, placement and scan
+  stitching of both partitions.
+
+Open:
+- Placed timing at SS is not within 5% of the period at either partition.
+- The ingress is four times its cell estimate and over its size bar.
+- Clock trees, routing, GDS, views for hand-off, the ECO revision and every
+  layout and sign-off check that needs them.
+- The items listed in signoff/pending.
+
+## Running it
+
+The project needs the installed `signoff` command (its sign-off), Yosys
+with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout's Python
+module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and, for the
+protocol models only, the Debian package `rumur`.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the checks of every landing (the test command that CI runs) |
+| `make bench` | builds and runs the testbench |
+| `make model` | runs the Murphi models (outside CI) |
+| `make place LEVEL=wue_bank` | runs the flow of one level through placement |
+| `tests/four_state/run.sh` | four-state check of the control outputs after reset |
+
+doc/flow.rst describes the flow's targets and variables.
