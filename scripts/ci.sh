@@ -4,6 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads="${THREADS:-4}"
+jobs="${SIGNOFF_JOBS:-8}"
 passed=0
 failed=0
 failures=""
@@ -31,7 +32,7 @@ mkdir -p build/ci
 # Function checks at every level
 for level in wue_bank wue_ingress wue_top; do
     step "$level-function" signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage \
-        --out "build/ci/signoff-$level" -j "$threads"
+        --out "build/ci/signoff-$level" -j "$jobs"
 done
 
 # Flow of the bank through global placement, with its floorplan and scan check
@@ -43,11 +44,11 @@ step "wue_top-synth" make synth LEVEL=wue_top THREADS="$threads"
 
 # Early constraint checks at every level
 step "wue_bank-early" signoff run signoff/wue_bank.toml --early build/wue_bank/4_1_global.odb \
-    --out build/ci/early-wue_bank -j "$threads"
+    --out build/ci/early-wue_bank -j "$jobs"
 step "wue_ingress-early" signoff run signoff/wue_ingress.toml --early build/wue_ingress/1_synth.v \
-    --out build/ci/early-wue_ingress -j "$threads"
+    --out build/ci/early-wue_ingress -j "$jobs"
 step "wue_top-early" signoff run signoff/wue_top.toml --early build/wue_top/1_synth.v \
-    --out build/ci/early-wue_top -j "$threads"
+    --out build/ci/early-wue_top -j "$jobs"
 
 echo "CI: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
