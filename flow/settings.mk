@@ -43,10 +43,10 @@ BLOCKS_wue_top = wue_ingress wue_bank
 
 # Synthesis
 CLOCK_PERIOD = 1111
-# Modules mapped apart from the rest of their level. In the ingress the tag
-# loop and the window's read multiplexer are far deeper than an FP32 adder,
-# and mapped together they would leave the adders with as much depth.
-SYNTH_MAP_APART_wue_ingress = wue_ingress_window_tag wue_fp32_add
+# Modules mapped apart from the rest of their level. Mapping the ingress's
+# tag loop and adders apart gained 57 ps for 9% more area (runs record
+# place_ingress_3), so no level uses it now.
+SYNTH_MAP_APART_wue_ingress =
 # Gate only enables of four or more flip-flops, because a smaller group
 # saves less than its clock gate costs in area and tree balance.
 CLOCK_GATE_MIN_FLOPS = 4
