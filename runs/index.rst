@@ -1,0 +1,82 @@
+Runs
+====
+
+Every run below stopped at the stage named. Slack is at SS with ideal
+clocks and estimated parasitics after placement. Hold, overflow and DRC
+need the clock tree and routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - place_bank_1
+     - bank
+     - placement
+     - -272
+     - -59.5
+     - not run
+     - not run
+     - not run
+     - 7,734 cells and macros
+   * - place_bank_2
+     - bank
+     - placement
+     - -5.1
+     - -0.017
+     - not run
+     - not run
+     - not run
+     - 7,907 cells and macros
+   * - place_ingress_1
+     - ingress
+     - placement
+     - -744
+     - -697
+     - not run
+     - not run
+     - not run
+     - 12,413 cells
+   * - place_ingress_2
+     - ingress
+     - placement
+     - -439
+     - -116
+     - not run
+     - not run
+     - not run
+     - 13,139 cells
+   * - place_ingress_3
+     - ingress
+     - placement
+     - -382
+     - -115
+     - not run
+     - not run
+     - not run
+     - 14,378 cells
+   * - place_top_1, run 1
+     - top
+     - placement
+     - -3,253
+     - not read
+     - not run
+     - not run
+     - not run
+     - 114,423 die
+   * - place_top_1, run 2
+     - top
+     - placement
+     - +109
+     - 0
+     - -4.1 at SS, before the tree
+     - not run
+     - not run
+     - 114,423 die
