@@ -813,6 +813,45 @@ def special_run():
     run.check_steps()
     for row in macro_rows:
         run.row_check(row)
+
+    # Second moments that leave a sticky bit in v1, or make x a difference
+    for index in range(16):
+        run.row_write(64 + index, bf16(2.0 ** run.random.randint(-10, 10) * (1.0 + run.random.random())))
+    for index in range(8):
+        run.row_write(80 + index, bf16(-0.5 - run.random.random()))
+
+    # Infinite first moments for a zero learning rate
+    run.row_write(88, 0x7F80 << 16)
+    run.row_write(89, 0xFF80 << 16)
+    run.row_write(90, f32(1.0) << 32)
+    run.row_write(91, 0)
+
+    # Weight steps at the bottom of the normal range, with x taken from v alone
+    for row, second in zip(range(92, 96), (0x3F80, 0x3F80, 0x4080, 0x4080)):
+        run.row_write(row, second)
+    run.commit([f32(1.0), 0, f32(1.0), f32(1.0), f32(1.0), 0])
+    run.commit([f32(1.0), 0, f32(1.0), f32(1.0), f32(1.0), f32(4.0)])
+    run.resume()
+    run.sync()
+    for index in range(4):
+        pairs = []
+        for row in range(64 + 4 * index, 68 + 4 * index):
+            v_exponent = (((run.engine.rows[row] & 0xFFFF) >> 7) & 0xFF) - 127
+            shift = run.random.randint(10, 14) * (1 if row % 2 else -1)
+            gradient = bf16((1.0 + run.random.randrange(128) / 128.0) * 2.0 ** (v_exponent // 2 - shift))
+            pairs.append(pair(row, gradient | (run.random.randrange(2) << 15)))
+        run.beat(pairs, last=index == 3)
+    for index in range(2):
+        run.beat([pair(row, run.gradient()) for row in range(80 + 4 * index, 84 + 4 * index)], last=index == 1)
+    run.beat([pair(88, run.gradient()), pair(89, run.gradient()), pair(90, 0x7F80), pair(91, 0xFF80)], last=True)
+    run.beat([pair(92, 0x3EA0), pair(93, 0x3E9F), pair(94, 0x3F00), pair(95, 0xBF00)], last=True)
+    run.commit([0, f32(1.0), 0, f32(1.0), 0, f32(1.0)])
+    run.commit([0x014CCE00, 0, f32(1.0), f32(1.0), 0, 0])
+    run.sync()
+    run.halt_and_drain()
+    run.check_steps()
+    for row in range(64, 96):
+        run.row_check(row)
     run.write_files()
 
 
@@ -1292,6 +1331,21 @@ def protocol_run():
     run.expect_stall(bank, first)
     run.wait_commit()
     settle()
+
+    # One row again after every number of other updates of its bank, up to the bank latency
+    run.load_rows(range(64, 128))
+    for distance in range(24):
+        bank = distance % 4
+        run.commit_ahead()
+        run.resume()
+        run.sync()
+        step_rows = [4 * index + bank for index in range(distance + 1)]
+        for index in range(0, len(step_rows), 4):
+            chunk = step_rows[index:index + 4]
+            run.beat([pair(row, g()) for row in chunk] + [no_pair()] * (4 - len(chunk)),
+                     last=index + 4 >= len(step_rows))
+        one_beat_step([bank])
+        settle()
     for row in [1, 2, 3, 8, 22] + rows[::7]:
         run.row_check(row)
     run.write_files()

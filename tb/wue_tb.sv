@@ -13,6 +13,9 @@ module wue_tb;
     // Only the 22-cycle capture-to-write latency is specified, so half of it stands for the stall.
     localparam STALL_GAP = 11;
 
+    // Full rate is four pairs per cycle, less 1% for the edges of the measured segment
+    localparam FULL_RATE_MIN = 3960;
+
     // Link program operations
     localparam L_END = 0;
     localparam L_BEAT = 1;
@@ -312,6 +315,9 @@ module wue_tb;
                     rate = (count_pairs * 1000) / (count_last - count_first + 1);
                     $display("segment: %0d pairs in %0d cycles", count_pairs, count_last - count_first + 1);
                     if (id == M_BUSY_END) begin
+                        if (rate < FULL_RATE_MIN)
+                            fail($sformatf("sustained segment took %0d pairs per 1000 cycles, expected at least %0d",
+                                           rate, FULL_RATE_MIN));
                         $display("FIGURE pairs_per_kcycle %0d", rate);
                         $display("FIGURE busy_start_ns %0.3f", count_first_ns);
                         $display("FIGURE busy_end_ns %0.3f", count_last_ns);

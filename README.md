@@ -11,7 +11,7 @@ holds the step parameters and gives indirect access to the rows.
 ![The top after placement: ingress column, four banks, north strip](runs/wue_top_place.png)
 
 The design is **not signed off**. It has been synthesized at full size and
-the two partitions have been placed. Clock trees, routing, GDS and the
+every level has been placed. Clock trees, routing, GDS and the
 sign-off run of every level are still open.
 
 ## Targets and measured results
@@ -25,12 +25,15 @@ from a placed database uses ideal clocks and estimated parasitics.
 | Hot rows in every beat (DR-1) | full rate | 4,000 | testbench `test=hot`, RTL |
 | Random rows per bank (DR-5) | reported | 3,253 | testbench `test=random`, RTL |
 | Bank latency, port to state write | at most 24 cycles, fixed | 22 | bank unit test |
-| Core clock at SS, setup | 1.111 ns, WNS 0 | bank -272 ps, ingress -744 ps after placement | runs/place_bank_1.rst, runs/place_ingress_1.rst |
+| Core clock at SS, setup after placement | 1.111 ns, within 5% (-55 ps) at placement | bank -5.1 ps, ingress -439 ps, top +109 ps | runs/place_bank_2.rst, runs/place_ingress_2.rst, runs/place_top_1.rst |
+| SLVT share | at most 35% of cells | bank 0.7%, ingress 4.0% after placement | same runs |
+| Channels between partitions | at most 12 um | 6.048 and 6.48 um | runs/place_top_1.rst |
+| Top outline | 3:2 | 413.856 x 276.480 um (1.497) | runs/place_top_1.rst |
 | Cells, ingress | about 21,000 (bar 63,000) | 88,581 | `make synth` |
 | Cells, bank | about 23,000 (bar 69,000) | 46,699 | `make synth` |
 | Cells, top's own | about 9,000 (bar 27,000) | 9,694 | `make synth` |
 | Starting utilization | bank 52%, ingress 54% | 52.0%, 53.8% | floorplan stage |
-| Hold, transition, skew, SLVT share, IR drop, idle power | see the specification | not measured yet | |
+| Hold, transition, skew, IR drop, idle power | see the specification | not measured yet (no clock tree or routing) | |
 
 ## What is closed and what is open
 
@@ -45,10 +48,14 @@ Closed:
 - Constraints for both modes at every level, and the early constraint
   checks of `signoff run --early`.
 - Synthesis, floorplan, power grid, scan replacement, placement and scan
-  stitching of both partitions.
+  stitching of every level, with the bank's placed timing within 5 ps of
+  the period and the top's met.
 
 Open:
-- Placed timing at SS is not within 5% of the period at either partition.
+- Placed timing of the ingress at SS misses by 439 ps. Its slot reads and the
+  window's tag loop need the RTL changes named in runs/place_ingress_2.rst.
+- `scan_en` and `test_mode` are not buffered at the top, so about 2,590 pins
+  break the 160 ps transition limit after placement.
 - The ingress is four times its cell estimate and over its size bar.
 - Clock trees, routing, GDS, views for hand-off, the ECO revision and every
   layout and sign-off check that needs them.
