@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began,
-by reviewers who had no part in it, each working concrete cases through it.
-A second review of the plan found five more cases (R2-1 to R2-5). Every
+The plan was checked against the requirements before design work began, by
+working concrete cases through it. A second review of the plan gave five
+more cases (R2-1 to R2-5). Every
 fault below changed the specification (doc/interface.rst) or the plan
 (doc/plan.rst) as stated, and each has the testbench run or flow run that
 covers it. A run named ``test=NAME`` is a run of the top-level testbench.
@@ -48,7 +48,8 @@ covers it. A run named ``test=NAME`` is a run of the top-level testbench.
      - The reset register and the enable logic sit ahead of the gate. The
        enable covers reset, credits, port valids and a hold time. The top
        loads parameters only after every partition reports ready.
-     - ``test=bursts``, ``test=resets``
+     - ``test=bursts``, ``test=resets``, ``test=protocol`` (an APB reset
+       followed by a core reset, and a core reset in every cycle of a commit)
    * - DR-5
      - Rows repeated within the tracker's reach stall the in-order bank, so
        random rows give about 0.79 updates per cycle per bank.
@@ -112,7 +113,9 @@ covers it. A run named ``test=NAME`` is a run of the top-level testbench.
      - high
      - Commit n is loaded into set n mod 2 only once every bank has applied
        step n - 2's last update. It stays pending until then.
-     - ``test=steps``, ``test=backpressure``; message model
+     - ``test=steps`` (commits n + 2 and n + 3 against a bank held back by
+       the egress), ``test=protocol`` (commits 0 to 2 back to back); message
+       model
    * - R2-4
      - Halting in the middle of a step leaves window entries that never
        leave, so the block never drains.
@@ -126,4 +129,5 @@ covers it. A run named ``test=NAME`` is a run of the top-level testbench.
      - high
      - Eviction picks the least recently used entry of the oldest step,
        with the groups of a beat ordered by pair number.
-     - ``test=window``, the hot row with three new rows per beat
+     - ``test=window``, the hot row with three new rows per beat;
+       ``test=protocol``, a full window taking a beat with ``grad_last``

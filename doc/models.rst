@@ -221,7 +221,12 @@ Counterexamples and testbench cases
 -----------------------------------
 
 Each counterexample below was seen in a model run. The testbench case that
-covers it is listed with it.
+covers it is listed with it. All five are in the testbench run
+``test=protocol``, and the last one also in ``test=steps``. The first case
+is tested without a loaded commit count, since the specification has no
+such register: the first commit after every core reset is taken as commit
+0, and ``CORE_RESET`` is not checked in that sequence. Adding the register
+is an open change of the specification.
 
 .. list-table::
    :header-rows: 1
