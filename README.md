@@ -16,14 +16,20 @@ sign-off run of every level are still open.
 
 ## Targets and measured results
 
-Figures come from commit `COMMIT` unless a row names another run. A figure
-from a placed database uses ideal clocks and estimated parasitics.
+The testbench and mutant figures come from commit `0bb45c1`. The placement
+figures come from the runs named in the table (runs/index.rst), made with
+the flow and RTL of commits `84d0455` to `69fef93`; no later change touched
+the RTL's function. A figure from a placed database uses ideal clocks and
+estimated parasitics, and rests on the SRAM's typical-only model, so it is
+an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Full rate, sustained segment | at least 3,990 pairs per 1,000 cycles | 4,000 | testbench `test=workload`, RTL |
 | Hot rows in every beat (DR-1) | full rate | 4,000 | testbench `test=hot`, RTL |
 | Random rows per bank (DR-5) | reported | 3,253 | testbench `test=random`, RTL |
+| Mutants caught, all / control | 85% / 70% | top 26 of 30 / 19 of 20, bank 23 of 30, ingress 24 of 30 | `signoff run --only mutants` |
+| Line and branch coverage | 90% | top 98.6% / 98.9% | `signoff run --only coverage` |
 | Bank latency, port to state write | at most 24 cycles, fixed | 22 | bank unit test |
 | Core clock at SS, setup after placement | 1.111 ns, within 5% (-55 ps) at placement | bank -5.1 ps, ingress -439 ps, top +109 ps | runs/place_bank_2.rst, runs/place_ingress_2.rst, runs/place_top_1.rst |
 | SLVT share | at most 35% of cells | bank 0.7%, ingress 4.0% after placement | same runs |
@@ -66,7 +72,9 @@ Open:
 The project needs the installed `signoff` command (its sign-off), Yosys
 with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout's Python
 module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and, for the
-protocol models only, the Debian package `rumur`.
+protocol models only, the Debian package `rumur`. Only a `signoff run`
+that ends in SIGNOFF PASS at every level, with the project's own scripts
+passing, counts as signed off.
 
 | Command | What it does |
 |---|---|
