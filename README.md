@@ -78,7 +78,7 @@ passing, counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing (the test command that CI runs) |
+| `make ci` | the checks of every landing (the test command that CI runs); about an hour from an empty build folder, most of it in mutants and synthesis |
 | `make bench` | builds and runs the testbench |
 | `make model` | runs the Murphi models (outside CI) |
 | `make place LEVEL=wue_bank` | runs the flow of one level through placement |
