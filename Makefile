@@ -13,7 +13,7 @@ STAMPS = $(BUILD)/stamps
 STAMP = scripts/stamp.sh
 CHECK_SDC_LOG = scripts/check_sdc_log.sh
 
-RTL_FILES = $(sort $(wildcard rtl/*.v))
+RTL_FILES = $(sort $(RTL_FILES_$(LEVEL)))
 SDC_FUNC = sdc/$(LEVEL).func.sdc
 SDC_SHIFT = sdc/$(LEVEL).shift.sdc
 
@@ -26,7 +26,7 @@ export TMPDIR = /tmp
 export TERM = xterm
 
 export LEVEL THREADS FLOW_HOME PLATFORM_DIR BUILD_ROOT BUILD LOGS REPORTS
-export TECH_LEF CELL_LEFS MACRO_LEFS BLOCK_LEFS
+export TECH_LEF CELL_LEFS MACRO_LEFS BLOCK_LEFS BLOCK_GDS PYTHON_EXE
 export LIB_FILES_SS LIB_FILES_TT LIB_FILES_FF MACRO_LIBS RAM_LIB
 export BLOCK_LIBS_SS BLOCK_LIBS_TT BLOCK_LIBS_FF
 export VT_LIST DONT_USE CLOCK_PERIOD CLOCK_GATE_MIN_FLOPS SYNTH_BLACKBOXES
@@ -42,7 +42,8 @@ synth: $(BUILD)/1_synth.v
 $(STAMPS)/synth: FORCE
 	@$(STAMP) $@ -v "VT_LIST=$(VT_LIST)" -v "DONT_USE=$(DONT_USE)" \
 	    -v "CLOCK_PERIOD=$(CLOCK_PERIOD)" -v "CLOCK_GATE_MIN_FLOPS=$(CLOCK_GATE_MIN_FLOPS)" \
-	    flow/synth.tcl flow/settings.mk $(RTL_FILES)
+	    -v "SYNTH_MAP_APART=$(SYNTH_MAP_APART)" -v "SYNTH_BLACKBOXES=$(SYNTH_BLACKBOXES)" \
+	    flow/synth.tcl $(RTL_FILES)
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -64,6 +65,7 @@ $(REPORTS)/1_synth_timing.rpt: $(STAMPS)/synth_timing
 
 # Physical stages
 -include flow/physical.mk
+-include flow/checks.mk
 
 # Stages of one level, as LEVEL-STAGE
 STAGES = synth synth-timing floorplan pdn place cts route finish views

@@ -97,9 +97,10 @@ Reruns
 ------
 
 Make decides reruns by content. Before a stage runs, ``scripts/stamp.sh``
-hashes the stage's inputs (its scripts, ``flow/settings.mk``, the RTL or the
-constraints, and the previous checkpoint) and the settings given on the
-command line into ``stamps/STAGE``. The stamp is rewritten only when a hash
+hashes the stage's inputs (its scripts, the level's own RTL or the
+constraints, and the previous checkpoint) and the values of the settings
+that the stage reads into ``stamps/STAGE``. Settings are stamped by value,
+so editing an unrelated line of ``flow/settings.mk`` reruns nothing. The stamp is rewritten only when a hash
 differs, and the stage output depends on the stamp alone. A fresh checkout
 over an old build folder therefore rebuilds nothing, and a changed script
 reruns its stage and every stage whose input then changes. The stamp script
@@ -199,3 +200,124 @@ Checks in the flow
 An OpenROAD stage that reads an SDC fails when a name in it matches nothing.
 ``scripts/check_sdc_log.sh`` reads the stage log for OpenSTA's ``not
 found`` and ``no valid objects`` warnings.
+
+Own layout checks
+-----------------
+
+Sign-off does not measure every target, so the project checks the rest on
+the final routed database of each level (``6_final.odb``) and its SPEF
+(``6_final.spef``). You run all of them for one level with::
+
+    make check-own LEVEL=wue_ingress
+
+or one of them by its own target. Each check prints its progress and ends
+with a line that starts with PASS or FAIL and gives the figure, and a
+failing check exits non-zero. ``check-own`` runs all five, even after a
+failure, and fails if any of them fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measures
+     - Limit
+   * - ``check-scan``
+     - shift through every scan chain in simulation, and the chains'
+       order, clock domains and end flops in the database
+     - every bit at its scan output after exactly the chain's length
+   * - ``check-slvt``
+     - SLVT cells (``*_ASAP7_75t_SL``) over all standard cells of the level
+     - 35%
+   * - ``check-hold-area``
+     - area of the hold buffers over the standard-cell area
+     - 10%
+   * - ``check-clock-slew``
+     - slew at every pin of the clock network, at TT, SS and FF in
+       ``func`` and ``shift``
+     - 60 ps at TT, SS and FF reported only
+   * - ``check-layers``
+     - the highest layer of every signal wire
+     - M5 in the partitions, M7 at the top
+
+``CHECK_DB`` and ``CHECK_SPEF`` name another database and SPEF, and
+``CHECKS_DIR`` the folder for netlists, models and logs (default
+``build/LEVEL/checks``). The checks take ``CHECK_DB`` only from the command
+line or the environment, and read ``6_final.odb`` otherwise. Without a SPEF
+the clock slew check fails unless ``CHECK_ESTIMATE=1`` asks for estimated
+parasitics, which serves only before routing::
+
+    make check-own LEVEL=wue_bank CHECK_DB=build/wue_bank/4_place.odb CHECK_ESTIMATE=1
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/check_scan.sh`` writes the level's netlist (fill, tap and decap
+cells left out) and simulates it in Icarus. The cell models are written
+from the kit's TT Liberty, except ``ICGx1_ASAP7_75t_R``, whose model is in
+``tests/models/``, and ``fakeregfile_128x64``, which uses the model in
+``rtl/models/``. The testbench holds ``scan_en`` and ``test_mode`` high as
+the ``shift`` SDC does, runs every chain's clock at 10 ns and shifts random
+bits into every chain, 64 more than the longest chain holds. Every bit must
+reach its ``scan_out`` after exactly the number of stages that
+``scan_chains.txt`` states. Every stage is an SDFH that passes QN on, so a
+bit comes out inverted when the length is odd.
+
+Before the simulation, ``scripts/check_scan.tcl`` traces each chain in the
+database from ``scan_in`` and compares the order with ``scan_chains.txt``.
+It traces the clock pin of every flop in a chain back to its clock port,
+and all of them must reach the port that the file states. The last flop
+before a scan output or a partition's scan input must not be the first
+stage of a synchronizer (an instance of ``wue_sync``), and the check fails
+if the first stage of any synchronizer is not found.
+
+At the top the partitions are not simulated. Each stands in as its chains
+only, a register of the length given in the partition's own
+``scan_chains.txt`` that inverts at every stage, and the partitions'
+netlists are simulated at their own levels.
+
+Cell counts and areas
+~~~~~~~~~~~~~~~~~~~~~
+
+``check-slvt`` counts the standard cells of the level by the flavour in
+their names. Fill, tap and decap cells, the row memories and, at the top,
+the partitions are not counted. The share is by count, and the log also
+gives it by area.
+
+``check-hold-area`` counts as a hold buffer every instance whose name is
+``hold`` followed by digits, which is how ``repair_timing -hold`` names the
+buffers it inserts. The area is divided by the standard-cell area without
+fill, tap and decap cells, memories and partitions.
+
+Clock slew and layers
+~~~~~~~~~~~~~~~~~~~~~
+
+``check-clock-slew`` runs one OpenROAD session for each corner and mode,
+reads the mode's SDC and the SPEF, propagates the clocks and reads the slew
+at every pin that a clock reaches. Only TT is held to 60 ps, SS and FF are
+reported, and a session that does not finish fails at any corner.
+``scripts/check_layers.tcl`` fails on any signal wire above the level's top
+layer, counting a via on its upper layer.
+
+Bad inputs
+~~~~~~~~~~
+
+``tests/own_checks/run_bad.sh`` builds bad copies of the placed databases
+and shows that every check fails on them, in about ten minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+   * - ``check-scan``
+     - bank with the SI pins of chain 0's flops at positions 10 and 20
+       swapped
+   * - ``check-slvt``
+     - top with every second cell swapped to its SLVT twin
+   * - ``check-hold-area``
+     - top with ``holdN`` buffers of 12% of its cell area added
+   * - ``check-clock-slew``
+     - bank with a plain clock tree, then 200 buffer inputs on one leaf
+       net, and the tree without parasitics
+   * - ``check-layers``
+     - bank with one wire on each of M2 to M5, then one more on M6

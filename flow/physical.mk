@@ -2,20 +2,24 @@
 
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/floorplan_$(subst wue_,,$(LEVEL)).tcl flow/scan_replace.tcl flow/platform.tcl
 PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/libraries.tcl
-PHYSICAL_SETTINGS = flow/settings.mk flow/physical.mk
+# Settings that the physical stages read, stamped by value so that editing
+# an unrelated line of the settings or of this file reruns nothing
+PHYSICAL_SETTINGS = -v "VT_LIST=$(VT_LIST)" -v "DONT_USE=$(DONT_USE)" -v "TOP_LAYER=$(TOP_LAYER)" \
+    -v "UTILIZATION=$(UTILIZATION)" -v "DIE_AREA=$(DIE_AREA)" -v "PLACE_DENSITY=$(PLACE_DENSITY)" \
+    -v "TOP_FLOORPLAN=$(TOP_CHANNEL_X) $(TOP_CHANNEL_Y) $(TOP_STRIP_UTILIZATION)"
 BLOCK_VIEWS = $(BLOCK_LEFS) $(BLOCK_LIBS_SS)
 
 # The ingress column is as tall as two bank rows
 FLOORPLAN_NEIGHBOURS_wue_ingress = build/wue_bank/2_floorplan.odb
 FLOORPLAN_NEIGHBOURS = $(FLOORPLAN_NEIGHBOURS_$(LEVEL))
 
-.PHONY: floorplan pdn place global-place views check-floorplan layout-png ci-flow
+.PHONY: floorplan pdn place global-place cts route finish views check-floorplan layout-png ci-flow
 
 # Floorplan, macros, pins, taps and scan flops
 floorplan: $(BUILD)/2_floorplan.odb
 
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v $(FLOORPLAN_NEIGHBOURS) $(BLOCK_VIEWS) FORCE
-	@$(STAMP) $@ -v "UTILIZATION=$(UTILIZATION)" $(FLOORPLAN_SCRIPTS) $(PHYSICAL_SETTINGS) $(BUILD)/1_synth.v \
+	@$(STAMP) $@ $(FLOORPLAN_SCRIPTS) $(PHYSICAL_SETTINGS) $(BUILD)/1_synth.v \
 	    $(FLOORPLAN_NEIGHBOURS) $(BLOCK_VIEWS)
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
@@ -58,10 +62,52 @@ $(BUILD)/4_place.odb: $(STAMPS)/place
 	@grep -E "^(Design area|worst slack|tns)" $(LOGS)/4_place.log
 	@$(MAKE) --no-print-directory layout-png
 
+# Clock tree with setup and hold repair
+cts: $(BUILD)/5_cts.odb
+
+$(STAMPS)/cts: $(BUILD)/4_place.odb FORCE
+	@$(STAMP) $@ flow/cts.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
+	    $(BUILD)/4_place.odb $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF)
+
+$(BUILD)/5_cts.odb: $(STAMPS)/cts
+	@echo "$(LEVEL): clock tree, log in $(LOGS)/5_cts.log"
+	@$(OPENROAD_RUN) flow/cts.tcl > $(LOGS)/5_cts.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/5_cts.log; exit 1; }
+	@grep -E "^(cts:|Design area|worst slack|tns)" $(LOGS)/5_cts.log
+
+# Global and detailed routing
+route: $(BUILD)/6_2_route.odb
+
+$(STAMPS)/route: $(BUILD)/5_cts.odb FORCE
+	@$(STAMP) $@ flow/route.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
+	    $(BUILD)/5_cts.odb $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF)
+
+$(BUILD)/6_2_route.odb: $(STAMPS)/route
+	@echo "$(LEVEL): routing, log in $(LOGS)/6_route.log"
+	@$(OPENROAD_RUN) flow/route.tcl > $(LOGS)/6_route.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/6_route.log; exit 1; }
+	@grep -E "^(Design area|worst slack|tns)|DRT-0199|Total wire" $(LOGS)/6_route.log
+
+# Fill, netlist, parasitics and GDS
+finish: $(BUILD)/6_final.gds
+
+$(STAMPS)/finish: $(BUILD)/6_2_route.odb FORCE
+	@$(STAMP) $@ flow/finish.tcl flow/modes.tcl flow/libraries.tcl scripts/write_gds.py $(PHYSICAL_SETTINGS) \
+	    $(SDC_FUNC) $(BUILD)/6_2_route.odb $(BLOCK_GDS) $(BLOCK_LIBS_SS)
+
+$(BUILD)/6_final.gds: $(STAMPS)/finish
+	@echo "$(LEVEL): fill and parasitics, log in $(LOGS)/6_finish.log"
+	@$(OPENROAD_RUN) flow/finish.tcl > $(LOGS)/6_finish.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/6_finish.log; exit 1; }
+	@grep -E "^(finish:|Design area|worst slack|tns)" $(LOGS)/6_finish.log
+	@echo "$(LEVEL): GDS, log in $(LOGS)/6_gds.log"
+	@$(PYTHON_EXE) scripts/write_gds.py > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
+	@grep "^gds: PASS" $(LOGS)/6_gds.log
+	@$(PYTHON_EXE) scripts/layout_png.py $(BUILD)/6_final.def $(BUILD)/$(LEVEL)_final.png
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.v $(BUILD)/6_final.def: $(BUILD)/6_final.gds ;
+
 # Views of a partition for the top
 # Each view runs in a session of its own, so make -j4 writes them side by side on one thread each.
 OPENROAD_VIEW = $(OPENROAD) -exit -no_init -threads 1
-VIEW_SOURCE = $(BUILD)/$(VIEW_STAGE).odb
+VIEW_SOURCE = $(BUILD)/$(VIEW_STAGE).odb $(if $(filter 6_final,$(VIEW_STAGE)),$(BUILD)/6_final.spef)
 VIEW_FILES = $(BUILD)/views/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(LEVEL).$(corner).lib)
 
 views: $(VIEW_FILES)

@@ -53,9 +53,16 @@ foreach blockage [$block getBlockages] {
     }
 }
 
-# Repair slew, load and setup at the slow corner
+# Buffer the ports and repair slew and load at the slow corner
+# Case analysis hides the test controls from repair, and scan_en reaches every flop, so they are freed for it.
 estimate_parasitics -placement
+set test_ports [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $test_ports
+buffer_ports
 repair_design
+set_case_analysis 0 $test_ports
+
+# Repair setup at the slow corner
 repair_timing -setup -repair_tns 100 -max_passes 4
 
 # Legalize

@@ -4,6 +4,7 @@
 THREADS ?= 4
 YOSYS ?= yosys
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 
 # Kit views
@@ -41,15 +42,24 @@ MACRO_LIBS_wue_bank = $(RAM_LIB)
 # Hardened partitions under the top, placed from their views
 BLOCKS_wue_top = wue_ingress wue_bank
 
+# RTL of each level
+RTL_SHARED = rtl/wue_clock_gate.v rtl/wue_sync.v rtl/wue_sram_1r1w.v
+RTL_FILES_wue_bank = $(wildcard rtl/wue_bank*.v rtl/wue_fp32_*.v) $(RTL_SHARED)
+RTL_FILES_wue_ingress = $(wildcard rtl/wue_ingress*.v rtl/wue_fp32_*.v) $(RTL_SHARED)
+RTL_FILES_wue_top = $(wildcard rtl/wue_top*.v) rtl/wue_bank.v rtl/wue_ingress.v $(RTL_SHARED)
+
 # Synthesis
 CLOCK_PERIOD = 1111
 # Modules mapped apart from the rest of their level. Mapping the ingress's
 # tag loop and adders apart gained 57 ps for 9% more area (runs record
 # place_ingress_3), so no level uses it now.
 SYNTH_MAP_APART_wue_ingress =
-# Gate only enables of four or more flip-flops, because a smaller group
-# saves less than its clock gate costs in area and tree balance.
-CLOCK_GATE_MIN_FLOPS = 4
+# No clock gates are inferred, so the partitions' root gates are the only
+# ones. The tree builder balanced the bank's 77 inferred gates against its
+# other registers to 316 ps of skew (runs record cts_bank_1), and a partition
+# idles with its root gate closed. Any positive value gates enables of that
+# many flip-flops or more.
+CLOCK_GATE_MIN_FLOPS = 0
 SYNTH_BLACKBOXES_wue_top = wue_ingress wue_bank
 
 # Floorplan
@@ -67,6 +77,7 @@ MACRO_LEFS = $(MACRO_LEFS_$(LEVEL))
 MACRO_LIBS = $(MACRO_LIBS_$(LEVEL))
 BLOCKS = $(BLOCKS_$(LEVEL))
 BLOCK_LEFS = $(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)/views/$(block).lef)
+BLOCK_GDS = $(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)/6_final.gds)
 block_libs = $(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)/views/$(block).$(1).lib)
 BLOCK_LIBS_SS = $(call block_libs,SS)
 BLOCK_LIBS_TT = $(call block_libs,TT)

@@ -42,8 +42,10 @@ synth -top $level -flatten -nordff -noabc -run :check
 splitnets
 yosys rename -wire t:*DFF*
 
-# Gate the clocks of enabled registers
-clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+# Gate the clocks of enabled registers, where the level infers gates at all
+if {$::env(CLOCK_GATE_MIN_FLOPS) > 0} {
+    clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+}
 
 # Map flip-flops on the first threshold voltage
 set dont_use_args {}

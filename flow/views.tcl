@@ -27,9 +27,13 @@ source $flow_dir/libraries.tcl
 set ::skip_driving_cell 1
 read_sdc $::env(SDC_FUNC)
 
-# Estimate wires as placement does
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# Read the extracted parasitics of a routed partition, else estimate them as placement does
+if {$stage == "6_final"} {
+    read_spef $build_dir/6_final.spef
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+}
 
 # Propagate clocks once the tree is built
 # The source latency is left to the top, so it is zeroed here.

@@ -6,6 +6,18 @@ synth = "build/wue_bank/1_synth.v"
 odb = "build/wue_bank/6_final.odb"
 gds = "build/wue_bank/6_final.gds"
 
+# Root gate wake inputs keep 60% of the period inside, see doc/plan.rst
+[[timing.port]]
+name = ["disp_valid", "out_credit", "cfg_valid"]
+modes = ["func"]
+input_ns = [0.0, 0.4444]
+
+# Outputs that wake another partition keep 20% inside
+[[timing.port]]
+name = ["disp_credit"]
+modes = ["func"]
+output_ns = [0.0, 0.8888]
+
 # Partition port budgets: 60% of the period outside, see doc/flow.rst
 [[timing.port]]
 name = ["*"]

@@ -6,6 +6,18 @@ synth = "build/wue_ingress/1_synth.v"
 odb = "build/wue_ingress/6_final.odb"
 gds = "build/wue_ingress/6_final.gds"
 
+# Root gate wake inputs keep 60% of the period inside, see doc/plan.rst
+[[timing.port]]
+name = ["grad_valid", "disp_credit*", "cfg_set_loaded", "cfg_halt"]
+modes = ["func"]
+input_ns = [0.0, 0.4444]
+
+# Outputs that wake another partition keep 20% inside
+[[timing.port]]
+name = ["disp_valid*"]
+modes = ["func"]
+output_ns = [0.0, 0.8888]
+
 # Partition port budgets: 60% of the period outside, see doc/flow.rst
 [[timing.port]]
 name = ["*"]

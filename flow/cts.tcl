@@ -1,0 +1,116 @@
+# Clock tree and repair
+
+set level $::env(LEVEL)
+set build_dir $::env(BUILD)
+set flow_dir [file dirname [file normalize [info script]]]
+read_db $build_dir/4_place.odb
+
+# Load the slow corner for setup and the fast one for hold
+set ::env(CORNERS) "SS FF"
+source $flow_dir/libraries.tcl
+source $flow_dir/modes.tcl
+read_sdc_checked $::env(SDC_FUNC)
+set_dont_use $::env(DONT_USE)
+
+# Estimate clock wires on M5
+# The platform's clock estimate of 51 ohm/um is for M2, and the tree is routed on M4 and M5.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+
+# Take the row memories off the clock net
+# The tree builder would give them a tree of their own, clocked well before the
+# registers that write them, so they join the register tree after it is built.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] != "BLOCK" || [[$inst getMaster] getName] != "fakeregfile_128x64"} {
+        continue
+    }
+    foreach pin_name {rclk wclk} {
+        set iterm [$inst findITerm $pin_name]
+        lappend memory_clocks [list $iterm [$iterm getNet]]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $memory_clocks] row memory clock pins taken off the net"
+
+# Build the tree from the partition's clock port
+set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $buffers -root_buf BUFx12_ASAP7_75t_L \
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+    -balance_levels -dont_use_dummy_load -repair_clock_nets
+
+# Hang each row memory on the nearest leaf of its own branch
+# A leaf is the output net of a tree buffer that drives clock pins, and its
+# buffers must trace back to the memory's old net, so gating stays as it was.
+proc tree_root {net} {
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver == "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]]} {
+        set net [[$inst findITerm Y] getNet]
+        lappend leaves [list $net [tree_root $net] [$inst getLocation]]
+    }
+}
+foreach entry $memory_clocks {
+    lassign $entry pin old_net
+    set inst [$pin getInst]
+    set pin_box [$pin getBBox]
+    set px [$pin_box xMin]
+    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign $leaf net root location
+        if {$root != $old_net} {
+            continue
+        }
+        set distance [expr {abs([lindex $location 0] - $px) + abs([lindex $location 1] - $py)}]
+        if {$best == "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best == ""} {
+        error "cts: no leaf of [$old_net getName] found for [$inst getName]"
+    }
+    $pin connect $best
+    puts "cts: [$inst getName]/[[$pin getMTerm] getName] on [$best getName], buffer [expr {$best_distance / 1000.0}] um away"
+}
+
+# Legalize the tree
+estimate_parasitics -placement
+detailed_placement
+
+# Repair on the built tree, setup at SS and hold at SS and FF in both modes
+read_mode func
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+repair_design_free_test
+repair_timing -setup -repair_tns 100 -max_passes 4
+repair_hold_modes 10
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report the design with its tree
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+
+write_db $build_dir/5_cts.odb

@@ -1,0 +1,41 @@
+# Fill, final database, netlist and parasitics
+
+set level $::env(LEVEL)
+set build_dir $::env(BUILD)
+set reports $::env(REPORTS)
+set flow_dir [file dirname [file normalize [info script]]]
+read_db $build_dir/6_2_route.odb
+
+# Fill the rows
+set fill_cells {}
+foreach vt $::env(VT_LIST) {
+    set tag [string map {VT ""} $vt]
+    lappend fill_cells DECAPx10_ASAP7_75t_$tag DECAPx6_ASAP7_75t_$tag DECAPx4_ASAP7_75t_$tag \
+        DECAPx2_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+    break
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Write the layout before extraction, which drops the router's patches
+write_db $build_dir/6_final.odb.new
+write_def $build_dir/6_final.def
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build_dir/6_final.v
+
+# Extract parasitics
+source $flow_dir/libraries.tcl
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+
+# Report the final design at SS
+source $flow_dir/modes.tcl
+read_mode func
+read_spef $build_dir/6_final.spef
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+file rename -force $build_dir/6_final.odb.new $build_dir/6_final.odb
+puts "finish: $level written"

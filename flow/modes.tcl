@@ -1,0 +1,41 @@
+# Constraint modes
+
+# Read an SDC and fail on any name that matches nothing
+proc read_sdc_checked {file} {
+    sta::redirect_string_begin
+    read_sdc $file
+    set messages [sta::redirect_string_end]
+    puts -nonewline $messages
+    set unmatched [regexp -all -line {^\[WARNING STA-[0-9]+\].*not found} $messages]
+    if {$unmatched > 0} {
+        error "FAIL $unmatched constraints in $file match nothing"
+    }
+}
+
+# Read a mode's constraints on the built tree
+# Port budgets count from the mean clock arrival, which the SDC reads once the tree exists.
+proc read_mode {mode} {
+    set ::clock_tree_built 1
+    read_sdc_checked $::env(SDC_[string toupper $mode])
+    set_propagated_clock [all_clocks]
+}
+
+# Repair hold in shift mode, then in functional mode, which stays loaded
+# Each mode holds scan_en and test_mode by case analysis, so the shift paths
+# into the scan inputs are repaired without timing the enables themselves.
+proc repair_hold_modes {margin} {
+    foreach mode {shift func} {
+        read_mode $mode
+        puts "repair hold in $mode mode"
+        repair_timing -hold -hold_margin $margin -max_buffer_percent 10
+    }
+}
+
+# Repair slew and load with the test controls freed
+# Case analysis hides their nets from repair, and scan_en reaches every flop.
+proc repair_design_free_test {} {
+    set test_ports [get_ports -quiet {scan_en test_mode}]
+    unset_case_analysis $test_ports
+    repair_design
+    set_case_analysis 0 $test_ports
+}
