@@ -233,6 +233,16 @@ class Run:
         self.poll(STATUS, 0, ROW_BUSY, tries=20)
         self.engine.row_write(row, value)
 
+    def row_fill(self, rows, value):
+        # Write one value to many rows; the weight and moment registers keep it between commands
+        self.write(ROW_WEIGHT, value >> 32)
+        self.write(ROW_MOMENTS, value & 0xFFFFFFFF)
+        for row in rows:
+            self.write(ROW_INDEX, row)
+            self.write(ROW_CMD, 2)
+            self.poll(STATUS, 0, ROW_BUSY, tries=20)
+            self.engine.row_write(row, value)
+
     def row_check(self, row):
         value = self.engine.row_read(row)
         self.write(ROW_INDEX, row)
@@ -526,7 +536,135 @@ def window():
     run.halt_and_drain()
     for row in [0, 9, 25, 40, 41, 42]:
         run.row_check(row)
+    exact_sums(run, 512)
     run.write_files()
+
+
+# Parameters under which a row with w = -0 and m = -0 leaves with w1 = -g for every merged sum g:
+# m1 = g, v1 = 0 and x = eps, whose reciprocal square root is exactly 1
+EXACT_EPS = 0x3F7FFD05
+EXACT_PARAMS = [f32(1.0), 0, 0, f32(1.0), 0, EXACT_EPS]
+EXACT_ROW = (0x80000000 << 32) | (0x8000 << 16)
+
+
+def bf16_parts(sign, field, fraction):
+    return (sign << 15) | (field << 7) | fraction
+
+
+def exact_sums(run, first_row):
+    assert wm.rsqrt(EXACT_EPS)[0] == f32(1.0)
+    rand = run.random
+    groups = []
+
+    def big_value():
+        return bf16_parts(rand.randrange(2), rand.randint(60, 200), rand.randrange(128))
+
+    def small_value(big, shift, opposite):
+        fraction = rand.choice([0, 0, 0x40, 0x01, rand.randrange(128)])
+        return bf16_parts((big >> 15) ^ opposite, ((big >> 7) & 0xFF) - shift, fraction)
+
+    # Two members, one far below the other, in both orders and with either sign
+    for shift in range(16, 27):
+        for opposite in (0, 1):
+            for small_first in (0, 1):
+                big = big_value()
+                small = small_value(big, shift, opposite)
+                groups.append([small, big] if small_first else [big, small])
+
+    # Three and four members around one large value
+    for index in range(24):
+        big = big_value()
+        members = [big] + [small_value(big, rand.randint(16, 26), rand.randrange(2)) for _ in range(2 + index % 2)]
+        rand.shuffle(members)
+        groups.append(members)
+
+    # Subnormals, exact cancellations and sums below the normal range
+    tiny = [0x0001, 0x8001, 0x007F, 0x8040]
+    normal = bf16(1.5)
+    groups += [[0x0001, 0x8001], [0x8001, 0x8040], [0x8001], [0x0040], [normal, normal ^ 0x8000],
+               [normal ^ 0x8000, normal], [0x00C0, 0x8080], [0x80C0, 0x0080], [0x0080, 0x0080],
+               [0x007F, normal], [normal, 0x807F], [0x8001, 0x0001, 0x8001, 0x0001],
+               [0x8001, 0x8040, 0x807F, 0x8010], [normal, normal ^ 0x8000, 0x00C0, 0x8080], tiny[:3]]
+
+    # Hits in consecutive beats that add far smaller values to both partial sums
+    hit_rows = []
+    for index in range(24):
+        big = big_value()
+        values = [big] + [small_value(big, rand.randint(16, 26), rand.randrange(2)) for _ in range(2 + index % 3)]
+        hit_rows.append(values)
+    hit_rows += [[0x00C0, 0x8080], [0x8001, 0x8001], [normal, normal ^ 0x8000], [0x80C0, 0x0080, 0x0001]]
+
+    # A zero first sum, from a zero or subnormal gradient, and a second sum of either sign
+    for index, zero in enumerate([0x8001, 0x0001, 0x8000, 0x0000, 0x807F, 0x0040, 0x8000, 0x0000]):
+        other = big_value() & 0x7FFF
+        hit_rows.append([zero, other | ((zero & 0x8000) ^ (0x8000 if index < 6 else 0))])
+
+    # Second sums at the guard bit of the first, so that the leaving sum is a rounding tie
+    for index in range(16):
+        big = big_value()
+        hit_rows.append([big, small_value(big, 24 + index // 12, int(index >= 12))])
+
+    # A first sum far below the next gradient added to it, for every count of trailing zeros and
+    # shifts at both ends of the alignment: each case in four rows, so that every lane adds it.
+    # The second sum stays zero, so that the leaving sum is the first one.
+    for zeros in range(16, 24):
+        for offset, opposite in ((0, 1), (1, 1), (3, 1), (4, 1), (3, 0), (4, 0)):
+            for lane in range(4):
+                bit = zeros - 16
+                fraction = 0 if zeros == 23 else (1 << bit) | (rand.randrange(128) & (0x7E << bit) & 0x7F)
+                stored = bf16_parts(rand.randrange(2), rand.randint(40, 150), fraction)
+                later = bf16_parts((stored >> 15) ^ opposite, ((stored >> 7) & 0xFF) + zeros + offset,
+                                   rand.randrange(128))
+                hit_rows.append([stored, (lane & 1) << 15, later])
+
+    # Load the rows and commit the exact parameters for two steps
+    rows = list(range(first_row, first_row + len(groups) + len(hit_rows)))
+    run.row_fill(rows, EXACT_ROW)
+    run.resume()
+    run.sync()
+    while run.engine.commits > run.engine.step:
+        run.beat([no_pair()] * 4, last=True)
+    run.sync()
+    while run.engine.commits < run.engine.step + 2:
+        run.commit(EXACT_PARAMS)
+    run.sync()
+
+    # Send the groups two to a beat in three pair orders, or alone when they have more members
+    patterns = [(0, 0, 1, 1), (0, 1, 0, 1), (0, 1, 1, 0)]
+    group_rows = rows[:len(groups)]
+    index = 0
+    beat_number = 0
+    while index < len(groups):
+        first = groups[index]
+        second = groups[index + 1] if index + 1 < len(groups) else []
+        if len(first) + len(second) <= 4 and len(first) <= 2 and len(second) <= 2 and second:
+            pattern = patterns[beat_number % 3]
+            queues = [list(first), list(second)]
+            pairs = []
+            for slot in pattern:
+                member = queues[slot].pop(0) if queues[slot] else None
+                pairs.append(no_pair() if member is None else pair(group_rows[index + slot], member))
+            index += 2
+        else:
+            pairs = [pair(group_rows[index], member) for member in first] + [no_pair()] * (4 - len(first))
+            index += 1
+        run.beat(pairs, last=index >= len(groups))
+        beat_number += 1
+
+    # Hit four rows at a time, one value per beat, in rotating pair positions
+    hit_row_numbers = rows[len(groups):]
+    for start_index in range(0, len(hit_rows), 4):
+        chunk = list(zip(hit_row_numbers[start_index:start_index + 4], hit_rows[start_index:start_index + 4]))
+        depth = max(len(values) for _, values in chunk)
+        for beat_index in range(depth):
+            pairs = [no_pair()] * 4
+            for position, (row, values) in enumerate(chunk):
+                if beat_index < len(values):
+                    pairs[(position + beat_index) % 4] = pair(row, values[beat_index])
+            run.beat(pairs, last=start_index + 4 >= len(hit_rows) and beat_index == depth - 1)
+    run.sync()
+    run.halt_and_drain()
+    run.check_steps()
 
 
 def bursts_run():
@@ -852,7 +990,74 @@ def special_run():
     run.check_steps()
     for row in range(64, 96):
         run.row_check(row)
+    small_operand_steps(run)
     run.write_files()
+
+
+def exponent_field(bits):
+    return (bits >> 23) & 0xFF
+
+
+def step_shows_v1(gradient, v1):
+    # With lr = 1, beta1 = 0, c1 = 1, eps = 0 and a zero weight, w1 = -(g * rsqrt(v1))
+    steps = [wm.sub(0, wm.mul(gradient, wm.rsqrt(x)[0])) for x in (v1 - 1, v1, v1 + 1)]
+    return steps[0] != steps[1] and steps[2] != steps[1]
+
+
+def small_operand_steps(run):
+    # Second moments far below the squared gradient, so that v is the smaller operand of v1
+    moments = []
+
+    # Pick v = -g * g exactly for an exact zero v1, each the first update of its bank after v1 > 0
+    for index in range(4):
+        gradient = bf16((1.0 + (index + 1) / 8.0) * 2.0 ** (index - 2))
+        square = wm.mul(gradient << 16, gradient << 16)
+        moments.append((0x8000 | (square >> 16), gradient))
+
+    # Pick v at the guard bit of g * g, a rounding tie, and v inside the significand of g * g
+    # for exact subtractions; keep gradients whose weight step shows one unit of v1
+    for shift in [24] * 8 + list(range(16, 24)) * 2:
+        while True:
+            gradient = bf16((1.0 + run.random.randrange(1, 128) / 128.0) * 2.0 ** run.random.randint(-6, 6))
+            square = wm.mul(gradient << 16, gradient << 16)
+            second = (exponent_field(square) - shift) << 7
+            if shift < 24:
+                second |= 0x8000
+            if step_shows_v1(gradient << 16, wm.add(second << 16, square)):
+                break
+        moments.append((second, gradient))
+
+    # Weight steps at each exponent of the lowest 24, with significand products below and above two
+    lr = f32(2.0 ** -100)
+    steps = []
+    for target in range(1, 25):
+        for second, significand in ((0x3F80, 1.0), (0x3F80, 1.5), (0x3F00, 1.9921875)):
+            root = wm.rsqrt(second << 16)[0]
+            for power in range(-40, 20):
+                gradient = bf16(significand * 2.0 ** power)
+                if exponent_field(wm.mul(wm.mul(lr, gradient << 16), root)) == target:
+                    steps.append((second, gradient))
+                    break
+
+    # Load both sets of rows with zero weights and moments v
+    moment_rows = list(range(128, 128 + len(moments)))
+    step_rows = list(range(moment_rows[-1] + 1, moment_rows[-1] + 1 + len(steps)))
+    for row, (second, _) in zip(moment_rows + step_rows, moments + steps):
+        run.row_write(row, second)
+    run.commit([f32(1.0), 0, f32(1.0), f32(1.0), f32(1.0), 0])
+    run.commit([lr, 0, f32(1.0), f32(1.0), 0, 0])
+    run.resume()
+    run.sync()
+    for group in (list(zip(moment_rows, moments)), list(zip(step_rows, steps))):
+        for index in range(0, len(group), 4):
+            chunk = group[index:index + 4]
+            run.beat([pair(row, gradient) for row, (_, gradient) in chunk] + [no_pair()] * (4 - len(chunk)),
+                     last=index + 4 >= len(group))
+    run.sync()
+    run.halt_and_drain()
+    run.check_steps()
+    for row in moment_rows:
+        run.row_check(row)
 
 
 def backpressure_run():
@@ -880,6 +1085,24 @@ def backpressure_run():
     run.sync()
     run.halt_and_drain()
     run.poll(STEP_COUNT, steps, 0xFFFF)
+
+    # Steps that end on every beat around the one that fills the link, with the egress stopped
+    # and the next beat already offered
+    run.gap_percent(0)
+    run.resume()
+    for length in range(12, 29):
+        bank = length % 4
+        run.commit_ahead()
+        run.sync()
+        run.link_ready(100)
+        for index in range(length + 1):
+            run.beat([pair(4 * ((4 * index + k) % 32) + bank, run.gradient()) for k in range(4)],
+                     last=index >= length - 1)
+        run.wait(80)
+        run.ready_percent(0)
+        run.sync()
+    run.halt_and_drain()
+    run.check_steps()
     for row in range(0, 128, 7):
         run.row_check(row)
     run.write_files()
@@ -1174,6 +1397,31 @@ def resets_run():
     run.wait_resets()
     core_reset_done(check_flag=False)
     clean_segment()
+
+    # Core reset of an idle block at an odd step with a set loaded, then a beat before the first commit.
+    # HALT is clear during the reset, so that no change of it wakes the partitions' clock gates.
+    run.commit_ahead()
+    run.resume()
+    run.sync()
+    if run.engine.step % 2 == 0:
+        run.beat([pair(rows[0], run.gradient())] + [no_pair()] * 3, last=True)
+    run.sync()
+    run.halt_and_drain()
+    run.check_steps()
+    run.resume()
+    run.wait(20)
+    run.core_reset()
+    run.wait_resets()
+    core_reset_done(check_flag=False)
+    run.resume()
+    run.sync()
+    run.beat([pair(rows[1], run.gradient()), pair(rows[2], run.gradient()), no_pair(), no_pair()], last=True)
+    run.wait(30)
+    run.check_beats(0)
+    run.commit_step(0)
+    run.wait_beats(1)
+    run.sync()
+    clean_segment()
     for row in rows[::3]:
         run.row_check(row)
     run.write_files()
@@ -1346,6 +1594,20 @@ def protocol_run():
                      last=index + 4 >= len(step_rows))
         one_beat_step([bank])
         settle()
+
+    # One row again after every idle gap up to the bank latency, so that each tracked stage alone holds it
+    run.resume()
+    for gap in range(24):
+        row = 4 * (5 + gap) + gap % 4
+        run.commit_ahead()
+        run.sync()
+        run.engine.flush()
+        first = len(run.engine.lanes[row & 3])
+        one_beat_step([row])
+        run.idle(gap)
+        one_beat_step([row])
+        run.expect_stall(row & 3, first)
+    settle()
     for row in [1, 2, 3, 8, 22] + rows[::7]:
         run.row_check(row)
     run.write_files()

@@ -3,6 +3,7 @@
 `timescale 1ns / 1ps
 
 module wue_tb;
+    /* verilator tracing_off */
 
     localparam LINK_DEPTH = 16384;
     localparam APB_DEPTH = 8192;
@@ -10,8 +11,9 @@ module wue_tb;
     localparam CONFIG_MAGIC = 32'h57554500;
 
     // The second of two updates of one row must leave at least this many cycles after the first.
-    // Only the 22-cycle capture-to-write latency is specified, so half of it stands for the stall.
-    localparam STALL_GAP = 11;
+    // An update issues in cycle 1 and is written at the edge that ends cycle 21, and the tracker
+    // holds a repeated row until the cycle after that write, so the two writes are 21 cycles apart.
+    localparam STALL_GAP = 21;
 
     // Full rate is four pairs per cycle, less 1% for the edges of the measured segment
     localparam FULL_RATE_MIN = 3960;
@@ -78,6 +80,8 @@ module wue_tb;
 
     wire [4:0] scan_out;
 
+    // Only the design is traced in an activity dump
+    /* verilator tracing_on */
     wue_top dut (
         .clk         (clk),
         .pclk        (pclk),
@@ -104,6 +108,7 @@ module wue_tb;
         .scan_in     (5'd0),
         .scan_out    (scan_out)
     );
+    /* verilator tracing_off */
 
     // Case files
     reg [31:0] config_words [0:15];
@@ -155,6 +160,10 @@ module wue_tb;
     integer latency_start = 0;
     integer latency_value = -1;
     integer latency_samples = 0;
+
+    // Activity dump files, empty when not asked for
+    string vcd_idle = "";
+    string vcd_busy = "";
 
     task automatic fail(input string message);
         errors = errors + 1;
@@ -238,6 +247,47 @@ module wue_tb;
         end
     end
 
+    // Check the activity dump requests
+    // The simulator keeps one dump open until the run ends, so a run dumps one segment and stops at its end.
+    initial begin
+        void'($value$plusargs("vcd_idle=%s", vcd_idle));
+        void'($value$plusargs("vcd_busy=%s", vcd_busy));
+        if (vcd_idle != "" && vcd_busy != "") begin
+            $display("BENCH FAIL +vcd_idle and +vcd_busy need separate runs");
+            $finish;
+        end
+`ifndef BENCH_TRACE
+        if (vcd_idle != "" || vcd_busy != "") begin
+            $display("BENCH FAIL activity dumps need a build with tracing (BENCH_TRACE=1)");
+            $finish;
+        end
+`endif
+    end
+
+    task automatic start_dump(input string file, input string segment);
+        if (file != "") begin
+`ifdef BENCH_TRACE
+            $dumpfile(file);
+            $dumpvars(0, dut);
+`endif
+            $display("dumping the %s segment to %s from %0.3f ns", segment, file, $realtime);
+        end
+    endtask
+
+    task automatic end_dump(input string file, input string segment);
+        if (file != "") begin
+`ifdef BENCH_TRACE
+            $dumpflush;
+`endif
+            $display("dump of the %s segment ends at %0.3f ns, the run stops here", segment, $realtime);
+            if (errors == 0)
+                $display("BENCH DUMPED");
+            else
+                $display("BENCH FAIL %0d errors", errors);
+            $finish;
+        end
+    endtask
+
     // Power-up reset, both domains at their minimum length
     initial begin
         resets_running = 2;
@@ -301,6 +351,8 @@ module wue_tb;
     task automatic mark(input integer id);
         case (id)
             M_BUSY_START, M_HOT_START, M_RANDOM_START: begin
+                if (id == M_BUSY_START)
+                    start_dump(vcd_busy, "sustained");
                 counting = 1'b1;
                 count_pairs = 0;
                 count_first = -1;
@@ -327,9 +379,17 @@ module wue_tb;
                         $display("FIGURE random_pairs_per_kcycle %0d", rate);
                     end
                 end
+                if (id == M_BUSY_END)
+                    end_dump(vcd_busy, "sustained");
             end
-            M_IDLE_START: $display("FIGURE idle_start_ns %0.3f", $realtime);
-            M_IDLE_END: $display("FIGURE idle_end_ns %0.3f", $realtime);
+            M_IDLE_START: begin
+                $display("FIGURE idle_start_ns %0.3f", $realtime);
+                start_dump(vcd_idle, "idle");
+            end
+            M_IDLE_END: begin
+                $display("FIGURE idle_end_ns %0.3f", $realtime);
+                end_dump(vcd_idle, "idle");
+            end
             default: fail($sformatf("unknown mark %0d", id));
         endcase
     endtask
