@@ -286,3 +286,51 @@ checked. The minimum reset lengths enter only as orderings (the core stays
 in reset until the APB side has seen it, and the APB reset lasts until the
 core has closed its handshakes), so their cycle counts are not checked. The
 bank model has no reset, no row access and no configuration row operations.
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check (``signoff run signoff/LEVEL.toml --only
+lock,design,bench,mutants``) catches 26 of the bank's 30 drawn mutants and
+28 of the ingress's 30. The survivors below were read one by one. Each is
+either equivalent at the ports or not yet explained, and none was removed
+by a change of the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Reason it survives
+   * - bank
+     - infinity flag of the Newton step's result operand
+     - The operand is only ever NaN, the largest finite value, zero, or an
+       estimate with an exponent of 62 to 190, never infinity.
+   * - bank
+     - inverted bit 25 of the Newton correction's adder
+     - That path is used only when the correction term exceeds 1.5 in
+       magnitude, and the term stays within about 2% of 1.
+   * - bank
+     - bit 3 of the root gate's hold counter stuck at 1
+     - The gate then never closes, which is invisible at the ports. The
+       idle-power check sees it.
+   * - bank
+     - test enable of the root gate stuck at 0
+     - ``test_mode`` is 0 in functional use, and in shift the gate's enable
+       is already held by reset or activity.
+   * - bank (control draw)
+     - reset of ``marker_stage`` removed
+     - The gate runs during reset, and the stages flush within about 20
+       of the 48 cycles of the shortest reset.
+   * - ingress
+     - wake term of the root gate inverted (two draws)
+     - Every input that can arrive in the cycles after reset wakes the gate
+       by itself, so the gate is open whenever a transfer can arrive.
+   * - ingress
+     - odd write enable of slot 26 ignores its live bit
+     - The stale word only rewrites the value the slot already holds, and
+       any other write replaces it first.
+   * - ingress (control draw)
+     - ``link_busy | window_busy`` stuck at 0
+     - Not explained. Every input that restarts the link also wakes the
+       gate, so it may be equivalent, but that was not shown.

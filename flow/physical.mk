@@ -13,7 +13,7 @@ BLOCK_VIEWS = $(BLOCK_LEFS) $(BLOCK_LIBS_SS)
 FLOORPLAN_NEIGHBOURS_wue_ingress = build/wue_bank/2_floorplan.odb
 FLOORPLAN_NEIGHBOURS = $(FLOORPLAN_NEIGHBOURS_$(LEVEL))
 
-.PHONY: floorplan pdn place global-place cts route finish views check-floorplan layout-png ci-flow
+.PHONY: floorplan pdn place global-place cts global-route route finish views check-floorplan layout-png ci-flow
 
 # Floorplan, macros, pins, taps and scan flops
 floorplan: $(BUILD)/2_floorplan.odb
@@ -74,17 +74,28 @@ $(BUILD)/5_cts.odb: $(STAMPS)/cts
 	@$(OPENROAD_RUN) flow/cts.tcl > $(LOGS)/5_cts.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/5_cts.log; exit 1; }
 	@grep -E "^(cts:|Design area|worst slack|tns)" $(LOGS)/5_cts.log
 
-# Global and detailed routing
-route: $(BUILD)/6_2_route.odb
+# Global routing with repair
+global-route: $(BUILD)/6_1_grt.odb
 
-$(STAMPS)/route: $(BUILD)/5_cts.odb FORCE
-	@$(STAMP) $@ flow/route.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
+$(STAMPS)/global_route: $(BUILD)/5_cts.odb FORCE
+	@$(STAMP) $@ flow/global_route.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
 	    $(BUILD)/5_cts.odb $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF)
 
+$(BUILD)/6_1_grt.odb: $(STAMPS)/global_route
+	@echo "$(LEVEL): global routing, log in $(LOGS)/6_1_grt.log"
+	@$(OPENROAD_RUN) flow/global_route.tcl > $(LOGS)/6_1_grt.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/6_1_grt.log; exit 1; }
+	@grep -E "^(Design area|worst slack|tns)|GRT-0018" $(LOGS)/6_1_grt.log
+
+# Detailed routing
+route: $(BUILD)/6_2_route.odb
+
+$(STAMPS)/route: $(BUILD)/6_1_grt.odb FORCE
+	@$(STAMP) $@ flow/detail_route.tcl $(PHYSICAL_SETTINGS) $(BUILD)/6_1_grt.odb
+
 $(BUILD)/6_2_route.odb: $(STAMPS)/route
-	@echo "$(LEVEL): routing, log in $(LOGS)/6_route.log"
-	@$(OPENROAD_RUN) flow/route.tcl > $(LOGS)/6_route.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/6_route.log; exit 1; }
-	@grep -E "^(Design area|worst slack|tns)|DRT-0199|Total wire" $(LOGS)/6_route.log
+	@echo "$(LEVEL): detailed routing, log in $(LOGS)/6_2_route.log"
+	@$(OPENROAD_RUN) flow/detail_route.tcl > $(LOGS)/6_2_route.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/6_2_route.log; exit 1; }
+	@grep -E "DRT-0199|Total wire length" $(LOGS)/6_2_route.log | tail -3
 
 # Fill, netlist, parasitics and GDS
 finish: $(BUILD)/6_final.gds

@@ -90,8 +90,9 @@ DIE_AREA = $(DIE_AREA_$(LEVEL))
 TOP_LAYER = $(TOP_LAYER_$(LEVEL))
 
 # Partition views and the top
-# Views are written from the placed partitions until the routed ones exist.
-VIEW_STAGE = 4_place
+# Views are written from the routed partitions. VIEW_STAGE_LEVEL names an
+# earlier checkpoint (4_place or 5_cts) while a partition is not routed yet.
+VIEW_STAGE = $(or $(VIEW_STAGE_$(LEVEL)),6_final)
 VIEW_CORNERS = SS TT FF
 TOP_CHANNEL_X = 6.048
 TOP_CHANNEL_Y = 6.48

@@ -1,0 +1,51 @@
+# Global route and repair
+
+set level $::env(LEVEL)
+set build_dir $::env(BUILD)
+set reports $::env(REPORTS)
+set flow_dir [file dirname [file normalize [info script]]]
+set top_layer $::env(TOP_LAYER)
+read_db $build_dir/5_cts.odb
+
+set ::env(CORNERS) "SS FF"
+source $flow_dir/libraries.tcl
+source $flow_dir/modes.tcl
+read_mode func
+set_dont_use $::env(DONT_USE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Route signals on M2 up to the level's top layer, clocks from M4
+# M1 carries the cells' pins and rails. A quarter of every layer is kept back
+# for the detailed router, which needs room to reach pins on the 7.5-track cells.
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_global_routing_layer_adjustment M2 0.35
+
+# Route globally
+global_route -congestion_iterations 50 -congestion_report_file $reports/6_1_congestion.rpt -verbose
+
+# Repair with global-route parasitics
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design_free_test
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_passes 4
+repair_hold_modes 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair_timing.rpt
+
+# Report the globally routed design
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 3
+write_db $build_dir/6_1_grt.odb
+write_guides $build_dir/6_1_route.guide
