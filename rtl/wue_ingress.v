@@ -34,14 +34,22 @@ module wue_ingress #(
     reg [2:0] wake;
     reg [3:0] linger;
     reg       halt_seen;
+    reg [3:0] credit_seen;
     wire      busy;
 
-    wire activity = ~reset_n | (wake != 3'd0) | grad_valid | (|disp_credit) | cfg_set_loaded
+    // Returned credits wake the gate from their port register, because the port
+    // budget leaves too little of the cycle for the gate's setup
+    wire activity = ~reset_n | (wake != 3'd0) | grad_valid | (|credit_seen) | cfg_set_loaded
                   | (cfg_halt ^ halt_seen) | busy;
 
     always @(posedge clk) begin
         reset_n <= rst_n;
         halt_seen <= cfg_halt;
+        if (!reset_n) begin
+            credit_seen <= 4'd0;
+        end else begin
+            credit_seen <= disp_credit;
+        end
         if (!reset_n) begin
             wake <= 3'd4;
         end else if (wake != 3'd0) begin
@@ -71,7 +79,8 @@ module wue_ingress #(
     wire [3:0]  head_leader;
     wire [43:0] head_row;
     wire [63:0] head_gradient;
-    wire [18:0] head_plan;
+    wire [7:0]  head_plan;
+    wire [63:0] head_operands;
     wire        link_busy;
 
     wue_ingress_link u_link (
@@ -91,6 +100,7 @@ module wue_ingress #(
         .head_row       (head_row),
         .head_gradient  (head_gradient),
         .head_plan      (head_plan),
+        .head_operands  (head_operands),
         .halted         (sts_halted),
         .dropped        (sts_drop),
         .busy           (link_busy)
@@ -163,6 +173,7 @@ module wue_ingress #(
         .take               (take),
         .beat_gradient      (head_gradient),
         .beat_plan          (head_plan),
+        .beat_operands      (head_operands),
         .group_valid        (group_valid),
         .group_hit          (group_hit),
         .group_slot         (group_slot),
@@ -206,7 +217,7 @@ module wue_ingress #(
                 .item_marker        (item_marker),
                 .item_marker_parity (item_marker_parity),
                 .reserve            (bank_items[3*b +: 3]),
-                .credit             (disp_credit[b]),
+                .credit             (credit_seen[b]),
                 .disp_valid         (disp_valid[b]),
                 .disp_data          (disp_data[43*b +: 43]),
                 .room_ok            (channel_room[b]),

@@ -33,7 +33,6 @@ module wue_ingress_channel #(
     reg [2*LANES-1:0] write_slot;
     reg [2*LANES-1:0] read_slot;
     reg [43*DEPTH-1:0] store;
-    reg credit_in;
 
     // Select this bank's items
     wire [3:0] mine;
@@ -119,7 +118,6 @@ module wue_ingress_channel #(
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            credit_in <= 1'b0;
             credits <= 4'd8;
             pending <= 5'd0;
             count <= 5'd0;
@@ -129,8 +127,7 @@ module wue_ingress_channel #(
             read_slot <= {2*LANES{1'b0}};
             disp_valid <= 1'b0;
         end else begin
-            credit_in <= credit;
-            credits <= credits + {3'b000, credit_in} - {3'b000, pop};
+            credits <= credits + {3'b000, credit} - {3'b000, pop};
             pending <= pending + {2'b00, reserve} - {4'b0000, pop};
             count <= count + {1'b0, written} - {4'b0000, pop};
             write_lane <= (next_lane_sum >= LANES) ? next_lane_sum[2:0] - LANES : next_lane_sum[2:0];

@@ -5,7 +5,8 @@ module wue_ingress_decode (
     output wire [3:0]   leader,
     output wire [43:0]  row,
     output wire [63:0]  gradient,
-    output wire [18:0]  plan,
+    output wire [7:0]   plan,
+    output wire [63:0]  operands,
     output wire [2:0]   dropped
 );
 
@@ -60,8 +61,7 @@ module wue_ingress_decode (
     reg [1:0] x_b;
     reg [1:0] y_a;
     reg [1:0] y_b;
-    reg [1:0] z_raw;
-    reg       z_from_y;
+    reg       y_zero;
     reg [7:0] source;
 
     localparam SOURCE_RAW = 2'd0;
@@ -74,15 +74,15 @@ module wue_ingress_decode (
         x_b = second0;
         y_a = 2'd2;
         y_b = 2'd3;
-        z_raw = third0;
-        z_from_y = 1'b0;
+        y_zero = 1'b0;
         source = {4{SOURCE_RAW}};
         if (multi0) begin
             if (size0 == 3'd4) begin
                 x_b = 2'd1;
-                z_from_y = 1'b1;
                 source[1:0] = SOURCE_Z;
             end else if (size0 == 3'd3) begin
+                y_a = third0;
+                y_zero = 1'b1;
                 source[1:0] = SOURCE_Z;
             end else begin
                 source[1:0] = SOURCE_X;
@@ -97,8 +97,9 @@ module wue_ingress_decode (
         end else if (multi1) begin
             x_a = 2'd1;
             x_b = second1;
-            z_raw = 2'd3;
             if (size1 == 2'd3) begin
+                y_a = 2'd3;
+                y_zero = 1'b1;
                 source[3:2] = SOURCE_Z;
             end else begin
                 source[3:2] = SOURCE_X;
@@ -113,6 +114,12 @@ module wue_ingress_decode (
         end
     end
 
-    assign plan = {source, z_from_y, z_raw, y_b, y_a, x_b, x_a};
+    assign plan = source;
+
+    // Select the operands of the pair adders here, so that they start from the buffer's registers.
+    // A third member passes through the y adder as c + -0, which is exactly c, so that the
+    // second level always adds x and y.
+    wire [15:0] y_second = y_zero ? 16'h8000 : gradient[16*y_b +: 16];
+    assign operands = {y_second, gradient[16*y_a +: 16], gradient[16*x_b +: 16], gradient[16*x_a +: 16]};
 
 endmodule

@@ -16,13 +16,14 @@ module wue_ingress_link (
     output wire [3:0]   head_leader,
     output wire [43:0]  head_row,
     output wire [63:0]  head_gradient,
-    output wire [18:0]  head_plan,
+    output wire [7:0]   head_plan,
+    output wire [63:0]  head_operands,
     output reg          halted,
     output reg  [2:0]   dropped,
     output wire         busy
 );
 
-    localparam BEAT_BITS = 2 + 4 + 44 + 64 + 19;
+    localparam BEAT_BITS = 2 + 4 + 44 + 64 + 8 + 64;
 
     reg        ready;
     reg        set_loaded;
@@ -103,7 +104,8 @@ module wue_ingress_link (
     wire [3:0]  decoded_leader;
     wire [43:0] decoded_row;
     wire [63:0] decoded_gradient;
-    wire [18:0] decoded_plan;
+    wire [7:0]  decoded_plan;
+    wire [63:0] decoded_operands;
     wire [2:0]  decoded_dropped;
 
     wue_ingress_decode u_decode (
@@ -112,11 +114,12 @@ module wue_ingress_link (
         .row      (decoded_row),
         .gradient (decoded_gradient),
         .plan     (decoded_plan),
+        .operands (decoded_operands),
         .dropped  (decoded_dropped)
     );
 
     wire [BEAT_BITS-1:0] decoded = {input_first, input_last, decoded_leader, decoded_row,
-                                    decoded_gradient, decoded_plan};
+                                    decoded_gradient, decoded_plan, decoded_operands};
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -159,7 +162,7 @@ module wue_ingress_link (
     end
 
     assign head_valid = buffer_valid[0];
-    assign {head_first, head_last, head_leader, head_row, head_gradient, head_plan} = buffer_beat[0];
+    assign {head_first, head_last, head_leader, head_row, head_gradient, head_plan, head_operands} = buffer_beat[0];
 
     assign busy = input_valid | buffer_valid[0];
 

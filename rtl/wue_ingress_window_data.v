@@ -8,7 +8,8 @@ module wue_ingress_window_data #(
     input  wire         beat_valid,
     input  wire         take,
     input  wire [63:0]  beat_gradient,
-    input  wire [18:0]  beat_plan,
+    input  wire [7:0]   beat_plan,
+    input  wire [63:0]  beat_operands,
     input  wire [3:0]   group_valid,
     input  wire [3:0]   group_hit,
     input  wire [23:0]  group_slot,
@@ -41,14 +42,10 @@ module wue_ingress_window_data #(
     localparam SOURCE_Z   = 2'd3;
 
     // Plan fields
-    wire [1:0] x_a      = beat_plan[1:0];
-    wire [1:0] x_b      = beat_plan[3:2];
-    wire [1:0] y_a      = beat_plan[5:4];
-    wire [1:0] y_b      = beat_plan[7:6];
-    wire [7:0] source   = beat_plan[18:11];
+    wire [7:0] source   = beat_plan;
     wire       uses_x   = source != {4{SOURCE_RAW}};
-    wire       uses_y   = beat_plan[10] | (source[1:0] == SOURCE_Y) | (source[3:2] == SOURCE_Y)
-                        | (source[5:4] == SOURCE_Y);
+    wire       uses_y   = (source[1:0] == SOURCE_Y) | (source[3:2] == SOURCE_Y) | (source[5:4] == SOURCE_Y)
+                        | (source[1:0] == SOURCE_Z) | (source[3:2] == SOURCE_Z);
 
     // First level of the group tree
     wire [31:0] x_sum;
@@ -58,8 +55,8 @@ module wue_ingress_window_data #(
         .clk      (clk),
         .rst_n    (rst_n),
         .in_valid (beat_valid & uses_x),
-        .a        ({beat_gradient[16*x_a +: 16], 16'd0}),
-        .b        ({beat_gradient[16*x_b +: 16], 16'd0}),
+        .a        ({beat_operands[15:0], 16'd0}),
+        .b        ({beat_operands[31:16], 16'd0}),
         .sum      (x_sum)
     );
 
@@ -67,27 +64,24 @@ module wue_ingress_window_data #(
         .clk      (clk),
         .rst_n    (rst_n),
         .in_valid (beat_valid & uses_y),
-        .a        ({beat_gradient[16*y_a +: 16], 16'd0}),
-        .b        ({beat_gradient[16*y_b +: 16], 16'd0}),
+        .a        ({beat_operands[47:32], 16'd0}),
+        .b        ({beat_operands[63:48], 16'd0}),
         .sum      (y_sum)
     );
 
     // Beat stages 1 to 4
-    reg [3:1]  beat_live;
-    reg [63:0] raw1;
-    reg [63:0] raw2;
-    reg [63:0] raw3;
-    reg [63:0] raw4;
-    reg [2:0]  tree1;
-    reg [2:0]  tree2;
-    reg [7:0]  source1;
-    reg [7:0]  source2;
-    reg [7:0]  source3;
-    reg [7:0]  source4;
-    reg [31:0] x3;
-    reg [31:0] x4;
-    reg [31:0] y3;
-    reg [31:0] y4;
+    reg [3:1]   beat_live;
+    reg [63:0]  raw1;
+    reg [63:0]  raw2;
+    reg [63:0]  raw3;
+    reg [7:0]   source1;
+    reg [7:0]   source2;
+    reg [7:0]   source3;
+    reg         z_wanted2;
+    reg [31:0]  x3;
+    reg [31:0]  y3;
+    reg [127:0] gradient4;
+    reg [3:0]   z_pick4;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -100,13 +94,12 @@ module wue_ingress_window_data #(
     always @(posedge clk) begin
         if (take) begin
             raw1 <= beat_gradient;
-            tree1 <= beat_plan[10:8];
             source1 <= source;
         end
         if (beat_live[1]) begin
             raw2 <= raw1;
-            tree2 <= tree1;
             source2 <= source1;
+            z_wanted2 <= (source1[1:0] == SOURCE_Z) | (source1[3:2] == SOURCE_Z);
         end
         if (beat_live[2]) begin
             raw3 <= raw2;
@@ -114,28 +107,35 @@ module wue_ingress_window_data #(
             x3 <= x_sum;
             y3 <= y_sum;
         end
-        if (beat_live[3]) begin
-            raw4 <= raw3;
-            source4 <= source3;
-            x4 <= x3;
-            y4 <= y3;
-        end
     end
 
     // Second level of the group tree
-    wire [1:0]  z_raw    = tree2[1:0];
-    wire        z_from_y = tree2[2];
-    wire        uses_z   = (source2[1:0] == SOURCE_Z) | (source2[3:2] == SOURCE_Z);
     wire [31:0] z_sum;
 
     wue_fp32_add u_add_z (
         .clk      (clk),
         .rst_n    (rst_n),
-        .in_valid (beat_live[2] & uses_z),
+        .in_valid (beat_live[2] & z_wanted2),
         .a        (x_sum),
-        .b        (z_from_y ? y_sum : {raw2[16*z_raw +: 16], 16'd0}),
+        .b        (y_sum),
         .sum      (z_sum)
     );
+
+    // Pick group gradients a stage early, all but the pair sum that is still in its adder
+    integer lane;
+
+    always @(posedge clk) begin
+        if (beat_live[3]) begin
+            for (lane = 0; lane < 4; lane = lane + 1) begin
+                case (source3[2*lane +: 2])
+                    SOURCE_X: gradient4[32*lane +: 32] <= x3;
+                    SOURCE_Y: gradient4[32*lane +: 32] <= y3;
+                    default:  gradient4[32*lane +: 32] <= {raw3[16*lane +: 16], 16'd0};
+                endcase
+                z_pick4[lane] <= source3[2*lane +: 2] == SOURCE_Z;
+            end
+        end
+    end
 
     // Group stages 1 to 6
     localparam GROUP_BITS = 12;
@@ -224,27 +224,102 @@ module wue_ingress_window_data #(
     reg [32*SLOTS-1:0] partial1;
     wire [127:0]       accumulate_sum;
 
-    // Accumulate group gradients, stage 4
+    // Sum writes of the coming clock edge, by lane
+    genvar i;
+    genvar w;
+    wire [3:0]  write_live = group_live[6];
+    wire [3:0]  start_live;
+    wire [3:0]  write_parity;
+    wire [23:0] write_slot;
+    wire [23:0] start_slot;
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_write
+            assign write_parity[g]      = group_word[6][GROUP_BITS*g+10];
+            assign write_slot[6*g +: 6] = group_word[6][GROUP_BITS*g +: 6];
+            assign start_live[g]        = group_live[5][g] & ~group_word[5][GROUP_BITS*g+11];
+            assign start_slot[6*g +: 6] = group_word[5][GROUP_BITS*g +: 6];
+        end
+    endgenerate
+
+    // Accumulate group gradients, read in stage 3 and added in stage 4
+    // The stage 3 read takes any sum written on the same clock edge, so the
+    // register holds in stage 4 exactly what the slot then holds. The read
+    // selects are decoded a stage earlier, because a binary slot number would
+    // drive every bit of both sums.
+    reg [4*SLOTS-1:0] read_even3;
+    reg [4*SLOTS-1:0] read_odd3;
+    reg [127:0]       stored4;
+    reg [19:0]        operand_pick4;
+
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_accumulate
-            wire [GROUP_BITS-1:0] word = group_word[4][GROUP_BITS*g +: GROUP_BITS];
+            wire [5:0] early_slot = group_word[2][GROUP_BITS*g +: 6];
+            wire       early_odd  = group_word[2][GROUP_BITS*g+10];
+
+            for (i = 0; i < SLOTS; i = i + 1) begin : g_select
+                always @(posedge clk) begin
+                    if (group_live[2][g]) begin
+                        read_even3[SLOTS*g+i] <= (early_slot == i) & ~early_odd;
+                        read_odd3[SLOTS*g+i] <= (early_slot == i) & early_odd;
+                    end
+                end
+            end
+
+            wire [GROUP_BITS-1:0] word = group_word[3][GROUP_BITS*g +: GROUP_BITS];
             wire        hit          = word[11];
             wire        odd          = word[10];
             wire        forward      = word[9];
             wire [1:0]  forward_lane = word[8:7];
             wire        zero         = word[6];
             wire [5:0]  slot         = word[5:0];
-            wire [1:0]  pick         = source4[2*g +: 2];
-            wire [31:0] stored       = odd ? partial1[32*slot +: 32] : partial0[32*slot +: 32];
-            wire [31:0] gradient     = (pick == SOURCE_X) ? x4
-                                     : (pick == SOURCE_Y) ? y4
-                                     : (pick == SOURCE_Z) ? z_sum
-                                     : {raw4[16*g +: 16], 16'd0};
-            // A slot hit two cycles ago has its sum still in the adder, and a slot created
-            // last cycle has its odd sum initialised only now
-            wire [31:0] operand      = (~hit | zero) ? NEGATIVE_ZERO
-                                     : forward ? accumulate_sum[32*forward_lane +: 32]
-                                     : stored;
+
+            // Read the selected sum
+            reg  [31:0] read;
+            integer     read_slot;
+            always @(*) begin
+                read = 32'd0;
+                for (read_slot = 0; read_slot < SLOTS; read_slot = read_slot + 1) begin
+                    read = read | ({32{read_even3[SLOTS*g+read_slot]}} & partial0[32*read_slot +: 32])
+                                | ({32{read_odd3[SLOTS*g+read_slot]}} & partial1[32*read_slot +: 32]);
+                end
+            end
+
+            // Take sums written on this edge
+            wire [3:0] written;
+            wire [3:0] started;
+            for (w = 0; w < 4; w = w + 1) begin : g_lane
+                assign written[w] = write_live[w] & (write_slot[6*w +: 6] == slot) & (write_parity[w] == odd);
+                assign started[w] = start_live[w] & (start_slot[6*w +: 6] == slot) & odd;
+            end
+            wire [31:0] written_sum = ({32{written[0]}} & accumulate_sum[31:0])
+                                    | ({32{written[1]}} & accumulate_sum[63:32])
+                                    | ({32{written[2]}} & accumulate_sum[95:64])
+                                    | ({32{written[3]}} & accumulate_sum[127:96]);
+            wire [31:0] stored      = (|started) ? NEGATIVE_ZERO
+                                    : (|written) ? written_sum
+                                    : read;
+
+            // A miss starts from -0, and so does a slot created last cycle, whose odd sum is
+            // set only now. A slot hit two cycles ago has its sum still in the adder.
+            wire        from_zero    = ~hit | zero;
+            wire        from_adder   = forward & ~from_zero;
+            wire [3:0]  adder_lane   = {4{from_adder}} & (4'd1 << forward_lane);
+
+            always @(posedge clk) begin
+                if (group_live[3][g]) begin
+                    stored4[32*g +: 32] <= from_zero ? NEGATIVE_ZERO : stored;
+                    operand_pick4[5*g +: 5] <= {~from_adder, adder_lane};
+                end
+            end
+
+            wire [4:0]  pick     = operand_pick4[5*g +: 5];
+            wire [31:0] operand  = ({32{pick[4]}} & stored4[32*g +: 32])
+                                 | ({32{pick[0]}} & accumulate_sum[31:0])
+                                 | ({32{pick[1]}} & accumulate_sum[63:32])
+                                 | ({32{pick[2]}} & accumulate_sum[95:64])
+                                 | ({32{pick[3]}} & accumulate_sum[127:96]);
+            wire [31:0] gradient = z_pick4[g] ? z_sum : gradient4[32*g +: 32];
 
             wue_fp32_add u_add_accumulate (
                 .clk      (clk),
@@ -257,17 +332,72 @@ module wue_ingress_window_data #(
         end
     endgenerate
 
-    // Read leaving slots a cycle after the accumulate reads, stage 5
+    // Read leaving slots in stage 4, a cycle after the accumulate reads, and add them in stage 5
+    reg [4*SLOTS-1:0] leave_select4;
+    reg [127:0]       leave_even5;
+    reg [127:0]       leave_odd5;
+
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_leave
-            wire [5:0] slot = leave_word[5][LEAVE_BITS*g +: 6];
+            wire [5:0] early_slot = leave_word[3][LEAVE_BITS*g +: 6];
+
+            for (i = 0; i < SLOTS; i = i + 1) begin : g_select
+                always @(posedge clk) begin
+                    if (leave_live[3][g]) begin
+                        leave_select4[SLOTS*g+i] <= early_slot == i;
+                    end
+                end
+            end
+
+            wire [5:0] slot = leave_word[4][LEAVE_BITS*g +: 6];
+
+            // Read both sums of the leaving slot
+            reg  [31:0] read_even;
+            reg  [31:0] read_odd;
+            integer     read_slot;
+            always @(*) begin
+                read_even = 32'd0;
+                read_odd = 32'd0;
+                for (read_slot = 0; read_slot < SLOTS; read_slot = read_slot + 1) begin
+                    read_even = read_even | ({32{leave_select4[SLOTS*g+read_slot]}} & partial0[32*read_slot +: 32]);
+                    read_odd = read_odd | ({32{leave_select4[SLOTS*g+read_slot]}} & partial1[32*read_slot +: 32]);
+                end
+            end
+
+            // Take sums written on this edge
+            wire [3:0] written_even;
+            wire [3:0] written_odd;
+            wire [3:0] started;
+            for (w = 0; w < 4; w = w + 1) begin : g_lane
+                wire same = write_live[w] & (write_slot[6*w +: 6] == slot);
+                assign written_even[w] = same & ~write_parity[w];
+                assign written_odd[w]  = same & write_parity[w];
+                assign started[w]      = start_live[w] & (start_slot[6*w +: 6] == slot);
+            end
+            wire [31:0] even_sum = ({32{written_even[0]}} & accumulate_sum[31:0])
+                                 | ({32{written_even[1]}} & accumulate_sum[63:32])
+                                 | ({32{written_even[2]}} & accumulate_sum[95:64])
+                                 | ({32{written_even[3]}} & accumulate_sum[127:96]);
+            wire [31:0] odd_sum  = ({32{written_odd[0]}} & accumulate_sum[31:0])
+                                 | ({32{written_odd[1]}} & accumulate_sum[63:32])
+                                 | ({32{written_odd[2]}} & accumulate_sum[95:64])
+                                 | ({32{written_odd[3]}} & accumulate_sum[127:96]);
+
+            always @(posedge clk) begin
+                if (leave_live[4][g]) begin
+                    leave_even5[32*g +: 32] <= (|written_even) ? even_sum : read_even;
+                    leave_odd5[32*g +: 32] <= (|started) ? NEGATIVE_ZERO
+                                            : (|written_odd) ? odd_sum
+                                            : read_odd;
+                end
+            end
 
             wue_fp32_add u_add_leave (
                 .clk      (clk),
                 .rst_n    (rst_n),
                 .in_valid (leave_live[5][g]),
-                .a        (partial0[32*slot +: 32]),
-                .b        (partial1[32*slot +: 32]),
+                .a        (leave_even5[32*g +: 32]),
+                .b        (leave_odd5[32*g +: 32]),
                 .sum      (item_sum[32*g +: 32])
             );
 
@@ -282,21 +412,17 @@ module wue_ingress_window_data #(
     assign item_marker_parity = marker_step[7];
 
     // Write sums back, stage 5 for new odd sums and stage 6 for adder results
-    genvar i;
     generate
         for (i = 0; i < SLOTS; i = i + 1) begin : g_slot
             reg [3:0] write_even;
             reg [3:0] write_odd;
             reg [3:0] start_odd;
-            integer lane;
+            integer writer;
             always @(*) begin
-                for (lane = 0; lane < 4; lane = lane + 1) begin
-                    write_even[lane] = group_live[6][lane] & (group_word[6][GROUP_BITS*lane +: 6] == i)
-                                     & ~group_word[6][GROUP_BITS*lane+10];
-                    write_odd[lane]  = group_live[6][lane] & (group_word[6][GROUP_BITS*lane +: 6] == i)
-                                     & group_word[6][GROUP_BITS*lane+10];
-                    start_odd[lane]  = group_live[5][lane] & (group_word[5][GROUP_BITS*lane +: 6] == i)
-                                     & ~group_word[5][GROUP_BITS*lane+11];
+                for (writer = 0; writer < 4; writer = writer + 1) begin
+                    write_even[writer] = write_live[writer] & (write_slot[6*writer +: 6] == i) & ~write_parity[writer];
+                    write_odd[writer]  = write_live[writer] & (write_slot[6*writer +: 6] == i) & write_parity[writer];
+                    start_odd[writer]  = start_live[writer] & (start_slot[6*writer +: 6] == i);
                 end
             end
 

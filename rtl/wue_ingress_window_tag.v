@@ -58,10 +58,12 @@ module wue_ingress_window_tag #(
     // Slot state
     reg [SLOTS-1:0]      slot_valid;
     reg [SLOTS-1:0]      slot_step;
+    reg [SLOTS-1:0]      slot_now;
     reg [SLOTS-1:0]      slot_odd;
     reg [11*SLOTS-1:0]   slot_row;
     reg [4*SLOTS-1:0]    slot_rank;
     reg [PAIRS-1:0]      older;
+    reg [PAIRS-1:0]      same_step;
 
     // Recent history per slot
     reg [SLOTS-1:0]      touched1;
@@ -76,16 +78,21 @@ module wue_ingress_window_tag #(
     reg                  just_ended;
     reg [COUNT_BITS-1:0] current_count;
     reg [2:0]            victims;
-    reg                  victim_parity;
+    reg                  victim_ended;
 
     // Classify slots
+    // Each slot keeps whether its step is the current one, and each pair of slots
+    // whether they share a step, so that no compare with current_parity sits in the loop.
+    // Slots are classified as going without room_ok. It gates only take, the leave
+    // lanes and the marker, since nothing is allocated or ranked without room.
     wire old_parity = current_parity ^ markers[0];
     wire old_open   = (markers != 2'd0) & ~(just_ended & (markers == 2'd1));
 
     wire [SLOTS-1:0] old_entry;
     wire [SLOTS-1:0] old_last;
-    wire [SLOTS-1:0] victim_leave;
-    wire [SLOTS-1:0] old_leave;
+    wire [SLOTS-1:0] victim_going;
+    wire [SLOTS-1:0] old_going;
+    wire [SLOTS-1:0] going;
     wire [SLOTS-1:0] leave;
     wire [SLOTS-1:0] current;
     wire [SLOTS-1:0] free;
@@ -97,22 +104,23 @@ module wue_ingress_window_tag #(
     generate
         for (i = 0; i < SLOTS; i = i + 1) begin : g_class
             wire [3:0] rank = slot_rank[4*i +: 4];
-            wire victim_entry = slot_valid[i] & (slot_step[i] == victim_parity) & ~old_entry[i];
+            wire victim_entry = slot_valid[i] & (slot_now[i] ^ victim_ended) & ~old_entry[i];
             wire in_victims = (victims == 3'd1 & ~rank[0]) | (victims == 3'd2 & ~rank[1])
                         | (victims == 3'd3 & ~rank[2]) | (victims == 3'd4 & ~rank[3]);
             wire [3:0] rank_is = {rank[2] & ~rank[3], rank[1] & ~rank[2], rank[0] & ~rank[1], ~rank[0]};
-            assign old_entry[i]    = slot_valid[i] & (slot_step[i] == old_parity) & old_open;
+            assign old_entry[i]    = slot_valid[i] & (slot_now[i] ^ markers[0]) & old_open;
             assign old_last[i]     = old_entry[i] & rank[3];
-            assign old_leave[i]    = room_ok & old_entry[i] & ~rank[3];
-            assign victim_leave[i] = room_ok & victim_entry & in_victims;
-            assign leave[i]        = old_leave[i] | victim_leave[i];
-            assign current[i]      = slot_valid[i] & (slot_step[i] == current_parity) & ~victim_leave[i];
-            assign free[i]         = ~slot_valid[i] | leave[i];
+            assign old_going[i]    = old_entry[i] & ~rank[3];
+            assign victim_going[i] = victim_entry & in_victims;
+            assign going[i]        = old_going[i] | victim_going[i];
+            assign leave[i]        = room_ok & going[i];
+            assign current[i]      = slot_valid[i] & slot_now[i] & ~victim_going[i];
+            assign free[i]         = ~slot_valid[i] | going[i];
             // Old entries take lanes upward from 0, victims downward from 3
-            assign lane_select[i]           = (old_leave[i] & rank_is[0]) | (victim_leave[i] & rank_is[3]);
-            assign lane_select[SLOTS+i]     = (old_leave[i] & rank_is[1]) | (victim_leave[i] & rank_is[2]);
-            assign lane_select[2*SLOTS+i]   = (old_leave[i] & rank_is[2]) | (victim_leave[i] & rank_is[1]);
-            assign lane_select[3*SLOTS+i]   = (old_leave[i] & rank_is[3]) | (victim_leave[i] & rank_is[0]);
+            assign lane_select[i]           = (old_going[i] & rank_is[0]) | (victim_going[i] & rank_is[3]);
+            assign lane_select[SLOTS+i]     = (old_going[i] & rank_is[1]) | (victim_going[i] & rank_is[2]);
+            assign lane_select[2*SLOTS+i]   = (old_going[i] & rank_is[2]) | (victim_going[i] & rank_is[1]);
+            assign lane_select[3*SLOTS+i]   = (old_going[i] & rank_is[3]) | (victim_going[i] & rank_is[0]);
         end
     endgenerate
 
@@ -195,41 +203,73 @@ module wue_ingress_window_tag #(
     endgenerate
 
     // Next slot contents
+    wire             step_end   = take & beat_last;
     wire [SLOTS-1:0] valid_next = (slot_valid & ~leave) | created;
-    wire [SLOTS-1:0] step_next  = (slot_step & ~created) | (created & {SLOTS{current_parity}});
+    wire [SLOTS-1:0] now_next   = (created & {SLOTS{~step_end}}) | (~created & (slot_now ^ {SLOTS{step_end}}));
 
-    // Touched slots become the most recent, in group order
+    // Touched slots become the most recent, in group order, and new ones join the current step
     wire [PAIRS-1:0] older_next;
+    wire [PAIRS-1:0] same_next;
     generate
         for (i = 0; i < SLOTS; i = i + 1) begin : g_age_row
             for (j = i + 1; j < SLOTS; j = j + 1) begin : g_age_col
                 localparam K = pair_index(i, j);
                 assign older_next[K] = (touched[i] & touched[j]) ? (order[2*i +: 2] < order[2*j +: 2])
                                      : (touched[j] | (~touched[i] & older[K]));
+                assign same_next[K]  = created[i] ? (created[j] | slot_now[j])
+                                     : created[j] ? slot_now[i]
+                                     : same_step[K];
             end
         end
     endgenerate
 
     // Rank each slot among older entries of its own step
+    // An untouched slot keeps the older entries of its step that stay and are not hit.
+    // A touched slot follows every staying entry of the current step and the groups
+    // ahead of its own, so its rank needs no count after the allocation.
+    wire [SLOTS-1:0] staying = slot_valid & ~going & ~hit_any;
+    wire [3:0]       current_staying;
+
+    wue_ingress_count4 #(
+        .WIDTH (SLOTS)
+    ) u_count_current (
+        .bits     (staying & slot_now),
+        .at_least (current_staying)
+    );
+
+    // Add the groups ahead to the count, saturating at four
+    wire [6:0]  rank_base = {current_staying, 3'b111};
+    wire [1:0]  groups_ahead1 = {1'b0, beat_leader[0]};
+    wire [1:0]  groups_ahead2 = {1'b0, beat_leader[0]} + {1'b0, beat_leader[1]};
+    wire [1:0]  groups_ahead3 = {1'b0, beat_leader[0]} + {1'b0, beat_leader[1]} + {1'b0, beat_leader[2]};
+    wire [15:0] group_rank = {rank_base[3-groups_ahead3 +: 4], rank_base[3-groups_ahead2 +: 4],
+                              rank_base[3-groups_ahead1 +: 4], rank_base[3 +: 4]};
+
     wire [4*SLOTS-1:0] rank_next;
     generate
         for (i = 0; i < SLOTS; i = i + 1) begin : g_rank
             wire [SLOTS-1:0] ahead;
             for (j = 0; j < SLOTS; j = j + 1) begin : g_other
                 if (j < i) begin : g_lower
-                    assign ahead[j] = valid_next[j] & (step_next[j] == step_next[i]) & older_next[pair_index(j, i)];
+                    assign ahead[j] = staying[j] & same_step[pair_index(j, i)] & older[pair_index(j, i)];
                 end else if (j > i) begin : g_upper
-                    assign ahead[j] = valid_next[j] & (step_next[j] == step_next[i]) & ~older_next[pair_index(i, j)];
+                    assign ahead[j] = staying[j] & same_step[pair_index(i, j)] & ~older[pair_index(i, j)];
                 end else begin : g_self
                     assign ahead[j] = 1'b0;
                 end
             end
+            wire [3:0] kept_rank;
             wue_ingress_count4 #(
                 .WIDTH (SLOTS)
             ) u_count (
                 .bits     (ahead),
-                .at_least (rank_next[4*i +: 4])
+                .at_least (kept_rank)
             );
+            wire [3:0] touch = {hit[3*SLOTS+i] | alloc[3*SLOTS+i], hit[2*SLOTS+i] | alloc[2*SLOTS+i],
+                                hit[SLOTS+i] | alloc[SLOTS+i], hit[i] | alloc[i]};
+            wire [3:0] touched_rank = ({4{touch[0]}} & group_rank[3:0]) | ({4{touch[1]}} & group_rank[7:4])
+                                    | ({4{touch[2]}} & group_rank[11:8]) | ({4{touch[3]}} & group_rank[15:12]);
+            assign rank_next[4*i +: 4] = touched[i] ? touched_rank : kept_rank;
         end
     endgenerate
 
@@ -249,7 +289,7 @@ module wue_ingress_window_tag #(
             just_ended <= 1'b0;
             current_count <= {COUNT_BITS{1'b0}};
             victims <= 3'd0;
-            victim_parity <= 1'b0;
+            victim_ended <= 1'b0;
         end else begin
             slot_valid <= valid_next;
             touched1 <= touched;
@@ -260,7 +300,7 @@ module wue_ingress_window_tag #(
             just_ended <= take & beat_last;
             if (take) begin
                 current_count <= beat_last ? {COUNT_BITS{1'b0}} : (overflow ? LIMIT : count_sum);
-                victim_parity <= current_parity;
+                victim_ended <= beat_last;
             end
             if (room_ok) begin
                 victims <= overflow ? excess : 3'd0;
@@ -272,6 +312,7 @@ module wue_ingress_window_tag #(
     generate
         for (i = 0; i < SLOTS; i = i + 1) begin : g_slot_state
             always @(posedge clk) begin
+                slot_now[i] <= now_next[i];
                 if (created[i]) begin
                     slot_step[i] <= current_parity;
                     slot_row[11*i +: 11] <= beat_row[11*order[2*i +: 2] +: 11];
@@ -286,10 +327,10 @@ module wue_ingress_window_tag #(
             end
             for (j = i + 1; j < SLOTS; j = j + 1) begin : g_age
                 localparam K = pair_index(i, j);
+                // Both hold their value unless a slot of the pair is touched, so they need no enable
                 always @(posedge clk) begin
-                    if (touched[i] | touched[j]) begin
-                        older[K] <= older_next[K];
-                    end
+                    older[K] <= older_next[K];
+                    same_step[K] <= same_next[K];
                 end
             end
         end
@@ -328,9 +369,9 @@ module wue_ingress_window_tag #(
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_leave
             wire [SLOTS-1:0] slots = lane_select[g*SLOTS +: SLOTS];
-            assign leave_valid[g]  = |slots;
+            assign leave_valid[g]  = room_ok & (|slots);
             assign leave_parity[g] = |(slots & slot_step);
-            assign leave_victim[g] = |(slots & victim_leave);
+            assign leave_victim[g] = |(slots & victim_going);
         end
     endgenerate
 

@@ -152,6 +152,38 @@ def random_traffic(count, seed, rows):
     return beats
 
 
+def partitions(items):
+    if not items:
+        yield []
+        return
+    first, rest = items[0], items[1:]
+    for part in partitions(rest):
+        for index in range(len(part)):
+            yield part[:index] + [[first] + part[index]] + part[index + 1:]
+        yield [[first]] + part
+
+
+def beat_groups(rounds, seed):
+    """Every split of a beat into groups, with signed zeros and specials among the members."""
+    rng = random.Random(seed)
+    values = [0x0000, 0x8000, 0x7F80, 0xFF80, 0x7FC1, 0x3F80, 0xBF80, 0x4040, 0xC0A0]
+    beats = []
+    for round_index in range(rounds):
+        for split in partitions([0, 1, 2, 3]):
+            rows = [0] * 4
+            for group in split:
+                row = rng.randrange(48)
+                for member in group:
+                    rows[member] = row
+            members = []
+            for member in range(4):
+                gradient = rng.choice(values) if rng.random() < 0.4 else bf16(rng.uniform(-4, 4))
+                members.append(pair(rows[member], gradient))
+            beats.append((0, 0, members))
+        beats[-1] = (0, 1, beats[-1][2])
+    return beats
+
+
 def main():
     directory = sys.argv[1]
     random.seed(1)
@@ -169,6 +201,7 @@ def main():
     write_case(directory, "random", random_traffic(1500, 5, 96),
                {"credit_delay": 5, "stop_start": 700, "stop_length": 60, "halt_start": 1200, "halt_length": 40})
     write_case(directory, "random_wide", random_traffic(1500, 6, 2048), {"credit_delay": 9})
+    write_case(directory, "groups", beat_groups(40, 8), {"credit_delay": 3})
 
 
 if __name__ == "__main__":

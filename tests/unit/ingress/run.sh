@@ -16,7 +16,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module ingress
     "$root/tests/unit/ingress/ingress_smoke_tb.sv" "$root"/rtl/wue_ingress*.v \
     "$root/rtl/wue_clock_gate.v" $adder "$icg" > "$work/build.log" 2>&1
 failed=0
-for name in review_pairs review_lru hot_rows hot_lru steps credits short_steps random random_wide; do
+for name in review_pairs review_lru hot_rows hot_lru steps credits short_steps random random_wide groups; do
     echo "case $name"
     "$work/obj_smoke/Vingress_smoke_tb" +case="$work/cases/$name" | tee "$work/$name.log" | grep -v '^-'
     tail -n 20 "$work/$name.log" | grep -q '^BENCH PASS' || failed=1
