@@ -66,6 +66,7 @@ $(REPORTS)/1_synth_timing.rpt: $(STAMPS)/synth_timing
 # Physical stages
 -include flow/physical.mk
 -include flow/checks.mk
+-include flow/hierarchy.mk
 
 # Stages of one level, as LEVEL-STAGE
 STAGES = synth synth-timing floorplan pdn place cts route finish views
@@ -85,8 +86,9 @@ bench:
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
-# Sign-off of every level
+# Sign-off of every level, from synthesis to GDS
 signoff:
+	THREADS=$(THREADS) scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD)

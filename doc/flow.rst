@@ -321,3 +321,87 @@ and shows that every check fails on them, in about ten minutes:
        net, and the tree without parasitics
    * - ``check-layers``
      - bank with one wire on each of M2 to M5, then one more on M6
+
+Checks of the hierarchy
+-----------------------
+
+The ``signoff`` command times the top on the partitions' Liberty views.
+Three checks of the project's own look through those views at the whole
+design: flat timing, clock skew through the hierarchy and idle power. They
+are defined in ``flow/hierarchy.mk`` and write to ``build/h_flat/``. You run
+them once every level has its final netlist and SPEF::
+
+    make -j4 flat-timing
+    make hierarchy-skew
+    make idle-power
+
+``make hierarchy-checks`` runs the three in turn and fails if any of them
+fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Fails when
+   * - ``flat-timing``
+     - ``scripts/flat_timing.tcl``
+     - a setup or hold slack is negative at SS or FF, in ``func`` or
+       ``shift``
+   * - ``hierarchy-skew``
+     - ``scripts/hierarchy_skew.tcl``
+     - the clock arrival spread of ``clk`` or of ``pclk`` exceeds 100 ps at
+       SS
+   * - ``idle-power``
+     - ``scripts/idle_power.sh``, ``scripts/idle_power.tcl``
+     - the standard cells draw more than 15% of their sustained power in the
+       idle segment at TT
+
+Every check also fails when it cannot run: a missing netlist, SPEF, dump or
+tool, a report line it cannot read, or a session that stops early.
+
+Flat timing
+~~~~~~~~~~~
+
+Each corner and mode runs in its own OpenSTA session, so ``make -j4`` runs
+the four side by side. A session reads the cells and the row memory at its
+corner, never the partitions' views, then reads ``6_final.v`` of the top,
+the bank and the ingress and links ``wue_top``. The four banks share the
+bank's netlist. A session fails if the top's netlist defines a partition
+module, if a view of a partition is loaded, or if a cell other than a tap,
+filler or decap has no Liberty view. The top's SPEF is read as it is, and
+the partition's SPEF once for each of its instances with ``read_spef
+-path``. ``build/h_flat/reports/flat_timing.CORNER.MODE.rpt`` gives the
+worst setup and hold slack, the worst path of each group and the 20 worst
+paths through a partition boundary.
+
+Skew through the hierarchy
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SS ``func`` session also measures the skew, as the spread of the late
+rising arrival over every register and row memory clock pin of ``clk`` in
+all levels together, within 100 ps. The report also gives the spread of
+each instance and walks the tree from the port to list the clock gates by
+depth. ``pclk`` is measured apart and held to the same limit.
+
+Idle power
+~~~~~~~~~~
+
+The power comes from a gate-level simulation of the final netlists, with
+cell models that Yosys writes from the TT Liberty. The testbench is built on
+the netlists with tracing (``BENCH_TRACE=1``) and runs the workload twice,
+once dumping the idle segment and once the sustained one. Two OpenSTA
+sessions at TT then read the final SPEF and one dump each. The standard-cell
+power is the sum of the sequential, combinational and clock groups, and the
+row memories are left out. The Verilator build takes 15 to 40 minutes and
+a power session can take over 13 GB, so the sessions run one after the
+other.
+
+``FLAT_STAGE`` names an earlier stage (``1_synth`` or ``4_place``) for
+development, and ``FLAT_ESTIMATE=1`` then allows a check without SPEF.
+
+``tests/hierarchy_checks/run_bad.sh`` shows each check failing on a bad
+input: a top netlist that defines ``wue_bank``, a partition view loaded
+beside the netlists, missing SPEF, a chain of 100 buffers before the clock
+pin of ``u_ingress``, and the sustained activity given as the idle
+segment's.
