@@ -252,8 +252,8 @@ Scan
 
 Synthesis maps every flop to ``DFFHQNx*``. The floorplan stage swaps each
 for the ``SDFHx*`` of the same drive and threshold flavor, and ties its
-``SE`` to ``scan_en``. Every inferred clock gate gets ``scan_en`` on its
-``SE``. The gate inside each ``wue_clock_gate`` wrapper (leaf name
+``SE`` to ``scan_en``. An inferred clock gate, where a level infers any,
+gets ``scan_en`` on its ``SE``. The gate inside each ``wue_clock_gate`` wrapper (leaf name
 ``u_icg``) keeps the test enable of the RTL, which is ``test_mode`` for a
 partition's root gate.
 

@@ -182,6 +182,14 @@ Each partition SDC therefore sets 60% of the period (667 ps) as the input
 delay and as the output delay of every port, with a minimum of 0. In scan
 shift every port has 5 ns.
 
+The inputs that wake a partition's root clock gate are the exception,
+because the gate is clocked about 125 ps ahead of the registers. They get
+40% of the period outside (444 ps), and the outputs that drive them in
+another partition get 80% outside (889 ps). These are ``disp_valid``,
+``out_credit`` and ``cfg_valid`` of the bank with its ``disp_credit``
+output, and ``grad_valid``, ``disp_credit``, ``cfg_set_loaded`` and
+``cfg_halt`` of the ingress with its ``disp_valid`` outputs.
+
 Top budgets
 ~~~~~~~~~~~
 

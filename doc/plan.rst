@@ -120,9 +120,17 @@ partition's reset register and the gate's enable logic run on the
 free-running clock ahead of the gate. The enable is held for eight cycles
 after the last activity, so the partition wakes in the cycle before it
 captures a transfer and never sleeps with a credit or status change
-outstanding. Pipeline data registers load only with their valid bit and get
-clock gates from synthesis. In ``shift`` the root gates are held open by
-``test_mode`` and every other gate by ``scan_en``.
+outstanding. Pipeline data registers load only with their valid bit, through
+a multiplexer in front of each flop. Synthesis infers no further clock gates,
+because the tree builder does not balance gated branches against the rest of
+the tree: with 77 inferred gates the bank's register latencies spread over
+316 ps. In ``shift`` the root gates are held open by ``test_mode``.
+
+The root gate is clocked ahead of the registers by the tree below it, about
+125 ps at SS in the bank, and the inputs that wake it reach its enable in
+the cycle in which they arrive. These wake inputs therefore keep 60% of the
+period inside the partition, and the partition outputs that drive them
+leave their flop at once and keep 20%.
 
 The two resets are synchronized in the top by two flip-flops each. The
 core reset then runs through a four-stage pipeline to every partition's

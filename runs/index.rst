@@ -1,9 +1,9 @@
 Runs
 ====
 
-Every run below stopped at the stage named. Slack is at SS with ideal
-clocks and estimated parasitics after placement. Hold, overflow and DRC
-need the clock tree and routing, which no run has reached yet.
+Every run below stopped at the stage named. Slack is at SS, with ideal
+clocks and estimated parasitics after placement, and with the built tree
+from the clock tree stage on. Hold is the worst at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -80,3 +80,21 @@ need the clock tree and routing, which no run has reached yet.
      - not run
      - not run
      - 114,423 die
+   * - place_ingress_4
+     - ingress
+     - placement
+     - -86
+     - -73.8
+     - not run
+     - not run
+     - not run
+     - 14,363 cells
+   * - cts_bank_1
+     - bank
+     - clock tree, stopped in hold repair
+     - -342 before repair
+     - not read
+     - -121 at FF before repair
+     - not run
+     - not run
+     - not read
