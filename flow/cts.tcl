@@ -95,7 +95,9 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 repair_design_free_test
-repair_timing -setup -repair_tns 100 -max_passes 4
+if {$::env(SETUP_REPAIR)} {
+    repair_timing -setup -repair_tns 100 -max_passes 4
+}
 repair_hold_modes 10
 
 # Legalize

@@ -6,13 +6,13 @@ set reports $::env(REPORTS)
 set flow_dir [file dirname [file normalize [info script]]]
 read_db $build_dir/6_2_route.odb
 
-# Fill the rows
+# Fill the rows with every flavour's fillers
+# The detailed placer fills each gap with cells of its neighbours' implant.
 set fill_cells {}
 foreach vt $::env(VT_LIST) {
     set tag [string map {VT ""} $vt]
     lappend fill_cells DECAPx10_ASAP7_75t_$tag DECAPx6_ASAP7_75t_$tag DECAPx4_ASAP7_75t_$tag \
         DECAPx2_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
-    break
 }
 filler_placement $fill_cells
 global_connect

@@ -33,7 +33,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_passes 4
+if {$::env(SETUP_REPAIR)} {
+    repair_timing -setup -repair_tns 100 -max_passes 4
+}
 repair_hold_modes 10
 global_route -start_incremental
 detailed_placement

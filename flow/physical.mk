@@ -4,6 +4,8 @@ FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/floorplan_$(subst wue_,,$(LEVEL)).tc
 PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/libraries.tcl
 # Settings that the physical stages read, stamped by value so that editing
 # an unrelated line of the settings or of this file reruns nothing
+# Only the levels that skip setup repair stamp that setting.
+SETUP_REPAIR_STAMP = $(if $(filter 0,$(SETUP_REPAIR)),-v "SETUP_REPAIR=0")
 PHYSICAL_SETTINGS = -v "VT_LIST=$(VT_LIST)" -v "DONT_USE=$(DONT_USE)" -v "TOP_LAYER=$(TOP_LAYER)" \
     -v "UTILIZATION=$(UTILIZATION)" -v "DIE_AREA=$(DIE_AREA)" -v "PLACE_DENSITY=$(PLACE_DENSITY)" \
     -v "TOP_FLOORPLAN=$(TOP_CHANNEL_X) $(TOP_CHANNEL_Y) $(TOP_STRIP_UTILIZATION)"
@@ -66,7 +68,7 @@ $(BUILD)/4_place.odb: $(STAMPS)/place
 cts: $(BUILD)/5_cts.odb
 
 $(STAMPS)/cts: $(BUILD)/4_place.odb FORCE
-	@$(STAMP) $@ flow/cts.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
+	@$(STAMP) $@ $(SETUP_REPAIR_STAMP) flow/cts.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
 	    $(BUILD)/4_place.odb $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF)
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts
@@ -78,7 +80,7 @@ $(BUILD)/5_cts.odb: $(STAMPS)/cts
 global-route: $(BUILD)/6_1_grt.odb
 
 $(STAMPS)/global_route: $(BUILD)/5_cts.odb FORCE
-	@$(STAMP) $@ flow/global_route.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
+	@$(STAMP) $@ $(SETUP_REPAIR_STAMP) flow/global_route.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
 	    $(BUILD)/5_cts.odb $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF)
 
 $(BUILD)/6_1_grt.odb: $(STAMPS)/global_route
@@ -111,7 +113,7 @@ $(BUILD)/6_final.gds: $(STAMPS)/finish
 	@echo "$(LEVEL): GDS, log in $(LOGS)/6_gds.log"
 	@$(PYTHON_EXE) scripts/write_gds.py > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
 	@grep "^gds: PASS" $(LOGS)/6_gds.log
-	@$(PYTHON_EXE) scripts/layout_png.py $(BUILD)/6_final.def $(BUILD)/$(LEVEL)_final.png
+	@$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/6_final.gds $(BUILD)/$(LEVEL)_final.png
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.v $(BUILD)/6_final.def: $(BUILD)/6_final.gds ;
 

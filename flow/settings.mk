@@ -67,6 +67,13 @@ UTILIZATION_wue_bank = 52
 UTILIZATION_wue_ingress = 54
 DIE_AREA_wue_top = 0 0 272 181
 
+# Setup repair after placement, on the tree and at global routing
+# The ingress misses by 229 ps at its root gate's enable once the tree is
+# built, and its repair made no step in 30 minutes (runs record
+# cts_ingress_1), so it gets hold repair only there.
+SETUP_REPAIR = $(if $(filter wue_ingress,$(LEVEL)),0,1)
+export SETUP_REPAIR
+
 # Routing
 TOP_LAYER_wue_bank = M5
 TOP_LAYER_wue_ingress = M5
