@@ -98,3 +98,21 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - not run
      - not run
      - not read
+   * - cts_ingress_1
+     - ingress
+     - clock tree, stopped in setup repair
+     - -229 before repair
+     - -161 before repair
+     - not read
+     - not run
+     - not run
+     - not read
+   * - route_bank_1
+     - bank
+     - GDS and sign-off run
+     - +23.8
+     - 0
+     - -2.2 at FF
+     - 0
+     - 0 (router), sign-off DRC passed
+     - 7,841 cells, 17,465 die

@@ -44,6 +44,14 @@ sdc = ["sdc/wue_bank.func.sdc"]
 name = "shift"
 sdc = ["sdc/wue_bank.shift.sdc"]
 
+# Registers that hold a constant, which synthesis removes: the sign and the
+# lowest exponent bit of the square g*g, the sign and fixed exponent bits of
+# t/2 in the Newton step, and the top bits of the halved square
+[[retimed]]
+registers = ["u_adam.u_gradient_square.stage1_exp[0]", "u_adam.u_rsqrt.u_half_t.stage1_sign",
+    "u_adam.u_rsqrt.u_half_t.stage1_exp[*]", "u_adam.u_rsqrt.half_square[*]"]
+reason = "synthesis removes registers whose next state is a constant"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]

@@ -1,4 +1,4 @@
-include = "signoff/wue_top.limits.toml"
+include = ["signoff/wue_top.limits.toml", "signoff/wue_top.bumps.toml"]
 design = "designs/wue_top.json"
 patience = 4
 
