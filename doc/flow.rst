@@ -32,7 +32,26 @@ side::
    * - ``synth-timing``
      - timing of the synthesized netlist at SS
    * - ``floorplan``, ``pdn``, ``place``
-     - physical checkpoints (``flow/physical.mk``)
+     - physical checkpoints up to placement (``flow/physical.mk``)
+   * - ``cts``
+     - clock tree, setup repair at SS and hold repair at SS and FF in both
+       modes (``5_cts.odb``)
+   * - ``global-route``, ``route``
+     - global routing with repair (``6_1_grt.odb``), detailed routing
+       (``6_2_route.odb``)
+   * - ``finish``
+     - fill, final database, netlist, SPEF and GDS (``6_final.*``) and the
+       layout picture
+   * - ``views``
+     - a partition's LEF abstract and one Liberty view for each corner,
+       each written in a session of its own
+   * - ``bump-sources``
+     - the top's bump feed points for the IR check, written into
+       ``signoff/wue_top.bumps.toml``
+   * - ``check-own``, ``hierarchy-checks``
+     - the project's own layout and hierarchy checks (below)
+   * - ``signoff``
+     - every level to GDS, ``signoff run`` and the own checks
    * - ``ci-flow``
      - the bank through global placement, as CI runs it
    * - ``model``
@@ -58,8 +77,11 @@ side::
      - ``build``
      - folder that holds one folder per level
    * - ``VT_LIST``
-     - ``LVT RVT``
+     - ``LVT RVT SLVT``
      - threshold voltages, the first of which gives the flip-flops
+   * - ``VIEW_STAGE_LEVEL``
+     - ``6_final``
+     - checkpoint that a partition's views are written from
    * - ``CORNER``
      - ``SS``
      - Liberty corner read by ``flow/platform.tcl``

@@ -36,7 +36,9 @@ estimate_parasitics -global_routing
 if {$::env(SETUP_REPAIR)} {
     repair_timing -setup -repair_tns 100 -max_passes 4
 }
-repair_hold_modes 10
+# Hold is repaired with 15 ps of margin, because sign-off read -2.2 ps at FF
+# on the bank after a margin of 10 ps here.
+repair_hold_modes 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair_timing.rpt

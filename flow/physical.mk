@@ -15,7 +15,7 @@ BLOCK_VIEWS = $(BLOCK_LEFS) $(BLOCK_LIBS_SS)
 FLOORPLAN_NEIGHBOURS_wue_ingress = build/wue_bank/2_floorplan.odb
 FLOORPLAN_NEIGHBOURS = $(FLOORPLAN_NEIGHBOURS_$(LEVEL))
 
-.PHONY: floorplan pdn place global-place cts global-route route repair-routed finish views check-floorplan layout-png ci-flow
+.PHONY: floorplan pdn place global-place cts global-route route finish views check-floorplan layout-png ci-flow
 
 # Floorplan, macros, pins, taps and scan flops
 floorplan: $(BUILD)/2_floorplan.odb
@@ -99,24 +99,12 @@ $(BUILD)/6_2_route.odb: $(STAMPS)/route
 	@$(OPENROAD_RUN) flow/detail_route.tcl > $(LOGS)/6_2_route.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/6_2_route.log; exit 1; }
 	@grep -E "DRT-0199|Total wire length" $(LOGS)/6_2_route.log | tail -3
 
-# Repair on the routed database
-repair-routed: $(BUILD)/6_3_repair.odb
-
-$(STAMPS)/repair_routed: $(BUILD)/6_2_route.odb FORCE
-	@$(STAMP) $@ flow/repair_routed.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
-	    $(BUILD)/6_2_route.odb $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF)
-
-$(BUILD)/6_3_repair.odb: $(STAMPS)/repair_routed
-	@echo "$(LEVEL): repair on the routed database, log in $(LOGS)/6_3_repair.log"
-	@$(OPENROAD_RUN) flow/repair_routed.tcl > $(LOGS)/6_3_repair.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/6_3_repair.log; exit 1; }
-	@grep -E "^worst slack|RSZ-00(32|38|39)|DRT-0199" $(LOGS)/6_3_repair.log | tail -6
-
 # Fill, netlist, parasitics and GDS
 finish: $(BUILD)/6_final.gds
 
-$(STAMPS)/finish: $(BUILD)/6_3_repair.odb FORCE
+$(STAMPS)/finish: $(BUILD)/6_2_route.odb FORCE
 	@$(STAMP) $@ flow/finish.tcl flow/modes.tcl flow/libraries.tcl scripts/write_gds.py $(PHYSICAL_SETTINGS) \
-	    $(SDC_FUNC) $(BUILD)/6_3_repair.odb $(BLOCK_GDS) $(BLOCK_LIBS_SS)
+	    $(SDC_FUNC) $(BUILD)/6_2_route.odb $(BLOCK_GDS) $(BLOCK_LIBS_SS)
 
 $(BUILD)/6_final.gds: $(STAMPS)/finish
 	@echo "$(LEVEL): fill and parasitics, log in $(LOGS)/6_finish.log"

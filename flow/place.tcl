@@ -65,6 +65,13 @@ set_case_analysis 0 $test_ports
 # Repair setup at the slow corner
 repair_timing -setup -repair_tns 100 -max_passes 4
 
+# Give every tied input its own tie cell, placed beside its load
+# Synthesis leaves one tie cell for all constant inputs of a level, and in the
+# bank it drove the 256 write-mask pins of the row memories at 1.8 ns.
+set tie_tag [string map {VT ""} [lindex $::env(VT_LIST) 0]]
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_$tie_tag/H
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_$tie_tag/L
+
 # Legalize
 detailed_placement
 optimize_mirroring

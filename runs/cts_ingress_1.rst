@@ -25,3 +25,11 @@ Fix that followed
   a worst hold slack of +8.6 ps at SS and FF. The cure is in the RTL: the
   wake terms must come from registers on the free-running clock, as the
   returned credits already do.
+
+Global routing of the second run
+  Global routing of the ingress from that tree ran out of room: the router
+  printed ``[INFO GRT-0101] Running extra iterations to remove overflow``
+  and had reached extra iteration 30 of 50 after 40 minutes on 8 threads
+  when it was stopped. The ingress at 61% utilization after placement does
+  not route on M2 to M5 with a quarter of each layer (35% of M2) held back.
+  No detailed routing was run.

@@ -116,3 +116,21 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 0
      - 0 (router), sign-off DRC passed
      - 7,841 cells, 17,465 die
+   * - cts_ingress_1, run 2
+     - ingress
+     - global routing, stopped with overflow
+     - -224 after the tree
+     - -148 after the tree
+     - +8.6 after the tree
+     - not settled (extra iteration 30 of 50)
+     - not run
+     - 14,363 cells at placement
+   * - cts_top_1
+     - top
+     - clock tree
+     - -393
+     - -11.5
+     - +9.0
+     - not run
+     - not run
+     - 132,378 die

@@ -34,9 +34,15 @@ crossings, IR drop, power and the bench on the final netlist.
 Causes and fixes
   Write masks: synthesis leaves one tie cell for every constant input, so
   one ``TIEHI`` drives the 256 write-mask pins of the four row memories.
-  A stage on the routed database (``flow/repair_routed.tcl``) now gives
-  every tied pin its own tie cell and repairs hold with 10 ps of margin in
-  both modes, with the routed cells locked so that only new cells move.
+  A first fix repaired the tie fanout and hold on the routed database with
+  the routed cells locked (``repair_tie_fanout``, 255 hold buffers). Its
+  detailed routing read 571,549 violations at 30% of the first pass, so it
+  was stopped and that stage was dropped. The placement stage now gives
+  every tied pin its own tie cell before legalization. Tried in the
+  floorplan stage instead, the 258 new tie cells sat on the row memories'
+  pins after global placement, 416 cells inside the memories' keep-outs
+  against 302 allowed, so the floorplan check failed. The tree and
+  global-route stages now repair hold with 15 ps of margin instead of 10.
 
   Register correspondence: synthesis removes 11 registers whose next state
   is a constant (the sign and lowest exponent bit of g*g, fixed bits of t/2
@@ -44,9 +50,10 @@ Causes and fixes
   are listed under ``[[retimed]]`` with that reason.
 
   Clock-pin slew: 68 register clock pins read up to 92 ps at TT, against
-  60 ps. The leaves of the tree take up to 20 sinks within 40 um. The tree
-  must be rebuilt with smaller clusters, which reruns the level from the
-  clock tree stage, so this run leaves it open.
+  60 ps, and the project's own check reads 120 ps at the row memories'
+  clock pins, which hang on a leaf of the register tree. The tree is now
+  built with leaf clusters of at most 12 sinks within 20 um. The row
+  memories still need a buffer of their own on the leaf.
 
   Record: the figures of a passing run are recorded with ``--record``.
 
@@ -80,5 +87,12 @@ Causes and fixes
      -
 
 The die is 158.544 x 110.160 um (17,465 um2). Sign-off reads 16.6 mW
-for the workload. The scan shift simulation and the other own checks had
-not run on this database when the record was written.
+for the workload.
+
+The project's own checks on this database (``make check-own``)::
+
+    check_scan: PASS wue_bank scan shift, 4 chains, database checks and simulation passed (278 s)
+    check_slvt: PASS wue_bank, SLVT 1.4% of 59895 standard cells (858), limit 35%
+    check_hold_area: PASS wue_bank, 610 hold buffers of 44.5 um2, 0.57% of 7840.9 um2 standard-cell area, limit 10%
+    check_clock_slew: FAIL wue_bank TT func, worst 120.0 ps at g_macro[1].u_sram.u_macro/rclk, 80 of 6489 clock pins over 60 ps
+    check_layers: PASS wue_bank, 0 of 60279 signal wires above M5
