@@ -358,7 +358,7 @@ Checks of the hierarchy
 The ``signoff`` command times the top on the partitions' Liberty views.
 Three checks of the project's own look through those views at the whole
 design: flat timing, clock skew through the hierarchy and idle power. They
-are defined in ``flow/hierarchy.mk`` and write to ``build/h_flat/``. You run
+are defined in ``flow/hierarchy.mk`` and write to ``build/hierarchy/``. You run
 them once every level has its final netlist and SPEF::
 
     make -j4 flat-timing
@@ -401,7 +401,7 @@ bank's netlist. A session fails if the top's netlist defines a partition
 module, if a view of a partition is loaded, or if a cell other than a tap,
 filler or decap has no Liberty view. The top's SPEF is read as it is, and
 the partition's SPEF once for each of its instances with ``read_spef
--path``. ``build/h_flat/reports/flat_timing.CORNER.MODE.rpt`` gives the
+-path``. ``build/hierarchy/reports/flat_timing.CORNER.MODE.rpt`` gives the
 worst setup and hold slack, the worst path of each group and the 20 worst
 paths through a partition boundary.
 

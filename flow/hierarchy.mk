@@ -1,6 +1,6 @@
 # Checks of the whole hierarchy
 
-FLAT_BUILD = $(BUILD_ROOT)/h_flat
+FLAT_BUILD = $(BUILD_ROOT)/hierarchy
 FLAT_REPORTS = $(FLAT_BUILD)/reports
 FLAT_LOGS = $(FLAT_BUILD)/logs
 FLAT_LEVELS = wue_top wue_bank wue_ingress

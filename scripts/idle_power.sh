@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-power=${POWER_DIR:-build/h_flat/power}
+power=${POWER_DIR:-build/hierarchy/power}
 limit=${IDLE_LIMIT_PCT:-15}
 yosys=${YOSYS:-yosys}
 sta=${STA:-sta}

@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 stage=${FLAT_STAGE:-4_place}
-bad=build/h_flat/bad
+bad=build/hierarchy/bad
 mkdir -p "$bad/reports"
 passed=0
 failed=0
@@ -112,7 +112,7 @@ else
 fi
 
 # Idle segment with the sustained segment's activity
-busy=build/h_flat/power/busy.vcd
+busy=build/hierarchy/power/busy.vcd
 if [ -s "$busy" ]; then
     progress "idle power with the sustained activity in both segments"
     eval "env $flat_env FLAT_REPORTS=$bad/reports POWER_DIR=$bad/power POWER_IDLE_VCD=$busy POWER_BUSY_VCD=$busy" \

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-out="${BAD_DIR:-build/h_checks/bad}"
+out="${BAD_DIR:-build/own_checks/bad}"
 threads="${THREADS:-4}"
 mkdir -p "$out"
 openroad="openroad -exit -no_init -threads $threads"
