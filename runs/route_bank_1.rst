@@ -38,7 +38,8 @@ Causes and fixes
   the routed cells locked (``repair_tie_fanout``, 255 hold buffers). Its
   detailed routing read 571,549 violations at 30% of the first pass, so it
   was stopped and that stage was dropped. The placement stage now gives
-  every tied pin its own tie cell before legalization. Tried in the
+  every tied pin its own tie cell before legalization (256 ``TIEHI``
+  added in a trial placement of the bank, WNS unchanged at -4.1 ps). Tried in the
   floorplan stage instead, the 258 new tie cells sat on the row memories'
   pins after global placement, 416 cells inside the memories' keep-outs
   against 302 allowed, so the floorplan check failed. The tree and
