@@ -33,18 +33,17 @@ module wue_ingress #(
     reg       reset_n;
     reg [2:0] wake;
     reg [3:0] linger;
-    reg       halt_seen;
     reg [3:0] credit_seen;
     wire      busy;
 
-    // Returned credits wake the gate from their port register, because the port
-    // budget leaves too little of the cycle for the gate's setup
-    wire activity = ~reset_n | (wake != 3'd0) | grad_valid | (|credit_seen) | cfg_set_loaded
-                  | (cfg_halt ^ halt_seen) | busy;
+    // Wake the gate from port registers only
+    // The gate is clocked ahead of the registers by its tree, so a pin that
+    // reached its enable in the cycle of arrival missed setup by 224 ps. The
+    // link's port register and step state run on the free-running clock.
+    wire activity = ~reset_n | (wake != 3'd0) | (|credit_seen) | busy;
 
     always @(posedge clk) begin
         reset_n <= rst_n;
-        halt_seen <= cfg_halt;
         if (!reset_n) begin
             credit_seen <= 4'd0;
         end else begin
@@ -85,6 +84,7 @@ module wue_ingress #(
 
     wue_ingress_link u_link (
         .clk            (gated_clk),
+        .free_clk       (clk),
         .rst_n          (reset_n),
         .grad_valid     (grad_valid),
         .grad_ready     (grad_ready),

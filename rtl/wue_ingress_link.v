@@ -2,6 +2,7 @@
 
 module wue_ingress_link (
     input  wire         clk,
+    input  wire         free_clk,
     input  wire         rst_n,
     input  wire         grad_valid,
     output wire         grad_ready,
@@ -45,7 +46,9 @@ module wue_ingress_link (
     wire first  = accept & ~in_step;
 
     // Capture control pins
-    always @(posedge clk) begin
+    // The port registers and the step state run on the free-running clock, so
+    // the root gate wakes from registers and not from the pins.
+    always @(posedge free_clk) begin
         if (!rst_n) begin
             set_loaded <= 1'b0;
             halt <= 1'b0;
@@ -65,7 +68,7 @@ module wue_ingress_link (
                     + {2'b00, buffer_valid[2]};
     wire       room = ({1'b0, held} + {3'b000, accept}) < 4'd4;
 
-    always @(posedge clk) begin
+    always @(posedge free_clk) begin
         if (!rst_n) begin
             in_step <= 1'b0;
             sets <= 2'd0;
@@ -82,9 +85,10 @@ module wue_ingress_link (
     assign grad_ready = ready;
 
     // Register the beat
+    // A held beat keeps the gate open, so the buffer is clocked whenever push is set.
     wire push = input_valid & ~buffer_valid[2];
 
-    always @(posedge clk) begin
+    always @(posedge free_clk) begin
         if (!rst_n) begin
             input_valid <= 1'b0;
         end else begin
@@ -92,7 +96,7 @@ module wue_ingress_link (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge free_clk) begin
         if (accept) begin
             input_first <= first;
             input_last <= grad_last;
