@@ -41,7 +41,7 @@ clock_tree_synthesis -buf_list $buffers -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
     -balance_levels -dont_use_dummy_load -repair_clock_nets
 
-# Hang each row memory on the nearest leaf of its own branch
+# Hang each row memory on the tree next to the nearest leaf of its own branch
 # A leaf is the output net of a tree buffer that drives clock pins, and its
 # buffers must trace back to the memory's old net, so gating stays as it was.
 proc tree_root {net} {
@@ -60,17 +60,36 @@ foreach inst [$block getInsts] {
         lappend leaves [list $net [tree_root $net] [$inst getLocation]]
     }
 }
+# Each row memory's two clock pins load a leaf with 50 fF: with the leaf's own
+# sinks that gave 120 ps of slew at TT (runs/route_bank_1.rst). Each memory gets
+# a buffer of its own, fed from the net that feeds its nearest leaf buffer, so
+# it sits at the same depth of the tree as the registers' leaf buffers.
+set memory_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set memories {}
 foreach entry $memory_clocks {
     lassign $entry pin old_net
     set inst [$pin getInst]
-    set pin_box [$pin getBBox]
+    if {[lsearch -exact $memories $inst] < 0} {
+        lappend memories $inst
+    }
+}
+foreach inst $memories {
+    set pins {}
+    foreach entry $memory_clocks {
+        lassign $entry pin old_net
+        if {[$pin getInst] == $inst} {
+            lappend pins $pin
+            set root $old_net
+        }
+    }
+    set pin_box [[lindex $pins 0] getBBox]
     set px [$pin_box xMin]
     set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set best ""
     set best_distance 0
     foreach leaf $leaves {
-        lassign $leaf net root location
-        if {$root != $old_net} {
+        lassign $leaf net leaf_root location
+        if {$leaf_root != $root} {
             continue
         }
         set distance [expr {abs([lindex $location 0] - $px) + abs([lindex $location 1] - $py)}]
@@ -80,11 +99,31 @@ foreach entry $memory_clocks {
         }
     }
     if {$best == ""} {
-        error "cts: no leaf of [$old_net getName] found for [$inst getName]"
+        error "cts: no leaf of [$root getName] found for [$inst getName]"
     }
-    $pin connect $best
-    puts "cts: [$inst getName]/[[$pin getMTerm] getName] on [$best getName], buffer [expr {$best_distance / 1000.0}] um away"
+    set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    set name [string map {[ _ ] _ . _} [$inst getName]]
+    set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$name]
+    set net [odb::dbNet_create $block clknet_memory_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+        $pin connect $net
+    }
+    # Start it just outside the macro's edge that holds the pins; legalization
+    # moves it off the halo
+    set macro_box [$inst getBBox]
+    if {$px - [$macro_box xMin] < [$macro_box xMax] - $px} {
+        set bx [expr {[$macro_box xMin] - 2000}]
+    } else {
+        set bx [expr {[$macro_box xMax] + 2000}]
+    }
+    $buffer setLocation $bx $py
+    $buffer setPlacementStatus PLACED
+    puts "cts: [$inst getName] clocked by [$buffer getName] from [$parent getName], nearest leaf [expr {$best_distance / 1000.0}] um away"
 }
+global_connect
 
 # Legalize the tree
 estimate_parasitics -placement
