@@ -209,8 +209,10 @@ because the gate is clocked about 125 ps ahead of the registers. They get
 40% of the period outside (444 ps), and the outputs that drive them in
 another partition get 80% outside (889 ps). These are ``disp_valid``,
 ``out_credit`` and ``cfg_valid`` of the bank with its ``disp_credit``
-output, and ``grad_valid``, ``disp_credit``, ``cfg_set_loaded`` and
-``cfg_halt`` of the ingress with its ``disp_valid`` outputs.
+output, and ``disp_credit`` of the ingress with its ``disp_valid``
+outputs. The ingress's ``grad_valid``, ``cfg_set_loaded`` and ``cfg_halt``
+have the common budget, since they now reach port registers on the
+free-running clock and no longer the gate.
 
 Top budgets
 ~~~~~~~~~~~

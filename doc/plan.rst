@@ -127,10 +127,16 @@ the tree: with 77 inferred gates the bank's register latencies spread over
 316 ps. In ``shift`` the root gates are held open by ``test_mode``.
 
 The root gate is clocked ahead of the registers by the tree below it, about
-125 ps at SS in the bank, and the inputs that wake it reach its enable in
-the cycle in which they arrive. These wake inputs therefore keep 60% of the
-period inside the partition, and the partition outputs that drive them
-leave their flop at once and keep 20%.
+125 ps at SS in the bank and 280 ps in the ingress. An input that reaches the
+enable in the cycle in which it arrives therefore loses that much of its
+budget. In the bank such wake inputs (``disp_valid``, ``out_credit``,
+``cfg_valid``) keep 60% of the period inside, and the outputs that drive
+them in another partition leave their flop at once and keep 20%. The
+ingress wakes from registers only. Its link's port register and step state
+run on the free-running clock, and a held beat keeps the gate open until
+the beat buffer takes it. Returned credits (``disp_credit``) are registered
+on the free-running clock as well, and they keep the 60% budget because the
+bank drives them as a wake output.
 
 The two resets are synchronized in the top by two flip-flops each. The
 core reset then runs through a four-stage pipeline to every partition's

@@ -38,11 +38,10 @@ set_output_delay {*}$core -max $outside [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
 
 # Root gate wake signals
-# These inputs reach the enable of the root clock gate, which is clocked
-# ahead of the registers by the tree below it, so they keep 60% of the
-# period inside. The outputs that drive such inputs in another partition
-# leave their flop at once and keep 20%.
+# Returned credits reach the enable of the root clock gate from their port
+# register, and the bank drives them from a flop at once, so the pair keeps
+# 20% in the bank and 60% here.
 set wake_outside [expr {0.4 * $period}]
-set_input_delay {*}$core -max $wake_outside [get_ports {grad_valid disp_credit[*] cfg_set_loaded cfg_halt}]
+set_input_delay {*}$core -max $wake_outside [get_ports {disp_credit[*]}]
 set wake_sender_outside [expr {0.8 * $period}]
 set_output_delay {*}$core -max $wake_sender_outside [get_ports {disp_valid[*]}]

@@ -6,9 +6,9 @@ synth = "build/wue_ingress/1_synth.v"
 odb = "build/wue_ingress/6_final.odb"
 gds = "build/wue_ingress/6_final.gds"
 
-# Root gate wake inputs keep 60% of the period inside, see doc/plan.rst
+# Returned credits keep 60% of the period inside, see doc/plan.rst
 [[timing.port]]
-name = ["grad_valid", "disp_credit*", "cfg_set_loaded", "cfg_halt"]
+name = ["disp_credit*"]
 modes = ["func"]
 input_ns = [0.0, 0.4444]
 
