@@ -6,6 +6,7 @@ PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/libraries.tcl
 # an unrelated line of the settings or of this file reruns nothing
 # Only the levels that skip setup repair stamp that setting.
 SETUP_REPAIR_STAMP = $(if $(filter 0,$(SETUP_REPAIR)),-v "SETUP_REPAIR=0")
+PLACE_ROUTABILITY_STAMP = $(if $(filter 1,$(PLACE_ROUTABILITY)),-v "PLACE_ROUTABILITY=1")
 PHYSICAL_SETTINGS = -v "VT_LIST=$(VT_LIST)" -v "DONT_USE=$(DONT_USE)" -v "TOP_LAYER=$(TOP_LAYER)" \
     -v "UTILIZATION=$(UTILIZATION)" -v "DIE_AREA=$(DIE_AREA)" -v "PLACE_DENSITY=$(PLACE_DENSITY)" \
     -v "TOP_FLOORPLAN=$(TOP_CHANNEL_X) $(TOP_CHANNEL_Y) $(TOP_STRIP_UTILIZATION)"
@@ -45,7 +46,7 @@ $(BUILD)/3_pdn.odb: $(STAMPS)/pdn
 global-place: $(BUILD)/4_1_global.odb
 
 $(STAMPS)/global_place: $(BUILD)/3_pdn.odb FORCE
-	@$(STAMP) $@ $(PLACE_SCRIPTS) $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(BUILD)/3_pdn.odb $(BLOCK_LIBS_SS)
+	@$(STAMP) $@ $(PLACE_SCRIPTS) $(PHYSICAL_SETTINGS) $(PLACE_ROUTABILITY_STAMP) $(SDC_FUNC) $(BUILD)/3_pdn.odb $(BLOCK_LIBS_SS)
 
 $(BUILD)/4_1_global.odb: $(STAMPS)/global_place
 	@echo "$(LEVEL): global placement, log in $(LOGS)/4_1_global.log"
@@ -56,7 +57,7 @@ $(BUILD)/4_1_global.odb: $(STAMPS)/global_place
 place: $(BUILD)/4_place.odb
 
 $(STAMPS)/place: $(BUILD)/3_pdn.odb FORCE
-	@$(STAMP) $@ $(PLACE_SCRIPTS) $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(BUILD)/3_pdn.odb $(BLOCK_LIBS_SS)
+	@$(STAMP) $@ $(PLACE_SCRIPTS) $(PHYSICAL_SETTINGS) $(PLACE_ROUTABILITY_STAMP) $(SDC_FUNC) $(BUILD)/3_pdn.odb $(BLOCK_LIBS_SS)
 
 $(BUILD)/4_place.odb: $(STAMPS)/place
 	@echo "$(LEVEL): placement, log in $(LOGS)/4_place.log"

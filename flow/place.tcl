@@ -26,7 +26,11 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.64}]
-global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+set routability {}
+if {[info exists ::env(PLACE_ROUTABILITY)] && $::env(PLACE_ROUTABILITY)} {
+    set routability -routability_driven
+}
+global_placement -timing_driven {*}$routability -density $density -pad_left 1 -pad_right 1
 
 source $flow_dir/scan_stitch.tcl
 

@@ -67,6 +67,13 @@ UTILIZATION_wue_bank = 52
 UTILIZATION_wue_ingress = 54
 DIE_AREA_wue_top = 0 0 272 181
 
+# Routability-driven global placement
+# The ingress placed at 61% left 14,071 gcells of overflow after three
+# rounds of global routing, bunched in its north-east quarter (runs record
+# route_ingress_1), so its placer spreads the cells where wires crowd.
+PLACE_ROUTABILITY = $(if $(filter wue_ingress,$(LEVEL)),1,0)
+export PLACE_ROUTABILITY
+
 # Setup repair after placement, on the tree and at global routing
 # The ingress misses by 229 ps at its root gate's enable once the tree is
 # built, and its repair made no step in 30 minutes (runs record
