@@ -70,7 +70,7 @@ DIE_AREA_wue_top = 0 0 272 181
 # Routability-driven global placement
 # The ingress placed at 61% left 14,071 gcells of overflow after three
 # rounds of global routing, bunched in its north-east quarter (runs record
-# route_ingress_1), so its placer spreads the cells where wires crowd.
+# cts_ingress_1), so its placer spreads the cells where wires crowd.
 PLACE_ROUTABILITY = $(if $(filter wue_ingress,$(LEVEL)),1,0)
 export PLACE_ROUTABILITY
 

@@ -33,3 +33,26 @@ Global routing of the second run
   when it was stopped. The ingress at 61% utilization after placement does
   not route on M2 to M5 with a quarter of each layer (35% of M2) held back.
   No detailed routing was run.
+
+Congestion on the second run's tree
+  Global routing was run again on the second run's tree with three rounds
+  of rip-up instead of 50 and with congestion allowed, to see where the
+  overflow lies (same layers and adjustments as ``flow/global_route.tcl``,
+  4 threads, 5 min 36 s)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              523436        337295           64.44%             6 /  1 / 3259
+    M3              853632        583097           68.31%             1 /  6 / 3847
+    M4              656422        283741           43.23%             7 /  1 / 4497
+    M5              627455        245380           39.11%             1 /  5 / 2468
+    Total          2660945       1449513           54.47%            15 / 13 / 14071
+
+  Summed over 20 um squares of the 110 x 227 um partition, the overflow
+  lies between x = 40 and 100 um and y = 140 and 220 um, the quarter next
+  to the upper pair of dispatch pins, and no square south of y = 120 um
+  holds more than 33. The placement was uniform (61% everywhere), so the
+  placer had nothing to spread into the crowded quarter.
+
+Fix that followed
+  The ingress is now placed routability-driven (``PLACE_ROUTABILITY`` in
+  ``flow/settings.mk``), from RTL that wakes the gate from registers.
