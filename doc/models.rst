@@ -292,7 +292,8 @@ Surviving mutants
 
 Sign-off's mutant check (``signoff run signoff/LEVEL.toml --only
 lock,design,bench,mutants``) catches 26 of the bank's 30 drawn mutants and
-28 of the ingress's 30. The survivors below were read one by one. Each is
+28 of the ingress's 30 (the ingress from the RTL whose link runs on the
+free-running clock, with every control mutant caught or equivalent). The survivors below were read one by one. Each is
 either equivalent at the ports or not yet explained, and none was removed
 by a change of the design.
 
@@ -323,14 +324,10 @@ by a change of the design.
      - The gate runs during reset, and the stages flush within about 20
        of the 48 cycles of the shortest reset.
    * - ingress
-     - wake term of the root gate inverted (two draws)
-     - Every input that can arrive in the cycles after reset wakes the gate
-       by itself, so the gate is open whenever a transfer can arrive.
+     - reset value of the wake counter 0 instead of 4
+     - The gate runs during reset, and the hold counter then keeps it open
+       for eight cycles, which covers the wake counter's four.
    * - ingress
      - odd write enable of slot 26 ignores its live bit
      - The stale word only rewrites the value the slot already holds, and
        any other write replaces it first.
-   * - ingress (control draw)
-     - ``link_busy | window_busy`` stuck at 0
-     - Not explained. Every input that restarts the link also wakes the
-       gate, so it may be equivalent, but that was not shown.
