@@ -102,7 +102,7 @@ foreach inst $memories {
         error "cts: no leaf of [$root getName] found for [$inst getName]"
     }
     set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
-    set name [string map {[ _ ] _ . _} [$inst getName]]
+    set name [string map {\\ "" [ _ ] _ . _} [$inst getName]]
     set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$name]
     set net [odb::dbNet_create $block clknet_memory_$name]
     $net setSigType CLOCK

@@ -4,7 +4,6 @@ set level $::env(LEVEL)
 set build_dir $::env(BUILD)
 set reports $::env(REPORTS)
 set flow_dir [file dirname [file normalize [info script]]]
-set top_layer $::env(TOP_LAYER)
 read_db $build_dir/5_cts.odb
 
 set ::env(CORNERS) "SS FF"
@@ -14,12 +13,7 @@ read_mode func
 set_dont_use $::env(DONT_USE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Route signals on M2 up to the level's top layer, clocks from M4
-# M1 carries the cells' pins and rails. A quarter of every layer is kept back
-# for the detailed router, which needs room to reach pins on the 7.5-track cells.
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-set_global_routing_layer_adjustment M2 0.35
+source $flow_dir/routing_layers.tcl
 
 # Route globally
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_1_congestion.rpt -verbose

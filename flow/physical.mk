@@ -1,7 +1,7 @@
 # Physical stages
 
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/floorplan_$(subst wue_,,$(LEVEL)).tcl flow/scan_replace.tcl flow/platform.tcl
-PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/libraries.tcl
+PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/libraries.tcl flow/routing_layers.tcl
 # Settings that the physical stages read, stamped by value so that editing
 # an unrelated line of the settings or of this file reruns nothing
 # Only the levels that skip setup repair stamp that setting.
@@ -81,7 +81,7 @@ $(BUILD)/5_cts.odb: $(STAMPS)/cts
 global-route: $(BUILD)/6_1_grt.odb
 
 $(STAMPS)/global_route: $(BUILD)/5_cts.odb FORCE
-	@$(STAMP) $@ $(SETUP_REPAIR_STAMP) flow/global_route.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
+	@$(STAMP) $@ $(SETUP_REPAIR_STAMP) flow/global_route.tcl flow/routing_layers.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
 	    $(BUILD)/5_cts.odb $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF)
 
 $(BUILD)/6_1_grt.odb: $(STAMPS)/global_route

@@ -28,6 +28,10 @@ set dbu [$block getDbUnitsPerMicron]
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.64}]
 set routability {}
 if {[info exists ::env(PLACE_ROUTABILITY)] && $::env(PLACE_ROUTABILITY)} {
+    # Give the placer's congestion estimate the router's layers and room
+    # With the tool's own room it saw no congestion on the ingress (0.71
+    # against 1.01) where global routing then overflowed.
+    source $flow_dir/routing_layers.tcl
     set routability -routability_driven
 }
 global_placement -timing_driven {*}$routability -density $density -pad_left 1 -pad_right 1
