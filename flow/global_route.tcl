@@ -22,10 +22,12 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/6_1_cong
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_design_free_test
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair_design.rpt
+if {$::env(GRT_REPAIR_DESIGN)} {
+    repair_design_free_test
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair_design.rpt
+}
 estimate_parasitics -global_routing
 if {$::env(SETUP_REPAIR)} {
     repair_timing -setup -repair_tns 100 -max_passes 4

@@ -81,6 +81,12 @@ export PLACE_ROUTABILITY
 SETUP_REPAIR = $(if $(filter wue_ingress,$(LEVEL)),0,1)
 export SETUP_REPAIR
 
+# Slew and load repair on global-route parasitics
+# On the top it made no step in 38 minutes on its first iteration (runs
+# record route_top_1), so the top keeps the repair of its tree stage.
+GRT_REPAIR_DESIGN = $(if $(filter wue_top,$(LEVEL)),0,1)
+export GRT_REPAIR_DESIGN
+
 # Routing
 TOP_LAYER_wue_bank = M5
 TOP_LAYER_wue_ingress = M5
