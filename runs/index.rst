@@ -134,3 +134,12 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - not run
      - not run
      - 132,378 die
+   * - route_bank_2
+     - bank
+     - GDS and sign-off run
+     - +16.1
+     - 0
+     - +8.0
+     - 0
+     - 1 short (router and sign-off routing check), sign-off DRC passed
+     - 7,922 cells, 17,465 die
