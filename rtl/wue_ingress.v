@@ -77,6 +77,7 @@ module wue_ingress #(
     wire        head_last;
     wire [3:0]  head_leader;
     wire [43:0] head_row;
+    wire [43:0] next_row;
     wire [63:0] head_gradient;
     wire [7:0]  head_plan;
     wire [63:0] head_operands;
@@ -98,6 +99,7 @@ module wue_ingress #(
         .head_last      (head_last),
         .head_leader    (head_leader),
         .head_row       (head_row),
+        .next_row       (next_row),
         .head_gradient  (head_gradient),
         .head_plan      (head_plan),
         .head_operands  (head_operands),
@@ -135,6 +137,7 @@ module wue_ingress #(
         .beat_last          (head_last),
         .beat_leader        (head_leader),
         .beat_row           (head_row),
+        .next_row           (next_row),
         .room_ok            (room_ok),
         .take               (take),
         .group_valid        (group_valid),
@@ -156,13 +159,15 @@ module wue_ingress #(
     );
 
     // Window sums
-    wire [3:0]   item_valid;
-    wire [3:0]   item_victim;
     wire [43:0]  item_row;
     wire [3:0]   item_parity;
     wire [127:0] item_sum;
     wire         item_marker;
     wire         item_marker_parity;
+    wire [3:0]   early_valid;
+    wire [3:0]   early_victim;
+    wire [7:0]   early_bank;
+    wire         early_marker;
 
     wue_ingress_window_data #(
         .WINDOW_ENTRIES (WINDOW_ENTRIES)
@@ -188,13 +193,15 @@ module wue_ingress #(
         .leave_victim       (leave_victim),
         .marker_valid       (marker_valid),
         .marker_parity      (marker_parity),
-        .item_valid         (item_valid),
-        .item_victim        (item_victim),
         .item_row           (item_row),
         .item_parity        (item_parity),
         .item_sum           (item_sum),
         .item_marker        (item_marker),
-        .item_marker_parity (item_marker_parity)
+        .item_marker_parity (item_marker_parity),
+        .early_valid        (early_valid),
+        .early_victim       (early_victim),
+        .early_bank         (early_bank),
+        .early_marker       (early_marker)
     );
 
     // Dispatch channels
@@ -209,13 +216,15 @@ module wue_ingress #(
             ) u_channel (
                 .clk                (gated_clk),
                 .rst_n              (reset_n),
-                .item_valid         (item_valid),
-                .item_victim        (item_victim),
                 .item_row           (item_row),
                 .item_parity        (item_parity),
                 .item_sum           (item_sum),
                 .item_marker        (item_marker),
                 .item_marker_parity (item_marker_parity),
+                .early_valid        (early_valid),
+                .early_victim       (early_victim),
+                .early_bank         (early_bank),
+                .early_marker       (early_marker),
                 .reserve            (bank_items[3*b +: 3]),
                 .credit             (credit_seen[b]),
                 .disp_valid         (disp_valid[b]),

@@ -16,6 +16,7 @@ module wue_ingress_link (
     output wire         head_last,
     output wire [3:0]   head_leader,
     output wire [43:0]  head_row,
+    output wire [43:0]  next_row,
     output wire [63:0]  head_gradient,
     output wire [7:0]   head_plan,
     output wire [63:0]  head_operands,
@@ -25,6 +26,7 @@ module wue_ingress_link (
 );
 
     localparam BEAT_BITS = 2 + 4 + 44 + 64 + 8 + 64;
+    localparam ROW_LOW   = 64 + 8 + 64;
 
     reg        ready;
     reg        set_loaded;
@@ -164,6 +166,10 @@ module wue_ingress_link (
             buffer_beat[2] <= decoded;
         end
     end
+
+    // Give the tag loop the head's rows of the next cycle
+    wire [43:0] second_row = buffer_beat[1][ROW_LOW +: 44];
+    assign next_row = fill[0] ? decoded_row : shift_in[0] ? second_row : head_row;
 
     assign head_valid = buffer_valid[0];
     assign {head_first, head_last, head_leader, head_row, head_gradient, head_plan, head_operands} = buffer_beat[0];

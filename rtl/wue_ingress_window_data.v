@@ -24,13 +24,15 @@ module wue_ingress_window_data #(
     input  wire [3:0]   leave_victim,
     input  wire         marker_valid,
     input  wire         marker_parity,
-    output wire [3:0]   item_valid,
-    output wire [3:0]   item_victim,
     output wire [43:0]  item_row,
     output wire [3:0]   item_parity,
     output wire [127:0] item_sum,
     output wire         item_marker,
-    output wire         item_marker_parity
+    output wire         item_marker_parity,
+    output wire [3:0]   early_valid,
+    output wire [3:0]   early_victim,
+    output wire [7:0]   early_bank,
+    output wire         early_marker
 );
 
     localparam SLOTS = WINDOW_ENTRIES + 4;
@@ -137,10 +139,10 @@ module wue_ingress_window_data #(
         end
     end
 
-    // Group stages 1 to 6
+    // Group stages 1 to 7
     localparam GROUP_BITS = 12;
-    reg [3:0]              group_live [1:6];
-    reg [4*GROUP_BITS-1:0] group_word [1:6];
+    reg [3:0]              group_live [1:7];
+    reg [4*GROUP_BITS-1:0] group_word [1:7];
 
     wire [4*GROUP_BITS-1:0] group_in;
     genvar g;
@@ -172,7 +174,7 @@ module wue_ingress_window_data #(
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            for (live_stage = 1; live_stage <= 6; live_stage = live_stage + 1) begin
+            for (live_stage = 1; live_stage <= 7; live_stage = live_stage + 1) begin
                 group_live[live_stage] <= 4'd0;
             end
             for (live_stage = 1; live_stage <= 7; live_stage = live_stage + 1) begin
@@ -181,7 +183,7 @@ module wue_ingress_window_data #(
             marker_live <= 7'd0;
         end else begin
             group_live[1] <= group_valid;
-            for (live_stage = 2; live_stage <= 6; live_stage = live_stage + 1) begin
+            for (live_stage = 2; live_stage <= 7; live_stage = live_stage + 1) begin
                 group_live[live_stage] <= group_live[live_stage-1];
             end
             leave_live[1] <= leave_valid;
@@ -196,7 +198,7 @@ module wue_ingress_window_data #(
         if (|group_valid) begin
             group_word[1] <= group_in;
         end
-        for (word_stage = 2; word_stage <= 6; word_stage = word_stage + 1) begin
+        for (word_stage = 2; word_stage <= 7; word_stage = word_stage + 1) begin
             if (|group_live[word_stage-1]) begin
                 group_word[word_stage] <= group_word[word_stage-1];
             end
@@ -223,34 +225,46 @@ module wue_ingress_window_data #(
     reg [32*SLOTS-1:0] partial0;
     reg [32*SLOTS-1:0] partial1;
     wire [127:0]       accumulate_sum;
+    reg  [127:0]       accumulate_hold;
 
-    // Sum writes of the coming clock edge, by lane
+    // Hold adder results for a cycle before the write-back
+    // The adder outputs then load only the forward and read muxes, because they also
+    // feed the adders' own first stage. Reads take a sum from the adder and the hold.
     genvar i;
     genvar w;
-    wire [3:0]  write_live = group_live[6];
+    wire [3:0]  result_live = group_live[6];
+    wire [3:0]  write_live  = group_live[7];
     wire [3:0]  start_live;
+    wire [3:0]  result_parity;
+    wire [23:0] result_slot;
     wire [3:0]  write_parity;
     wire [23:0] write_slot;
     wire [23:0] start_slot;
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_write
-            assign write_parity[g]      = group_word[6][GROUP_BITS*g+10];
-            assign write_slot[6*g +: 6] = group_word[6][GROUP_BITS*g +: 6];
-            assign start_live[g]        = group_live[5][g] & ~group_word[5][GROUP_BITS*g+11];
-            assign start_slot[6*g +: 6] = group_word[5][GROUP_BITS*g +: 6];
+            always @(posedge clk) begin
+                if (result_live[g]) begin
+                    accumulate_hold[32*g +: 32] <= accumulate_sum[32*g +: 32];
+                end
+            end
+            assign result_parity[g]      = group_word[6][GROUP_BITS*g+10];
+            assign result_slot[6*g +: 6] = group_word[6][GROUP_BITS*g +: 6];
+            assign write_parity[g]       = group_word[7][GROUP_BITS*g+10];
+            assign write_slot[6*g +: 6]  = group_word[7][GROUP_BITS*g +: 6];
+            assign start_live[g]         = group_live[5][g] & ~group_word[5][GROUP_BITS*g+11];
+            assign start_slot[6*g +: 6]  = group_word[5][GROUP_BITS*g +: 6];
         end
     endgenerate
 
     // Accumulate group gradients, read in stage 3 and added in stage 4
-    // The stage 3 read takes any sum written on the same clock edge, so the
-    // register holds in stage 4 exactly what the slot then holds. The read
-    // selects are decoded a stage earlier, because a binary slot number would
-    // drive every bit of both sums.
+    // The stage 3 read takes any sum written on the same clock edge or leaving
+    // the adder, so the register holds in stage 4 exactly what the slot then
+    // holds. The read selects are decoded a stage earlier, because a binary slot
+    // number would drive every bit of both sums.
     reg [4*SLOTS-1:0] read_even3;
     reg [4*SLOTS-1:0] read_odd3;
     reg [127:0]       stored4;
-    reg [19:0]        operand_pick4;
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_accumulate
@@ -285,20 +299,27 @@ module wue_ingress_window_data #(
                 end
             end
 
-            // Take sums written on this edge
+            // Take sums on their way to the slot, the newer first
+            wire [3:0] finished;
             wire [3:0] written;
             wire [3:0] started;
             for (w = 0; w < 4; w = w + 1) begin : g_lane
-                assign written[w] = write_live[w] & (write_slot[6*w +: 6] == slot) & (write_parity[w] == odd);
-                assign started[w] = start_live[w] & (start_slot[6*w +: 6] == slot) & odd;
+                assign finished[w] = result_live[w] & (result_slot[6*w +: 6] == slot) & (result_parity[w] == odd);
+                assign written[w]  = write_live[w] & (write_slot[6*w +: 6] == slot) & (write_parity[w] == odd);
+                assign started[w]  = start_live[w] & (start_slot[6*w +: 6] == slot) & odd;
             end
-            wire [31:0] written_sum = ({32{written[0]}} & accumulate_sum[31:0])
-                                    | ({32{written[1]}} & accumulate_sum[63:32])
-                                    | ({32{written[2]}} & accumulate_sum[95:64])
-                                    | ({32{written[3]}} & accumulate_sum[127:96]);
-            wire [31:0] stored      = (|started) ? NEGATIVE_ZERO
-                                    : (|written) ? written_sum
-                                    : read;
+            wire [31:0] finished_sum = ({32{finished[0]}} & accumulate_sum[31:0])
+                                     | ({32{finished[1]}} & accumulate_sum[63:32])
+                                     | ({32{finished[2]}} & accumulate_sum[95:64])
+                                     | ({32{finished[3]}} & accumulate_sum[127:96]);
+            wire [31:0] written_sum  = ({32{written[0]}} & accumulate_hold[31:0])
+                                     | ({32{written[1]}} & accumulate_hold[63:32])
+                                     | ({32{written[2]}} & accumulate_hold[95:64])
+                                     | ({32{written[3]}} & accumulate_hold[127:96]);
+            wire [31:0] stored       = (|started) ? NEGATIVE_ZERO
+                                     : (|finished) ? finished_sum
+                                     : (|written) ? written_sum
+                                     : read;
 
             // A miss starts from -0, and so does a slot created last cycle, whose odd sum is
             // set only now. A slot hit two cycles ago has its sum still in the adder.
@@ -306,19 +327,52 @@ module wue_ingress_window_data #(
             wire        from_adder   = forward & ~from_zero;
             wire [3:0]  adder_lane   = {4{from_adder}} & (4'd1 << forward_lane);
 
+            // Clear the stored operand when the adder forwards, so that no select gates it
             always @(posedge clk) begin
                 if (group_live[3][g]) begin
-                    stored4[32*g +: 32] <= from_zero ? NEGATIVE_ZERO : stored;
-                    operand_pick4[5*g +: 5] <= {~from_adder, adder_lane};
+                    stored4[32*g +: 32] <= from_adder ? 32'd0 : from_zero ? NEGATIVE_ZERO : stored;
                 end
             end
 
-            wire [4:0]  pick     = operand_pick4[5*g +: 5];
-            wire [31:0] operand  = ({32{pick[4]}} & stored4[32*g +: 32])
-                                 | ({32{pick[0]}} & accumulate_sum[31:0])
-                                 | ({32{pick[1]}} & accumulate_sum[63:32])
-                                 | ({32{pick[2]}} & accumulate_sum[95:64])
-                                 | ({32{pick[3]}} & accumulate_sum[127:96]);
+            // Copy the forward select once for each byte of the operand
+            // The adder reads its operand only in the stage after a live group, where all
+            // four copies agree. They are loaded in four different ways so that synthesis
+            // keeps them apart.
+            reg [3:0] pick_byte0;
+            reg [3:0] pick_byte1;
+            reg [3:0] pick_byte2;
+            reg [3:0] pick_byte3;
+
+            always @(posedge clk) begin
+                if (group_live[3][g]) begin
+                    pick_byte0 <= adder_lane;
+                end
+                pick_byte1 <= group_live[3][g] ? adder_lane : 4'd0;
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    pick_byte2 <= 4'd0;
+                    pick_byte3 <= 4'd0;
+                end else begin
+                    if (group_live[3][g]) begin
+                        pick_byte2 <= adder_lane;
+                    end
+                    pick_byte3 <= group_live[3][g] ? adder_lane : 4'd0;
+                end
+            end
+
+            wire [15:0] pick = {pick_byte3, pick_byte2, pick_byte1, pick_byte0};
+            wire [31:0] operand;
+
+            for (w = 0; w < 4; w = w + 1) begin : g_byte
+                wire [3:0] byte_pick = pick[4*w +: 4];
+                assign operand[8*w +: 8] = stored4[32*g+8*w +: 8]
+                                         | ({8{byte_pick[0]}} & accumulate_sum[8*w +: 8])
+                                         | ({8{byte_pick[1]}} & accumulate_sum[32+8*w +: 8])
+                                         | ({8{byte_pick[2]}} & accumulate_sum[64+8*w +: 8])
+                                         | ({8{byte_pick[3]}} & accumulate_sum[96+8*w +: 8]);
+            end
             wire [31:0] gradient = z_pick4[g] ? z_sum : gradient4[32*g +: 32];
 
             wue_fp32_add u_add_accumulate (
@@ -364,29 +418,45 @@ module wue_ingress_window_data #(
                 end
             end
 
-            // Take sums written on this edge
+            // Take sums on their way to the slot, the newer first
+            wire [3:0] finished_even;
+            wire [3:0] finished_odd;
             wire [3:0] written_even;
             wire [3:0] written_odd;
             wire [3:0] started;
             for (w = 0; w < 4; w = w + 1) begin : g_lane
-                wire same = write_live[w] & (write_slot[6*w +: 6] == slot);
-                assign written_even[w] = same & ~write_parity[w];
-                assign written_odd[w]  = same & write_parity[w];
-                assign started[w]      = start_live[w] & (start_slot[6*w +: 6] == slot);
+                wire result_same = result_live[w] & (result_slot[6*w +: 6] == slot);
+                wire write_same  = write_live[w] & (write_slot[6*w +: 6] == slot);
+                assign finished_even[w] = result_same & ~result_parity[w];
+                assign finished_odd[w]  = result_same & result_parity[w];
+                assign written_even[w]  = write_same & ~write_parity[w];
+                assign written_odd[w]   = write_same & write_parity[w];
+                assign started[w]       = start_live[w] & (start_slot[6*w +: 6] == slot);
             end
-            wire [31:0] even_sum = ({32{written_even[0]}} & accumulate_sum[31:0])
-                                 | ({32{written_even[1]}} & accumulate_sum[63:32])
-                                 | ({32{written_even[2]}} & accumulate_sum[95:64])
-                                 | ({32{written_even[3]}} & accumulate_sum[127:96]);
-            wire [31:0] odd_sum  = ({32{written_odd[0]}} & accumulate_sum[31:0])
-                                 | ({32{written_odd[1]}} & accumulate_sum[63:32])
-                                 | ({32{written_odd[2]}} & accumulate_sum[95:64])
-                                 | ({32{written_odd[3]}} & accumulate_sum[127:96]);
+            wire [31:0] finished_even_sum = ({32{finished_even[0]}} & accumulate_sum[31:0])
+                                          | ({32{finished_even[1]}} & accumulate_sum[63:32])
+                                          | ({32{finished_even[2]}} & accumulate_sum[95:64])
+                                          | ({32{finished_even[3]}} & accumulate_sum[127:96]);
+            wire [31:0] finished_odd_sum  = ({32{finished_odd[0]}} & accumulate_sum[31:0])
+                                          | ({32{finished_odd[1]}} & accumulate_sum[63:32])
+                                          | ({32{finished_odd[2]}} & accumulate_sum[95:64])
+                                          | ({32{finished_odd[3]}} & accumulate_sum[127:96]);
+            wire [31:0] even_sum = ({32{written_even[0]}} & accumulate_hold[31:0])
+                                 | ({32{written_even[1]}} & accumulate_hold[63:32])
+                                 | ({32{written_even[2]}} & accumulate_hold[95:64])
+                                 | ({32{written_even[3]}} & accumulate_hold[127:96]);
+            wire [31:0] odd_sum  = ({32{written_odd[0]}} & accumulate_hold[31:0])
+                                 | ({32{written_odd[1]}} & accumulate_hold[63:32])
+                                 | ({32{written_odd[2]}} & accumulate_hold[95:64])
+                                 | ({32{written_odd[3]}} & accumulate_hold[127:96]);
 
             always @(posedge clk) begin
                 if (leave_live[4][g]) begin
-                    leave_even5[32*g +: 32] <= (|written_even) ? even_sum : read_even;
+                    leave_even5[32*g +: 32] <= (|finished_even) ? finished_even_sum
+                                             : (|written_even) ? even_sum
+                                             : read_even;
                     leave_odd5[32*g +: 32] <= (|started) ? NEGATIVE_ZERO
+                                            : (|finished_odd) ? finished_odd_sum
                                             : (|written_odd) ? odd_sum
                                             : read_odd;
                 end
@@ -401,17 +471,19 @@ module wue_ingress_window_data #(
                 .sum      (item_sum[32*g +: 32])
             );
 
-            assign item_valid[g]         = leave_live[7][g];
-            assign item_victim[g]        = leave_word[7][LEAVE_BITS*g+18];
             assign item_parity[g]        = leave_word[7][LEAVE_BITS*g+17];
             assign item_row[11*g +: 11]  = leave_word[7][LEAVE_BITS*g+6 +: 11];
+            assign early_valid[g]        = leave_live[6][g];
+            assign early_victim[g]       = leave_word[6][LEAVE_BITS*g+18];
+            assign early_bank[2*g +: 2]  = leave_word[6][LEAVE_BITS*g+6 +: 2];
         end
     endgenerate
 
     assign item_marker        = marker_live[7];
     assign item_marker_parity = marker_step[7];
+    assign early_marker       = marker_live[6];
 
-    // Write sums back, stage 5 for new odd sums and stage 6 for adder results
+    // Write sums back, stage 5 for new odd sums and stage 7 for adder results
     generate
         for (i = 0; i < SLOTS; i = i + 1) begin : g_slot
             reg [3:0] write_even;
@@ -428,18 +500,18 @@ module wue_ingress_window_data #(
 
             always @(posedge clk) begin
                 if (|write_even) begin
-                    partial0[32*i +: 32] <= ({32{write_even[0]}} & accumulate_sum[31:0])
-                                          | ({32{write_even[1]}} & accumulate_sum[63:32])
-                                          | ({32{write_even[2]}} & accumulate_sum[95:64])
-                                          | ({32{write_even[3]}} & accumulate_sum[127:96]);
+                    partial0[32*i +: 32] <= ({32{write_even[0]}} & accumulate_hold[31:0])
+                                          | ({32{write_even[1]}} & accumulate_hold[63:32])
+                                          | ({32{write_even[2]}} & accumulate_hold[95:64])
+                                          | ({32{write_even[3]}} & accumulate_hold[127:96]);
                 end
                 if (|start_odd) begin
                     partial1[32*i +: 32] <= NEGATIVE_ZERO;
                 end else if (|write_odd) begin
-                    partial1[32*i +: 32] <= ({32{write_odd[0]}} & accumulate_sum[31:0])
-                                          | ({32{write_odd[1]}} & accumulate_sum[63:32])
-                                          | ({32{write_odd[2]}} & accumulate_sum[95:64])
-                                          | ({32{write_odd[3]}} & accumulate_sum[127:96]);
+                    partial1[32*i +: 32] <= ({32{write_odd[0]}} & accumulate_hold[31:0])
+                                          | ({32{write_odd[1]}} & accumulate_hold[63:32])
+                                          | ({32{write_odd[2]}} & accumulate_hold[95:64])
+                                          | ({32{write_odd[3]}} & accumulate_hold[127:96]);
                 end
             end
         end

@@ -10,6 +10,7 @@ module wue_ingress_window_tag #(
     input  wire        beat_last,
     input  wire [3:0]  beat_leader,
     input  wire [43:0] beat_row,
+    input  wire [43:0] next_row,
     input  wire        room_ok,
     output wire        take,
     output wire [3:0]  group_valid,
@@ -77,8 +78,11 @@ module wue_ingress_window_tag #(
     reg [1:0]            markers;
     reg                  just_ended;
     reg [COUNT_BITS-1:0] current_count;
-    reg [2:0]            victims;
+    reg [3:0]            victims;
     reg                  victim_ended;
+
+    // Row matches of the head beat, per group and slot
+    reg [4*SLOTS-1:0]    match;
 
     // Classify slots
     // Each slot keeps whether its step is the current one, and each pair of slots
@@ -105,8 +109,7 @@ module wue_ingress_window_tag #(
         for (i = 0; i < SLOTS; i = i + 1) begin : g_class
             wire [3:0] rank = slot_rank[4*i +: 4];
             wire victim_entry = slot_valid[i] & (slot_now[i] ^ victim_ended) & ~old_entry[i];
-            wire in_victims = (victims == 3'd1 & ~rank[0]) | (victims == 3'd2 & ~rank[1])
-                        | (victims == 3'd3 & ~rank[2]) | (victims == 3'd4 & ~rank[3]);
+            wire in_victims = |(victims & ~rank);
             wire [3:0] rank_is = {rank[2] & ~rank[3], rank[1] & ~rank[2], rank[0] & ~rank[1], ~rank[0]};
             assign old_entry[i]    = slot_valid[i] & (slot_now[i] ^ markers[0]) & old_open;
             assign old_last[i]     = old_entry[i] & rank[3];
@@ -137,39 +140,58 @@ module wue_ingress_window_tag #(
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_match
             for (i = 0; i < SLOTS; i = i + 1) begin : g_slot
-                assign hit[g*SLOTS+i] = take & beat_leader[g] & current[i]
-                                      & (slot_row[11*i +: 11] == beat_row[11*g +: 11]);
+                assign hit[g*SLOTS+i] = take & beat_leader[g] & current[i] & match[g*SLOTS+i];
             end
             assign miss[g] = take & beat_leader[g] & ~|hit[g*SLOTS +: SLOTS];
         end
     endgenerate
 
-    // Pick free slots from both ends
-    wire [SLOTS-1:0] lowest;
-    wire [SLOTS-1:0] highest;
-    wire [SLOTS-1:0] next_lowest;
-    wire [SLOTS-1:0] next_highest;
-    wire [SLOTS-1:0] free_rest_low  = free & ~lowest;
-    wire [SLOTS-1:0] free_rest_high = free & ~highest;
+    // Count free slots below and above each slot, up to two, by a prefix scan
+    // The second pick from each end then needs no pass after the first.
+    localparam SCAN_LEVELS = bits_for(SLOTS);
 
+    wire [SLOTS-1:0] low_one  [0:SCAN_LEVELS];
+    wire [SLOTS-1:0] low_two  [0:SCAN_LEVELS];
+    wire [SLOTS-1:0] high_one [0:SCAN_LEVELS];
+    wire [SLOTS-1:0] high_two [0:SCAN_LEVELS];
+
+    assign low_one[0]  = free;
+    assign low_two[0]  = {SLOTS{1'b0}};
+    assign high_one[0] = free;
+    assign high_two[0] = {SLOTS{1'b0}};
+
+    genvar k;
     generate
-        for (i = 0; i < SLOTS; i = i + 1) begin : g_pick
-            if (i == 0) begin : g_first
-                assign lowest[i]      = free[i];
-                assign next_lowest[i] = free_rest_low[i];
-            end else begin : g_other
-                assign lowest[i]      = free[i] & ~|free[i-1:0];
-                assign next_lowest[i] = free_rest_low[i] & ~|free_rest_low[i-1:0];
-            end
-            if (i == SLOTS - 1) begin : g_last
-                assign highest[i]      = free[i];
-                assign next_highest[i] = free_rest_high[i];
-            end else begin : g_below
-                assign highest[i]      = free[i] & ~|free[SLOTS-1:i+1];
-                assign next_highest[i] = free_rest_high[i] & ~|free_rest_high[SLOTS-1:i+1];
+        for (k = 0; k < SCAN_LEVELS; k = k + 1) begin : g_scan
+            for (i = 0; i < SLOTS; i = i + 1) begin : g_slot
+                if (i >= (1 << k)) begin : g_low
+                    assign low_one[k+1][i] = low_one[k][i] | low_one[k][i-(1<<k)];
+                    assign low_two[k+1][i] = low_two[k][i] | low_two[k][i-(1<<k)] | (low_one[k][i] & low_one[k][i-(1<<k)]);
+                end else begin : g_low_edge
+                    assign low_one[k+1][i] = low_one[k][i];
+                    assign low_two[k+1][i] = low_two[k][i];
+                end
+                if (i + (1 << k) < SLOTS) begin : g_high
+                    assign high_one[k+1][i] = high_one[k][i] | high_one[k][i+(1<<k)];
+                    assign high_two[k+1][i] = high_two[k][i] | high_two[k][i+(1<<k)] | (high_one[k][i] & high_one[k][i+(1<<k)]);
+                end else begin : g_high_edge
+                    assign high_one[k+1][i] = high_one[k][i];
+                    assign high_two[k+1][i] = high_two[k][i];
+                end
             end
         end
     endgenerate
+
+    // Pick free slots from both ends
+    wire [SLOTS-1:0] below_one = {low_one[SCAN_LEVELS][SLOTS-2:0], 1'b0};
+    wire [SLOTS-1:0] below_two = {low_two[SCAN_LEVELS][SLOTS-2:0], 1'b0};
+    wire [SLOTS-1:0] above_one = {1'b0, high_one[SCAN_LEVELS][SLOTS-1:1]};
+    wire [SLOTS-1:0] above_two = {1'b0, high_two[SCAN_LEVELS][SLOTS-1:1]};
+
+    wire [SLOTS-1:0] lowest       = free & ~below_one;
+    wire [SLOTS-1:0] next_lowest  = free & below_one & ~below_two;
+    wire [SLOTS-1:0] highest      = free & ~above_one;
+    wire [SLOTS-1:0] next_highest = free & above_one & ~above_two;
 
     wire [4*SLOTS-1:0] pick = {next_highest, next_lowest, highest, lowest};
 
@@ -274,9 +296,32 @@ module wue_ingress_window_tag #(
     endgenerate
 
     // Count current entries and victims for the next cycle
+    // Victims are kept as a thermometer code, bit k set when more than k entries leave,
+    // so that each slot compares them with its rank in one gate.
     wire [COUNT_BITS-1:0] count_sum = current_count + {{(COUNT_BITS-3){1'b0}}, miss_count};
     wire                  overflow  = count_sum > LIMIT;
-    wire [2:0]            excess    = count_sum[2:0] - LIMIT[2:0];
+    wire [3:0]            excess    = {count_sum > LIMIT + 3, count_sum > LIMIT + 2, count_sum > LIMIT + 1, overflow};
+
+    // Compare the next head beat with the slots a cycle ahead
+    // Created slots take their row from this beat, so they compare the two beats.
+    wire [15:0]        beat_match;
+    wire [4*SLOTS-1:0] match_next;
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_next
+            for (j = 0; j < 4; j = j + 1) begin : g_beat
+                assign beat_match[4*g+j] = next_row[11*g +: 11] == beat_row[11*j +: 11];
+            end
+            for (i = 0; i < SLOTS; i = i + 1) begin : g_slot
+                wire kept_match = next_row[11*g +: 11] == slot_row[11*i +: 11];
+                assign match_next[g*SLOTS+i] = created[i] ? beat_match[4*g+order[2*i +: 2]] : kept_match;
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        match <= match_next;
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -288,7 +333,7 @@ module wue_ingress_window_tag #(
             markers <= 2'd0;
             just_ended <= 1'b0;
             current_count <= {COUNT_BITS{1'b0}};
-            victims <= 3'd0;
+            victims <= 4'd0;
             victim_ended <= 1'b0;
         end else begin
             slot_valid <= valid_next;
@@ -303,7 +348,7 @@ module wue_ingress_window_tag #(
                 victim_ended <= beat_last;
             end
             if (room_ok) begin
-                victims <= overflow ? excess : 3'd0;
+                victims <= excess;
             end
         end
     end
