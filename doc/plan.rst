@@ -240,6 +240,12 @@ so no window size brings it near its estimate.
      - 2,532
      - four 8-item lane buffers, APB registers, crossings
 
+Later RTL changes moved these counts. Without inferred clock gates every
+enabled register takes a multiplexer, and the ingress's retimed paths add
+registers, so the ingress now synthesizes to 98,127 cells with 10,857
+flip-flops and the bank to 55,457 cells (runs/place_ingress_6.rst,
+runs/route_bank_2.rst).
+
 The block therefore holds about 285,000 placed cells, not 122,000. The
 corrected sizes are the ones above. No function was padded or cut to reach
 them. The ingress is over its size bar (1.5 times the planned 42,000 cells),

@@ -143,3 +143,39 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 0
      - 1 short (router and sign-off routing check), sign-off DRC passed
      - 7,922 cells, 17,465 die
+   * - route_ingress_1
+     - ingress
+     - detailed routing, under way
+     - -176 after global routing
+     - -298 after global routing
+     - +14.8 after global routing
+     - 0
+     - 54,145 after the first pass
+     - 14,730 cells at global routing
+   * - place_ingress_6
+     - ingress
+     - placement
+     - -62
+     - -3.1
+     - not run
+     - not run
+     - not run
+     - 14,794 cells
+   * - route_top_1, run 1
+     - top
+     - global routing (detailed routing stopped)
+     - -225 after global routing
+     - -11.5 after global routing
+     - +10.2 after global routing
+     - 0
+     - not run
+     - 132,378 die
+   * - route_top_1, trial
+     - top
+     - global routing
+     - -87 after global routing
+     - -14.8 after global routing
+     - +7.4 after global routing
+     - 0
+     - not run
+     - 132,378 die

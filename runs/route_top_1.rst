@@ -47,6 +47,14 @@ Port buffers beside a partition
   pins as a plain wire (132 such ports). The trial placement with that
   change inserted 16 input buffers instead of 147 and reached
   +67.5 ps placed and -59.6 ps with the tree, the same ``wout_ready`` path.
+  After global routing it reached::
+
+    [INFO GRT-0018] Total wirelength: 237556 um
+    worst slack max -87.36   worst slack min 7.44   tns max -14814.45
+
+  The worst path now runs from ``wout_ready`` (500 ps outside) through two
+  hold buffers, the egress's ``port_free`` term and a select tree of
+  fanout 62 into ``u_egress.skid_data`` and ``port_data``.
 
 Detailed routing of this run was started and stopped in favour of the
 trial. No GDS and no sign-off run of the top exist yet.
