@@ -16,6 +16,7 @@ which issue the same commands for the bank.
 
 Lines from the stage logs::
 
+    worst slack max -4.12    tns max -25.85          (placement kept from the run before, SS)
     cts: g_macro\[1\].u_sram.u_macro clocked by clkbuf_memory_g_macro_1__u_sram_u_macro ... nearest leaf 23.558 um away
     worst slack max -67.04                           (tree stage, SS)
     Total          1746825   456007   26.10%   0 / 0 / 0   (global route, no overflow)

@@ -8,45 +8,50 @@ moments of each of the tile's 2,048 rows in four banks (sixteen 128 x 64
 row macros), and returns every updated weight to tile memory. An APB slave
 holds the step parameters and gives indirect access to the rows.
 
-![The bank after routing: four row memories at the corners](runs/wue_bank_final.png)
+![The bank after routing: four row memories at the corners](runs/wue_bank_final_2.png)
 
 The design is **not signed off**. The bank has been taken from RTL to GDS
-and judged by one full `signoff run` (23 of 28 checks passed). The
-ingress has a clock tree but is not routed, and the top was placed with a
-clock tree on the partitions' views. The pass, its failures and what
-follows are recorded in runs/.
+twice and judged by a full `signoff run` each time; on its second pass 22
+checks passed and a short at a row memory's edge and five data pins at up
+to 164.5 ps of slew remain. The ingress has been placed on its retimed RTL
+and, on the RTL before it, routed globally without overflow; its detailed
+routing had not finished. The top has been routed globally on the
+partitions' views. The passes, their failures and what follows are
+recorded in runs/.
 
 ## Targets and measured results
 
-The testbench and mutant figures come from commit `5737af3` (the RTL of
-every level as it stands). The bank's routed figures come from the run
-runs/route_bank_1.rst, made with the flow of commit `8e62803`; later flow
-commits change the tie cells, the tree's leaf clusters and the hold margin
-and have not been run through routing yet. A figure that rests on the
-SRAM's typical-only model is an estimate.
+The testbench, mutant and coverage figures come from commit `7acca22`
+(the RTL of every level as it stands). The bank's routed figures come from
+runs/route_bank_2.rst (flow of commit `5021f9e`, which issues the same
+commands for the bank as the flow of `7acca22`). The ingress's placed
+figure comes from runs/place_ingress_6.rst (RTL of `7acca22`), and the
+top's from runs/route_top_1.rst. A figure that rests on the SRAM's
+typical-only model is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Full rate, sustained segment | at least 3,990 pairs per 1,000 cycles | 4,000 | testbench `test=workload`, RTL |
 | Hot rows in every beat (DR-1) | full rate | 4,000 | testbench `test=hot`, RTL |
 | Random rows per bank (DR-5) | reported | 3,253 | testbench `test=random`, RTL |
-| Mutants caught, all / control | 85% / 70% | top 26 of 30 / 19 of 20, bank 26 of 30, ingress 28 of 30 / 18 of 20 | `signoff run --only mutants` |
-| Line and branch coverage | 90% | bank 98.3% / 99.1%, ingress 98.1% / 98.4%, top 98.6% / 98.9% | `signoff run --only coverage` |
+| Mutants caught, all / control | 85% / 70% | top 26 of 30 / 19 of 20, bank 26 of 30, ingress 28 of 30 | `signoff run --only mutants` |
+| Line and branch coverage | 90% | above 98% at every level | `signoff run --only coverage` |
 | Bank latency, port to state write | at most 24 cycles, fixed | 22 | testbench assertion |
-| Setup at SS, bank, routed | 1.111 ns | +23.8 ps | runs/route_bank_1.rst, sign-off |
-| Hold at FF, bank, routed | 5 ps uncertainty | -2.2 ps (3 endpoints) | runs/route_bank_1.rst, sign-off |
-| Max transition, bank | 160 ps | 1,797 ps on 256 tied write-mask pins, else met | runs/route_bank_1.rst, sign-off |
-| Clock-pin slew at TT, bank | 60 ps | 92 ps at registers, 120 ps at the row memories | sign-off clocks check, `make check-clock-slew` |
-| Routing, DRC, LVS, IR drop, bank | no violation, 0.5% | all passed | sign-off |
-| Placed setup at SS, ingress | within 5% (-55 ps) | -86 ps | runs/place_ingress_4.rst |
-| Setup at SS with the tree, ingress | 1.111 ns | -224 ps at the root gate's enable | runs/cts_ingress_1.rst |
-| SLVT share | at most 35% of cells | bank 1.4%, ingress 3.7% after placement | `make check-slvt`, runs/place_ingress_4.rst |
-| Hold-buffer area, bank | under 10% of cell area | 0.57% (610 buffers) | `make check-hold-area` |
+| Setup at SS, bank, routed | 1.111 ns | +16.1 ps | runs/route_bank_2.rst, sign-off |
+| Hold, bank, routed | 5 ps uncertainty | +8.0 ps | runs/route_bank_2.rst, sign-off |
+| Max transition, bank | 160 ps | 164.5 ps on 5 data pins, else met | runs/route_bank_2.rst, sign-off |
+| Clock-pin slew at TT, bank | 60 ps | met (60.0 ps at a row memory's clock buffer) | sign-off clocks check, `make check-clock-slew` |
+| Routing, bank | no violation | 1 short at row memory 1's edge | runs/route_bank_2.rst, sign-off |
+| DRC, LVS, IR drop, power, bank | no violation, 0.5% | passed, 16.75 mW | runs/route_bank_2.rst, sign-off |
+| Placed setup at SS | within 5% (-55 ps) | bank -4.1 ps, ingress -62.4 ps, top +67.5 ps | runs/route_bank_2.rst, runs/place_ingress_6.rst, runs/route_top_1.rst |
+| Setup at SS after global routing, top | 1.111 ns | -87 ps (`wout_ready` into the egress) | runs/route_top_1.rst |
+| SLVT share | at most 35% of cells | bank 1.4%, ingress 3.5% after placement | `make check-slvt`, runs/place_ingress_6.rst |
+| Hold-buffer area, bank | under 10% of cell area | 0.82% (891 buffers) | `make check-hold-area` |
 | Scan shift through every chain, bank | every bit after the chain's length | 4 chains passed | `make check-scan` |
 | Channels between partitions | at most 12 um | 6.048 and 6.48 um | top floorplan stage |
 | Top outline | 3:2 | 444.096 x 298.080 um (1.490), 132,378 um2 | top floorplan stage |
-| Cells after synthesis | bank 23,000, ingress 21,000, top's own 9,000 (bars 1.5 times twice that) | bank 55,461, ingress 95,083 (over its bar), top 13,676 | `make synth` |
-| Starting utilization | bank 52%, ingress 54% | 51.9%, 53.8% | floorplan stage |
+| Cells after synthesis | bank 23,000, ingress 21,000, top's own 9,000 (bars 1.5 times twice that) | bank 55,457, ingress 98,127 (over its bar), top 13,676 | `make synth` |
+| Starting utilization | bank 52%, ingress 54% | 51.9%, 53.9% | floorplan stage |
 | Skew through the hierarchy, idle power, flat timing | 100 ps, 15% | not measured (no routed ingress or top) | |
 
 ## What is closed and what is open
@@ -68,18 +73,16 @@ Closed:
   seen to fail on a bad input.
 
 Open:
-- The bank's sign-off run failed on its tied write masks, hold at FF by
-  2.2 ps, clock-pin slew at TT and the register correspondence of removed
-  constant registers, and the own clock-slew check reads 120 ps at the row
-  memories' clock pins. The flow and configuration now carry a change aimed
-  at each of the sign-off failures (runs/route_bank_1.rst), none of them
-  run through routing yet. The row memories' clock pins still need a buffer
-  of their own.
-- The ingress misses setup by 86 ps after placement and by 224 ps with the
-  tree, at its root gate's enable. Its wake terms must come from registers
-  on the free-running clock. Its global routing overflowed and was stopped.
-- The top has not been routed, and its timing waits for the ingress.
-- The ingress is over its size bar.
+- The bank's short at a row memory's edge and its five slew misses, for
+  an ECO on the routed database, and its first passing run for the record.
+- The ingress misses placed timing by 7 ps against about 5% of the period
+  (-62.4 ps, at the accumulate adders' operand selects), and it is over its
+  size bar. Its retimed RTL has not been routed. The run on the RTL before
+  it routed globally without overflow but was still in detailed routing.
+- The top misses setup by 87 ps after global routing at the egress's
+  `wout_ready`, and has no detailed routing, GDS or sign-off run.
+- Flat timing, skew through the hierarchy and idle power wait for the
+  routed ingress and top.
 - RTL freeze is not declared, and the ECO revision has not started.
 - The items listed in signoff/pending.
 
