@@ -46,8 +46,10 @@ covers it. A run named ``test=NAME`` is a run of the top-level testbench.
        reset.
      - high
      - The reset register and the enable logic sit ahead of the gate. The
-       enable covers reset, credits, port valids and a hold time. The top
-       loads parameters only after every partition reports ready.
+       enable covers reset, credits, port valids and a hold time. The
+       ingress takes its port valids from its link's port register, which
+       runs on the free-running clock. The top loads parameters only after
+       every partition reports ready.
      - ``test=bursts``, ``test=resets``, ``test=protocol`` (an APB reset
        followed by a core reset, and a core reset in every cycle of a commit)
    * - DR-5
