@@ -292,8 +292,8 @@ Surviving mutants
 
 Sign-off's mutant check (``signoff run signoff/LEVEL.toml --only
 lock,design,bench,mutants``) catches 26 of the bank's 30 drawn mutants and
-28 of the ingress's 30 (the ingress from the RTL whose link runs on the
-free-running clock, with every control mutant caught or equivalent). The survivors below were read one by one. Each is
+28 of the ingress's 30 (the ingress from its retimed RTL of
+runs/place_ingress_6.rst, with every control mutant caught or equivalent). The survivors below were read one by one. Each is
 either equivalent at the ports or not yet explained, and none was removed
 by a change of the design.
 
@@ -328,6 +328,9 @@ by a change of the design.
      - The gate runs during reset, and the hold counter then keeps it open
        for eight cycles, which covers the wake counter's four.
    * - ingress
-     - odd write enable of slot 26 ignores its live bit
-     - The stale word only rewrites the value the slot already holds, and
-       any other write replaces it first.
+     - bit 29 of the odd sum that leave group 2 takes from an adder's
+       result in the cycle it finishes stuck at 1
+     - Not caught, a weakness of the bench. Bit 29 is bit 6 of the FP32
+       exponent, which is 1 for every magnitude from 2^-63 up to 2, and no
+       run sends a larger sum through that bypass. A run with window sums
+       of 2 or more that leave as they finish is needed.
