@@ -537,6 +537,7 @@ def window():
     for row in [0, 9, 25, 40, 41, 42]:
         run.row_check(row)
     exact_sums(run, 512)
+    leaving_sums(run, 1024)
     run.write_files()
 
 
@@ -662,6 +663,69 @@ def exact_sums(run, first_row):
                 if beat_index < len(values):
                     pairs[(position + beat_index) % 4] = pair(row, values[beat_index])
             run.beat(pairs, last=start_index + 4 >= len(hit_rows) and beat_index == depth - 1)
+    run.sync()
+    run.halt_and_drain()
+    run.check_steps()
+
+
+def leaving_sums(run, first_row):
+    rand = run.random
+
+    # Exponent bit 6 is clear from 2 up to 2^65 and below 2^-63, so take sums from both ranges.
+    # Large values stop below 2^62, so that g * g stays finite under the exact parameters.
+    def large():
+        return bf16_parts(rand.randrange(2), rand.randint(128, 188), rand.randrange(128))
+
+    def small():
+        return bf16_parts(rand.randrange(2), rand.randint(1, 63), rand.randrange(128))
+
+    # Older untouched entries, and the pair positions that the step's last beat touches.
+    # Ended entries leave oldest first on leave lanes 0 to 3, two cycles after the last beat,
+    # so each touched entry leaves as its adder finishes, and together the shapes pair every
+    # accumulate lane with every leave lane.
+    shapes = [(0, (0, 1, 2, 3)), (0, (1, 2, 3)), (0, (2, 3)), (0, (3,)),
+              (1, (0, 1, 2)), (2, (0, 1)), (3, (0,))]
+
+    # Build the steps, each with its rows and beats
+    steps = []
+    next_row = first_row
+    for draw in (large, small):
+        for odd in (True, False):
+            for older, positions in shapes:
+                rows = list(range(next_row, next_row + older + len(positions)))
+                next_row += len(rows)
+                opened = older + (len(positions) if odd else 0)
+                beats = []
+
+                # Open the older entries, and for odd sums the touched ones too
+                if opened:
+                    beats.append([pair(row, draw()) for row in rows[:opened]] + [no_pair()] * (4 - opened))
+
+                # Hit the touched entries for their odd sums, or take new entries for even sums
+                pairs = [no_pair()] * 4
+                for position, row in zip(positions, rows[older:]):
+                    pairs[position] = pair(row, draw())
+                beats.append(pairs)
+                steps.append((rows, beats))
+
+    # Load the rows and commit the exact parameters for two steps
+    all_rows = [row for rows, _ in steps for row in rows]
+    run.row_fill(all_rows, EXACT_ROW)
+    run.resume()
+    run.sync()
+    while run.engine.commits > run.engine.step:
+        run.beat([no_pair()] * 4, last=True)
+    run.sync()
+    while run.engine.commits < run.engine.step + 2:
+        run.commit(EXACT_PARAMS)
+    run.sync()
+
+    # Send the steps back to back and commit each one as its set comes free
+    for _, beats in steps:
+        for index, pairs in enumerate(beats):
+            run.beat(pairs, last=index == len(beats) - 1)
+    for _ in range(len(steps) - 2):
+        run.commit(EXACT_PARAMS)
     run.sync()
     run.halt_and_drain()
     run.check_steps()
