@@ -292,8 +292,10 @@ Surviving mutants
 
 Sign-off's mutant check (``signoff run signoff/LEVEL.toml --only
 lock,design,bench,mutants``) catches 26 of the bank's 30 drawn mutants and
-28 of the ingress's 30 (the ingress from its retimed RTL of
-runs/place_ingress_6.rst, with every control mutant caught or equivalent). The survivors below were read one by one. Each is
+29 of the ingress's 30 (the ingress from its retimed RTL of
+runs/place_ingress_6.rst, with every control mutant caught or equivalent).
+The window run's sums through the leaving bypass were added when a stuck
+exponent bit there survived. The survivors below were read one by one. Each is
 either equivalent at the ports or not yet explained, and none was removed
 by a change of the design.
 
@@ -327,10 +329,3 @@ by a change of the design.
      - reset value of the wake counter 0 instead of 4
      - The gate runs during reset, and the hold counter then keeps it open
        for eight cycles, which covers the wake counter's four.
-   * - ingress
-     - bit 29 of the odd sum that leave group 2 takes from an adder's
-       result in the cycle it finishes stuck at 1
-     - Not caught, a weakness of the bench. Bit 29 is bit 6 of the FP32
-       exponent, which is 1 for every magnitude from 2^-63 up to 2, and no
-       run sends a larger sum through that bypass. A run with window sums
-       of 2 or more that leave as they finish is needed.

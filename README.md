@@ -34,7 +34,7 @@ typical-only model is an estimate.
 | Full rate, sustained segment | at least 3,990 pairs per 1,000 cycles | 4,000 | testbench `test=workload`, RTL |
 | Hot rows in every beat (DR-1) | full rate | 4,000 | testbench `test=hot`, RTL |
 | Random rows per bank (DR-5) | reported | 3,253 | testbench `test=random`, RTL |
-| Mutants caught, all / control | 85% / 70% | top 26 of 30 / 19 of 20, bank 26 of 30, ingress 28 of 30 | `signoff run --only mutants` |
+| Mutants caught, all / control | 85% / 70% | top 26 of 30 / 19 of 20, bank 26 of 30, ingress 29 of 30 | `signoff run --only mutants` |
 | Line and branch coverage | 90% | above 98% at every level | `signoff run --only coverage` |
 | Bank latency, port to state write | at most 24 cycles, fixed | 22 | testbench assertion |
 | Setup at SS, bank, routed | 1.111 ns | +16.1 ps | runs/route_bank_2.rst, sign-off |
