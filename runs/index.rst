@@ -145,12 +145,12 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 7,922 cells, 17,465 die
    * - route_ingress_1
      - ingress
-     - detailed routing, under way
+     - detailed routing, killed out of memory in its third pass
      - -176 after global routing
      - -298 after global routing
      - +14.8 after global routing
      - 0
-     - 54,145 after the first pass
+     - 15,934 after the second pass
      - 14,730 cells at global routing
    * - place_ingress_6
      - ingress

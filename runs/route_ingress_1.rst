@@ -48,9 +48,17 @@ Global routing
 Detailed routing
   The first pass took 41 minutes on 8 threads and 30.9 GB at its peak,
   and left 54,145 violations (17,145 end-of-line keep-outs and 4,593
-  shorts on M2 among them), four times the bank's first pass. The run
-  was still in its second pass when this record was written. No GDS and
-  no sign-off run of the ingress exist yet.
+  shorts on M2 among them), four times the bank's first pass. The second
+  pass brought them to 15,934. In the third pass the kernel killed the
+  router at 32.9 GB::
+
+    Out of memory: Killed process 25793 (openroad.bin) total-vm:33485736kB, anon-rss:32864560kB
+
+  The top's detailed routing (10.7 GB) and three mutant runs had been
+  started beside it. The ingress's detailed routing needs about 33 GB,
+  so it must run with no other large job on the machine. No database of
+  the detailed routing was kept, and no GDS and no sign-off run of the
+  ingress exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -70,9 +78,9 @@ Detailed routing
    * - global routing
      - overflow, stopped at round 30 of 50
      - no overflow after 12 rounds
-   * - first detailed pass
+   * - detailed routing
      - not run
-     - 54,145 violations
+     - 54,145 then 15,934 violations, killed out of memory in the third pass
 
 What follows
   The ingress's retimed RTL (runs/place_ingress_6.rst) is the next to be
