@@ -15,7 +15,7 @@ twice and judged by a full `signoff run` each time; on its second pass 22
 checks passed and a short at a row memory's edge and five data pins at up
 to 164.5 ps of slew remain. The ingress has been placed on its retimed RTL
 and, on the RTL before it, routed globally without overflow; its detailed
-routing had not finished. The top has been routed globally on the
+routing was killed out of memory in its third pass. The top has been routed globally on the
 partitions' views. The passes, their failures and what follows are
 recorded in runs/.
 
@@ -78,7 +78,8 @@ Open:
 - The ingress misses placed timing by 7 ps against about 5% of the period
   (-62.4 ps, at the accumulate adders' operand selects), and it is over its
   size bar. Its retimed RTL has not been routed. The run on the RTL before
-  it routed globally without overflow but was still in detailed routing.
+  it routed globally without overflow, but its detailed routing (about
+  33 GB) was killed out of memory beside other jobs.
 - The top misses setup by 87 ps after global routing at the egress's
   `wout_ready`, and has no detailed routing, GDS or sign-off run.
 - Flat timing, skew through the hierarchy and idle power wait for the
