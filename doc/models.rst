@@ -295,7 +295,8 @@ lock,design,bench,mutants``) catches 26 of the bank's 30 drawn mutants and
 29 of the ingress's 30 (the ingress from its retimed RTL of
 runs/place_ingress_6.rst, with every control mutant caught or equivalent).
 The window run's sums through the leaving bypass were added when a stuck
-exponent bit there survived. The survivors below were read one by one. Each is
+exponent bit there survived. The top's draw, which reaches into the
+partitions, catches 26 of 30 and 19 of 20 control mutants. The survivors below were read one by one. Each is
 either equivalent at the ports or not yet explained, and none was removed
 by a change of the design.
 
@@ -329,3 +330,23 @@ by a change of the design.
      - reset value of the wake counter 0 instead of 4
      - The gate runs during reset, and the hold counter then keeps it open
        for eight cycles, which covers the wake counter's four.
+   * - top
+     - carry-save majority bit 0 stuck at 1 in the half-estimate reduction of
+       bank 1's reciprocal square root
+     - Not explained.
+   * - top
+     - NaN detection of bank 1's first-moment rounding stuck at 0
+     - Not explained. The special-value run may not bring a NaN first moment
+       to bank 1.
+   * - top
+     - bank 1's root gate enable held by its hold counter
+     - The gate then never closes, which is invisible at the ports. The
+       idle-power check sees it.
+   * - top
+     - the ingress's ``sts_idle`` stuck at 1
+     - Not explained. No run may read the idle status while the ingress is
+       busy.
+   * - top (control draw)
+     - the ingress's wake counter never counts down
+     - The gate then stays open after reset, which is invisible at the
+       ports. The idle-power check sees it.
