@@ -172,10 +172,10 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 132,378 die
    * - route_top_1, trial
      - top
-     - global routing
+     - detailed routing
      - -87 after global routing
      - -14.8 after global routing
      - +7.4 after global routing
      - 0
-     - not run
+     - 0 (router)
      - 132,378 die

@@ -56,5 +56,13 @@ Port buffers beside a partition
   hold buffers, the egress's ``port_free`` term and a select tree of
   fanout 62 into ``u_egress.skid_data`` and ``port_data``.
 
-Detailed routing of this run was started and stopped in favour of the
-trial. No GDS and no sign-off run of the top exist yet.
+Detailed routing of the first run was started and stopped in favour of
+the trial. The trial was then routed in detail on 4 threads, clean after
+seven passes in 73 minutes at 10.8 GB::
+
+    [INFO DRT-0199]   Number of violations = 4651.   (first pass)
+    [INFO DRT-0199]   Number of violations = 0.      (seventh pass)
+    Total wire length = 209120 um.   (M2 70,938, M3 47,906, M4 38,233, M5 8,846, M6 9,514, M7 33,680)
+
+Its fill, extraction and GDS wait for the ingress's GDS, which the top's
+GDS takes in, so no GDS and no sign-off run of the top exist yet.

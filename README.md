@@ -81,7 +81,8 @@ Open:
   it routed globally without overflow, but its detailed routing (about
   33 GB) was killed out of memory beside other jobs.
 - The top misses setup by 87 ps after global routing at the egress's
-  `wout_ready`, and has no detailed routing, GDS or sign-off run.
+  `wout_ready`. It is routed in detail without violations on the ingress's
+  tree-stage views, and has no GDS or sign-off run.
 - Flat timing, skew through the hierarchy and idle power wait for the
   routed ingress and top.
 - RTL freeze is not declared, and the ECO revision has not started.
