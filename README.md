@@ -15,8 +15,9 @@ twice and judged by a full `signoff run` each time; on its second pass 22
 checks passed and a short at a row memory's edge and five data pins at up
 to 164.5 ps of slew remain. The ingress has been placed on its retimed RTL
 and, on the RTL before it, routed globally without overflow; its detailed
-routing was killed out of memory in its third pass. The top has been routed globally on the
-partitions' views. The passes, their failures and what follows are
+routing was killed out of memory in its third pass. The top has been
+routed in detail without violations on the partitions' views and waits for
+the ingress's GDS. The passes, their failures and what follows are
 recorded in runs/.
 
 ## Targets and measured results
