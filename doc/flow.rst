@@ -87,7 +87,19 @@ side::
      - Liberty corner read by ``flow/platform.tcl``
 
 The per-level settings (utilization, die size, routing layers, partitions
-and macros) are in ``flow/settings.mk``, grouped by stage.
+and macros) are in ``flow/settings.mk``, grouped by stage. Three of them
+differ by level for reasons recorded in runs/. The ingress is placed
+routability-driven (``PLACE_ROUTABILITY``), with the same routing layers
+and room that global routing uses (``flow/routing_layers.tcl``), and gets
+no setup repair on its tree or at global routing (``SETUP_REPAIR``). The
+top skips slew and load repair on global-route parasitics
+(``GRT_REPAIR_DESIGN``). A setting that keeps its usual value is left out
+of the stamp, so the other levels do not rerun when one level's value
+changes.
+
+A port of the top that only feeds partition pins is left a plain wire by
+the placement stage, since a port buffer has no room beside a partition's
+pins.
 
 Outputs
 -------
