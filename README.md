@@ -22,12 +22,13 @@ recorded in runs/.
 
 ## Targets and measured results
 
-The testbench, mutant and coverage figures come from commit `7acca22`
-(the RTL of every level as it stands). The bank's routed figures come from
+The testbench, mutant and coverage figures come from commit `07209f1`
+(the RTL of every level as it stands, and the bench with its stronger
+window run). The bank's routed figures come from
 runs/route_bank_2.rst (flow of commit `5021f9e`, which issues the same
 commands for the bank as the flow of `7acca22`). The ingress's placed
 figure comes from runs/place_ingress_6.rst (RTL of `7acca22`), and the
-top's from runs/route_top_1.rst. A figure that rests on the SRAM's
+top's from runs/route_top_1.rst (flow of commit `6e3f066`). A figure that rests on the SRAM's
 typical-only model is an estimate.
 
 | Target | Limit | Measured | Run |
