@@ -87,11 +87,12 @@ side::
      - Liberty corner read by ``flow/platform.tcl``
 
 The per-level settings (utilization, die size, routing layers, partitions
-and macros) are in ``flow/settings.mk``, grouped by stage. Three of them
+and macros) are in ``flow/settings.mk``, grouped by stage. Two of them
 differ by level for reasons recorded in runs/. The ingress is placed
 routability-driven (``PLACE_ROUTABILITY``), with the same routing layers
-and room that global routing uses (``flow/routing_layers.tcl``), and gets
-no setup repair on its tree or at global routing (``SETUP_REPAIR``). The
+and room that global routing uses (``flow/routing_layers.tcl``). Every
+level repairs setup after placement, on its tree and at global routing
+(``SETUP_REPAIR=0`` skips the last two). The
 top skips slew and load repair on global-route parasitics
 (``GRT_REPAIR_DESIGN``). A setting that keeps its usual value is left out
 of the stamp, so the other levels do not rerun when one level's value

@@ -75,10 +75,12 @@ PLACE_ROUTABILITY = $(if $(filter wue_ingress,$(LEVEL)),1,0)
 export PLACE_ROUTABILITY
 
 # Setup repair after placement, on the tree and at global routing
-# The ingress misses by 229 ps at its root gate's enable once the tree is
-# built, and its repair made no step in 30 minutes (runs record
-# cts_ingress_1), so it gets hold repair only there.
-SETUP_REPAIR = $(if $(filter wue_ingress,$(LEVEL)),0,1)
+# Every level repairs setup at each stage. The ingress once skipped it on
+# its tree and at global routing, while it missed by 229 ps at its root
+# gate's enable and its repair made no step in 30 minutes (runs record
+# cts_ingress_1); its wake now starts from registers, and that path is gone.
+# Set SETUP_REPAIR=0 to skip it.
+SETUP_REPAIR = 1
 export SETUP_REPAIR
 
 # Slew and load repair on global-route parasitics
