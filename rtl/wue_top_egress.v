@@ -18,12 +18,16 @@ module wue_top_egress (
     wire [191:0] beat_data;
     wire         beat_ready;
     wire         beat_valid;
-    wire         port_free;
+    wire         port_take;
+    wire [1:0]   fill_next;
 
     reg          port_valid;
-    reg  [191:0] port_data;
     reg          skid_valid;
-    reg  [191:0] skid_data;
+    reg  [1:0]   fill;
+    reg          write_slot;
+    reg          read_slot;
+    reg  [191:0] slot_data_0;
+    reg  [191:0] slot_data_1;
 
     genvar lane;
 
@@ -47,38 +51,48 @@ module wue_top_egress (
     endgenerate
 
     // Build one beat from every non-empty lane
-    // The lanes see only the registered skid state, so wout_ready reaches
-    // no further than the two output registers.
     assign beat_ready = !skid_valid;
     assign beat_valid = beat_ready && (lane_valid != 4'd0);
-    assign port_free  = !port_valid || wout_ready;
 
-    // Hold the port while stalled and park the beat in flight
+    // Hold two beats, the one at the port and one parked behind it
+    // The beats stay in their slots and only the pointers move, so wout_ready
+    // steers four registers and never the data.
+    assign port_take = port_valid && wout_ready;
+    assign fill_next = fill + {1'b0, beat_valid} - {1'b0, port_take};
+
     always @(posedge clk) begin
         if (!rst_n) begin
+            fill       <= 2'd0;
             port_valid <= 1'b0;
             skid_valid <= 1'b0;
-        end else if (port_free) begin
-            port_valid <= skid_valid || beat_valid;
-            skid_valid <= 1'b0;
-        end else if (beat_valid) begin
-            skid_valid <= 1'b1;
+            write_slot <= 1'b0;
+            read_slot  <= 1'b0;
+        end else begin
+            fill       <= fill_next;
+            port_valid <= (fill_next != 2'd0);
+            skid_valid <= (fill_next == 2'd2);
+            if (beat_valid) begin
+                write_slot <= !write_slot;
+            end
+            if (port_take) begin
+                read_slot <= !read_slot;
+            end
         end
     end
 
     always @(posedge clk) begin
-        if (port_free && skid_valid) begin
-            port_data <= skid_data;
-        end else if (port_free && beat_valid) begin
-            port_data <= beat_data;
+        if (beat_valid && !write_slot) begin
+            slot_data_0 <= beat_data;
         end
     end
 
     always @(posedge clk) begin
-        if (!port_free && beat_valid) begin
-            skid_data <= beat_data;
+        if (beat_valid && write_slot) begin
+            slot_data_1 <= beat_data;
         end
     end
+
+    assign wout_data = read_slot ? slot_data_1 : slot_data_0;
 
     // Report markers that left on each lane
     always @(posedge clk) begin
@@ -86,15 +100,14 @@ module wue_top_egress (
             marker_sent <= 4'd0;
             empty       <= 1'b1;
         end else begin
-            marker_sent[0] <= port_valid && wout_ready && port_data[0] && port_data[42];
-            marker_sent[1] <= port_valid && wout_ready && port_data[48] && port_data[90];
-            marker_sent[2] <= port_valid && wout_ready && port_data[96] && port_data[138];
-            marker_sent[3] <= port_valid && wout_ready && port_data[144] && port_data[186];
+            marker_sent[0] <= port_take && wout_data[0] && wout_data[42];
+            marker_sent[1] <= port_take && wout_data[48] && wout_data[90];
+            marker_sent[2] <= port_take && wout_data[96] && wout_data[138];
+            marker_sent[3] <= port_take && wout_data[144] && wout_data[186];
             empty          <= !port_valid && !skid_valid && (lane_valid == 4'd0);
         end
     end
 
     assign wout_valid = port_valid;
-    assign wout_data  = port_data;
 
 endmodule
