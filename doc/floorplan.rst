@@ -307,8 +307,9 @@ endpoints and unclocked registers.
 
 These figures rest on ideal clocks and on the macro's typical view, so they
 are estimates. The top's also rest on the partitions' placed views. Its
-worst path runs from ``wout_ready`` through the skid buffer's load enable
-to the 192 egress data registers.
+worst path then ran from ``wout_ready`` through the skid buffer's load
+enable to the 192 egress data registers. The egress now keeps both beats in
+fixed slots, and ``wout_ready`` moves only the read slot and the fill count.
 
 Checks
 ------
