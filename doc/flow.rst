@@ -39,6 +39,10 @@ side::
    * - ``global-route``, ``route``
      - global routing with repair (``6_1_grt.odb``), detailed routing
        (``6_2_route.odb``)
+   * - ``eco``
+     - transition ECO on the routed database (``6_3_eco.odb``): the wires
+       are extracted, and every driver of an edge slower than 150 ps is
+       swapped to its SLVT twin, which has the same footprint and pins
    * - ``finish``
      - fill, final database, netlist, SPEF and GDS (``6_final.*``) and the
        layout picture

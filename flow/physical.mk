@@ -17,7 +17,7 @@ BLOCK_VIEWS = $(BLOCK_LEFS) $(BLOCK_LIBS_SS)
 FLOORPLAN_NEIGHBOURS_wue_ingress = build/wue_bank/2_floorplan.odb
 FLOORPLAN_NEIGHBOURS = $(FLOORPLAN_NEIGHBOURS_$(LEVEL))
 
-.PHONY: floorplan pdn place global-place cts global-route route finish views check-floorplan layout-png ci-flow
+.PHONY: floorplan pdn place global-place cts global-route route eco finish views check-floorplan layout-png ci-flow
 
 # Floorplan, macros, pins, taps and scan flops
 floorplan: $(BUILD)/2_floorplan.odb
@@ -101,12 +101,24 @@ $(BUILD)/6_2_route.odb: $(STAMPS)/route
 	@$(OPENROAD_RUN) flow/detail_route.tcl > $(LOGS)/6_2_route.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/6_2_route.log; exit 1; }
 	@grep -E "DRT-0199|Total wire length" $(LOGS)/6_2_route.log | tail -3
 
+# Transition ECO on the routed database
+eco: $(BUILD)/6_3_eco.odb
+
+$(STAMPS)/eco: $(BUILD)/6_2_route.odb FORCE
+	@$(STAMP) $@ flow/eco.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) \
+	    $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/6_2_route.odb $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF)
+
+$(BUILD)/6_3_eco.odb: $(STAMPS)/eco
+	@echo "$(LEVEL): transition ECO, log in $(LOGS)/6_3_eco.log"
+	@$(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/6_3_eco.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/6_3_eco.log; exit 1; }
+	@grep -E "^eco:|^(Design area|worst slack|tns)" $(LOGS)/6_3_eco.log | tail -12
+
 # Fill, netlist, parasitics and GDS
 finish: $(BUILD)/6_final.gds
 
-$(STAMPS)/finish: $(BUILD)/6_2_route.odb FORCE
+$(STAMPS)/finish: $(BUILD)/6_3_eco.odb FORCE
 	@$(STAMP) $@ flow/finish.tcl flow/modes.tcl flow/libraries.tcl scripts/write_gds.py $(PHYSICAL_SETTINGS) \
-	    $(SDC_FUNC) $(BUILD)/6_2_route.odb $(BLOCK_GDS) $(BLOCK_LIBS_SS)
+	    $(SDC_FUNC) $(BUILD)/6_3_eco.odb $(BLOCK_GDS) $(BLOCK_LIBS_SS)
 
 $(BUILD)/6_final.gds: $(STAMPS)/finish
 	@echo "$(LEVEL): fill and parasitics, log in $(LOGS)/6_finish.log"

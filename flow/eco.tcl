@@ -1,0 +1,89 @@
+# Transition ECO on the routed database
+
+# Detailed routing run again on the routed database broke thousands of nets
+# and crashed (checkConnectivity break), so this stage changes no wire.
+
+set level $::env(LEVEL)
+set build_dir $::env(BUILD)
+set flow_dir [file dirname [file normalize [info script]]]
+read_db $build_dir/6_2_route.odb
+
+# Load the slow corner for setup and slew, the fast one for hold
+set ::env(CORNERS) "SS FF"
+source $flow_dir/libraries.tcl
+source $flow_dir/modes.tcl
+read_mode func
+set_dont_use $::env(DONT_USE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# Time the routed wires
+# The rules file has one corner, so both corners read the same parasitics.
+proc read_extracted {spef} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {SS FF} {
+        read_spef -corner $corner $spef
+    }
+}
+read_extracted $build_dir/6_3_eco_before.spef
+puts "eco: before"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Swap the drivers of slow edges to the fastest flavour
+# A flavour has the footprint and pins of its twin, so the wires stay as they are.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line match pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+# Swap from 150 ps on, to leave margin below the 160 ps limit
+set db [ord::get_db]
+set swapped 0
+set seen {}
+set_max_transition 150 [current_design]
+foreach pin_name [slew_violators] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin == ""} {
+        puts "eco: $pin_name is a port, left as it is"
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {[lsearch -exact $seen $inst] >= 0} {
+            continue
+        }
+        lappend seen $inst
+        set master [[$inst getMaster] getName]
+        set fastest [regsub {_(R|L)$} $master "_SL"]
+        if {$fastest == $master || [$db findMaster $fastest] == "NULL"} {
+            puts "eco: [$inst getName] ($master) has no faster flavour"
+            continue
+        }
+        $inst swapMaster [$db findMaster $fastest]
+        incr swapped
+        puts "eco: [$inst getName] $master -> $fastest for $pin_name"
+    }
+}
+puts "eco: $swapped drivers swapped to SLVT"
+report_check_types -max_slew -violators
+read_mode func
+
+# Report the repaired design
+puts "eco: after"
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_db $build_dir/6_3_eco.odb
+puts "eco: $level written"
