@@ -91,20 +91,18 @@ side::
      - Liberty corner read by ``flow/platform.tcl``
 
 The per-level settings (utilization, die size, routing layers, partitions
-and macros) are in ``flow/settings.mk``, grouped by stage. Two of them
-differ by level for reasons recorded in runs/. The ingress is placed
-routability-driven (``PLACE_ROUTABILITY``), with the same routing layers
-and room that global routing uses (``flow/routing_layers.tcl``). Every
-level repairs setup after placement, on its tree and at global routing
-(``SETUP_REPAIR=0`` skips the last two). The
-top skips slew and load repair on global-route parasitics
-(``GRT_REPAIR_DESIGN``). A setting that keeps its usual value is left out
-of the stamp, so the other levels do not rerun when one level's value
-changes.
+and macros) are in ``flow/settings.mk``, grouped by stage. The ingress is
+placed routability-driven (``PLACE_ROUTABILITY``), with the same routing
+layers and room that global routing uses (``flow/routing_layers.tcl``), for
+a reason recorded in runs/. Every level repairs setup after placement, on
+its tree and at global routing (``SETUP_REPAIR=0`` skips the last two), and
+slew and load after global routing (``GRT_REPAIR_DESIGN=0`` skips that). A
+setting that keeps its usual value is left out of the stamp, so the other
+levels do not rerun when one level's value changes.
 
-A port of the top that only feeds partition pins is left a plain wire by
-the placement stage, since a port buffer has no room beside a partition's
-pins.
+A port of the top that feeds exactly one partition pin is left a plain wire
+by the placement stage, since a port buffer has no room beside a
+partition's pins. A port that reaches several partitions is buffered.
 
 Outputs
 -------

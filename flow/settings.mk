@@ -84,9 +84,11 @@ SETUP_REPAIR = 1
 export SETUP_REPAIR
 
 # Slew and load repair on global-route parasitics
-# On the top it made no step in 38 minutes on its first iteration (runs
-# record route_top_1), so the top keeps the repair of its tree stage.
-GRT_REPAIR_DESIGN = $(if $(filter wue_top,$(LEVEL)),0,1)
+# Every level repairs slew and load after global routing. On the top it
+# once made no step in 38 minutes (runs record route_top_1), while
+# test_mode ran unbuffered to five partitions. Set GRT_REPAIR_DESIGN=0 to
+# skip it.
+GRT_REPAIR_DESIGN = 1
 export GRT_REPAIR_DESIGN
 
 # Routing
