@@ -1,7 +1,9 @@
-# Transition ECO on the routed database
+# Transition ECO on the routed database, finding the swaps
 
 # Detailed routing run again on the routed database broke thousands of nets
 # and crashed (checkConnectivity break), so this stage changes no wire.
+# Extraction drops the router's patches from the database in memory, so the
+# swaps found here are applied to a fresh copy by eco_apply.tcl.
 
 set level $::env(LEVEL)
 set build_dir $::env(BUILD)
@@ -50,6 +52,7 @@ proc slew_violators {} {
 set db [ord::get_db]
 set swapped 0
 set seen {}
+set swaps {}
 set_max_transition 150 [current_design]
 foreach pin_name [slew_violators] {
     set pin [get_pins -quiet $pin_name]
@@ -71,6 +74,7 @@ foreach pin_name [slew_violators] {
         }
         $inst swapMaster [$db findMaster $fastest]
         incr swapped
+        lappend swaps [list [$inst getName] $fastest]
         puts "eco: [$inst getName] $master -> $fastest for $pin_name"
     }
 }
@@ -85,5 +89,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-write_db $build_dir/6_3_eco.odb
-puts "eco: $level written"
+set swap_file [open $build_dir/6_3_eco_swaps.txt.new w]
+foreach swap $swaps {
+    puts $swap_file $swap
+}
+close $swap_file
+file rename -force $build_dir/6_3_eco_swaps.txt.new $build_dir/6_3_eco_swaps.txt
+puts "eco: [llength $swaps] swaps written"

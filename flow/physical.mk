@@ -8,6 +8,7 @@ PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/libraries.tcl flow/rout
 SETUP_REPAIR_STAMP = $(if $(filter 0,$(SETUP_REPAIR)),-v "SETUP_REPAIR=0")
 PLACE_ROUTABILITY_STAMP = $(if $(filter 1,$(PLACE_ROUTABILITY)),-v "PLACE_ROUTABILITY=1")
 GRT_REPAIR_DESIGN_STAMP = $(if $(filter 0,$(GRT_REPAIR_DESIGN)),-v "GRT_REPAIR_DESIGN=0")
+UPPER_LAYER_ROOM_STAMP = $(if $(UPPER_LAYER_ROOM),-v "UPPER_LAYER_ROOM=$(UPPER_LAYER_ROOM)")
 PHYSICAL_SETTINGS = -v "VT_LIST=$(VT_LIST)" -v "DONT_USE=$(DONT_USE)" -v "TOP_LAYER=$(TOP_LAYER)" \
     -v "UTILIZATION=$(UTILIZATION)" -v "DIE_AREA=$(DIE_AREA)" -v "PLACE_DENSITY=$(PLACE_DENSITY)" \
     -v "TOP_FLOORPLAN=$(TOP_CHANNEL_X) $(TOP_CHANNEL_Y) $(TOP_STRIP_UTILIZATION)"
@@ -47,7 +48,7 @@ $(BUILD)/3_pdn.odb: $(STAMPS)/pdn
 global-place: $(BUILD)/4_1_global.odb
 
 $(STAMPS)/global_place: $(BUILD)/3_pdn.odb FORCE
-	@$(STAMP) $@ $(PLACE_SCRIPTS) $(PHYSICAL_SETTINGS) $(PLACE_ROUTABILITY_STAMP) $(SDC_FUNC) $(BUILD)/3_pdn.odb $(BLOCK_LIBS_SS)
+	@$(STAMP) $@ $(PLACE_SCRIPTS) $(PHYSICAL_SETTINGS) $(PLACE_ROUTABILITY_STAMP) $(UPPER_LAYER_ROOM_STAMP) $(SDC_FUNC) $(BUILD)/3_pdn.odb $(BLOCK_LIBS_SS)
 
 $(BUILD)/4_1_global.odb: $(STAMPS)/global_place
 	@echo "$(LEVEL): global placement, log in $(LOGS)/4_1_global.log"
@@ -58,7 +59,7 @@ $(BUILD)/4_1_global.odb: $(STAMPS)/global_place
 place: $(BUILD)/4_place.odb
 
 $(STAMPS)/place: $(BUILD)/3_pdn.odb FORCE
-	@$(STAMP) $@ $(PLACE_SCRIPTS) $(PHYSICAL_SETTINGS) $(PLACE_ROUTABILITY_STAMP) $(SDC_FUNC) $(BUILD)/3_pdn.odb $(BLOCK_LIBS_SS)
+	@$(STAMP) $@ $(PLACE_SCRIPTS) $(PHYSICAL_SETTINGS) $(PLACE_ROUTABILITY_STAMP) $(UPPER_LAYER_ROOM_STAMP) $(SDC_FUNC) $(BUILD)/3_pdn.odb $(BLOCK_LIBS_SS)
 
 $(BUILD)/4_place.odb: $(STAMPS)/place
 	@echo "$(LEVEL): placement, log in $(LOGS)/4_place.log"
@@ -82,7 +83,7 @@ $(BUILD)/5_cts.odb: $(STAMPS)/cts
 global-route: $(BUILD)/6_1_grt.odb
 
 $(STAMPS)/global_route: $(BUILD)/5_cts.odb FORCE
-	@$(STAMP) $@ $(SETUP_REPAIR_STAMP) $(GRT_REPAIR_DESIGN_STAMP) flow/global_route.tcl flow/routing_layers.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
+	@$(STAMP) $@ $(SETUP_REPAIR_STAMP) $(GRT_REPAIR_DESIGN_STAMP) $(UPPER_LAYER_ROOM_STAMP) flow/global_route.tcl flow/routing_layers.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
 	    $(BUILD)/5_cts.odb $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF)
 
 $(BUILD)/6_1_grt.odb: $(STAMPS)/global_route
@@ -105,12 +106,13 @@ $(BUILD)/6_2_route.odb: $(STAMPS)/route
 eco: $(BUILD)/6_3_eco.odb
 
 $(STAMPS)/eco: $(BUILD)/6_2_route.odb FORCE
-	@$(STAMP) $@ flow/eco.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) \
+	@$(STAMP) $@ flow/eco.tcl flow/eco_apply.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) \
 	    $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/6_2_route.odb $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF)
 
 $(BUILD)/6_3_eco.odb: $(STAMPS)/eco
 	@echo "$(LEVEL): transition ECO, log in $(LOGS)/6_3_eco.log"
 	@$(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/6_3_eco.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/6_3_eco.log; exit 1; }
+	@$(OPENROAD_RUN) flow/eco_apply.tcl >> $(LOGS)/6_3_eco.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/6_3_eco.log; exit 1; }
 	@grep -E "^eco:|^(Design area|worst slack|tns)" $(LOGS)/6_3_eco.log | tail -12
 
 # Fill, netlist, parasitics and GDS

@@ -6,3 +6,9 @@
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
 set_global_routing_layer_adjustment M2 0.35
+
+# Keep less of M4 and up back where the level asks for it
+# Above M3 the detailed router reaches no cell pin.
+if {[info exists ::env(UPPER_LAYER_ROOM)] && $::env(UPPER_LAYER_ROOM) != ""} {
+    set_global_routing_layer_adjustment M4-$::env(TOP_LAYER) $::env(UPPER_LAYER_ROOM)
+}

@@ -74,6 +74,14 @@ DIE_AREA_wue_top = 0 0 272 181
 PLACE_ROUTABILITY = $(if $(filter wue_ingress,$(LEVEL)),1,0)
 export PLACE_ROUTABILITY
 
+# Global routing room above M3
+# The ingress's global routing still had overflow after 49 extra rounds with
+# a quarter of every layer kept back (runs record route_ingress_2), so it
+# keeps less of M4 and M5 back, where no cell pin is reached.
+UPPER_LAYER_ROOM_wue_ingress = 0.15
+UPPER_LAYER_ROOM = $(UPPER_LAYER_ROOM_$(LEVEL))
+export UPPER_LAYER_ROOM
+
 # Setup repair after placement, on the tree and at global routing
 # Every level repairs setup at each stage. The ingress once skipped it on
 # its tree and at global routing, while it missed by 229 ps at its root
