@@ -93,8 +93,10 @@ side::
 The per-level settings (utilization, die size, routing layers, partitions
 and macros) are in ``flow/settings.mk``, grouped by stage. The ingress is
 placed routability-driven (``PLACE_ROUTABILITY``), with the same routing
-layers and room that global routing uses (``flow/routing_layers.tcl``), for
-a reason recorded in runs/. Every level repairs setup after placement, on
+layers and room that global routing uses (``flow/routing_layers.tcl``), and
+keeps only 15% of M4 and M5 back for the detailed router
+(``UPPER_LAYER_ROOM``), where the other levels keep a quarter, for reasons
+recorded in runs/. Every level repairs setup after placement, on
 its tree and at global routing (``SETUP_REPAIR=0`` skips the last two), and
 slew and load after global routing (``GRT_REPAIR_DESIGN=0`` skips that). A
 setting that keeps its usual value is left out of the stamp, so the other

@@ -179,3 +179,30 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 0
      - 0 (router)
      - 132,378 die
+   * - route_bank_3
+     - bank
+     - transition ECO, GDS and sign-off run
+     - +16.1
+     - 0
+     - +8.0
+     - 0
+     - 1 short (sign-off routing check), sign-off DRC passed
+     - 7,922 cells, 17,465 die
+   * - route_ingress_2
+     - ingress
+     - global routing, first attempt stopped with overflow
+     - -61.5 with the tree
+     - -1.07 with the tree
+     - +11.7 with the tree
+     - not removed after 57 rounds
+     - not run
+     - 15,073 cells with the tree
+   * - route_top_2, run 1
+     - top
+     - transition ECO after detailed routing
+     - +58.0, extracted
+     - 0
+     - -14.9, extracted
+     - 0
+     - 0 (router)
+     - 134,373 die
