@@ -33,9 +33,14 @@ proc repair_hold_modes {margin} {
 
 # Repair slew and load with the test controls freed
 # Case analysis hides their nets from repair, and scan_en reaches every flop.
+# A level that sets REPAIR_SLEW_MARGIN repairs slew to that many percent below the limit.
 proc repair_design_free_test {} {
     set test_ports [get_ports -quiet {scan_en test_mode}]
     unset_case_analysis $test_ports
-    repair_design
+    if {[info exists ::env(REPAIR_SLEW_MARGIN)] && $::env(REPAIR_SLEW_MARGIN) != ""} {
+        repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
+    } else {
+        repair_design
+    }
     set_case_analysis 0 $test_ports
 }

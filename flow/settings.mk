@@ -99,6 +99,15 @@ export SETUP_REPAIR
 GRT_REPAIR_DESIGN = 1
 export GRT_REPAIR_DESIGN
 
+# Slew margin of the repair on the tree and on global-route parasitics
+# The top's extracted wires read up to 55 ps over the 160 ps limit behind
+# channel repeaters that the repair after global routing had passed, and 31
+# pins stayed over after the ECO (runs record route_top_2), so the top
+# repairs to 25% below the limit.
+REPAIR_SLEW_MARGIN_wue_top = 25
+REPAIR_SLEW_MARGIN = $(REPAIR_SLEW_MARGIN_$(LEVEL))
+export REPAIR_SLEW_MARGIN
+
 # Routing
 TOP_LAYER_wue_bank = M5
 TOP_LAYER_wue_ingress = M5
