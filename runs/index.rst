@@ -206,3 +206,12 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 0
      - 0 (router)
      - 134,373 die
+   * - route_top_2, run 2
+     - top
+     - transition ECO after detailed routing
+     - +56.4, extracted
+     - 0
+     - -6.3, extracted
+     - 0
+     - 0 (router)
+     - 134,373 die

@@ -58,6 +58,14 @@ Lines from the sign-off run (``signoff run signoff/wue_bank.toml --record``)::
 
 The figures went into runs/signoff.csv, so later runs are held to them.
 
+Own checks on this database (``make check-own LEVEL=wue_bank``)::
+
+    check_scan: PASS wue_bank scan shift, 4 chains, database checks and simulation passed (300 s)
+    check_slvt: PASS wue_bank, SLVT 1.4% of 60689 standard cells (874), limit 35%
+    check_hold_area: PASS wue_bank, 891 hold buffers of 65.0 um2, 0.82% of 7921.8 um2 standard-cell area, limit 10%
+    check_clock_slew: PASS wue_bank, worst 60.0 ps at TT, every clock pin within 60 ps in func and shift
+    check_layers: PASS wue_bank, 0 of 61074 signal wires above M5
+
 .. list-table::
    :header-rows: 1
 

@@ -1,0 +1,72 @@
+Top, routed on the partitions' new views
+========================================
+
+``wue_top`` with the egress that keeps ``wout_ready`` off its data
+registers (commit ba5488d), on the bank's views after its ECO
+(runs/route_bank_3.rst) and the retimed ingress's views from its tree
+stage (runs/route_ingress_2.rst), each view written in a session of its
+own. Detailed routing at 8 threads, the other stages at 4.
+
+.. image:: wue_top_place_4.png
+   :width: 480
+
+The new ingress is 3.9 um wider, so the die grew with it::
+
+    floorplan: north strip 62.64 um tall, 6.8% of it for the top's own cells, aspect 1.491
+    floorplan: die 447.552 x 300.240 um, core 443.232 x 295.920 um
+
+Run 1
+  The egress change took the path from ``wout_ready`` out of the worst
+  list: -87 ps after global routing in runs/route_top_1.rst, +42 ps now::
+
+    worst slack max 72.28                             (placement, SS)
+    worst slack max 20.91   worst slack min -37.66    (tree stage)
+    Total  8470546  360352  4.25%  0 / 0 / 0          (global route, no overflow)
+    worst slack max 42.10   worst slack min 2.74      (after global-route repair)
+    [INFO DRT-0199]   Number of violations = 4901.    (first pass)
+    [INFO DRT-0199]   Number of violations = 0.       (fifth pass, 45 minutes, 12.3 GB peak)
+
+  The transition ECO then read the routed wires::
+
+    u_bank1/test_mode                     160.00 1130.94 -970.94 (VIOLATED)
+    u_ingress/test_mode                   160.00  757.77 -597.77 (VIOLATED)
+    wire8230/A                            160.00  252.36  -92.36 (VIOLATED)
+    eco: 80 drivers swapped to SLVT
+    worst slack max 58.04   worst slack min -14.86
+
+  58 pins stayed over 160 ps. ``test_mode`` reaches five partitions, and
+  the placement stage had left it a plain wire like the gradient
+  feed-throughs. The other misses lie behind repeaters (``wire*``) in the
+  channels, one bank's width apart, which repair had spaced on estimated
+  wires; the repair on global-route parasitics that would have seen them
+  was switched off for the top (runs/route_top_1.rst).
+
+Run 2
+  Only a port with exactly one partition pin is left a plain wire now
+  (131 ports), and the top repairs slew and load on global-route
+  parasitics again. That repair took one pass this time, where it had
+  made no step in 38 minutes while ``test_mode`` ran unbuffered::
+
+    [INFO RSZ-0034] Found 44 slew violations.
+    [INFO RSZ-0038] Inserted 49 buffers in 44 nets.
+    worst slack max 41.73   worst slack min 2.01      (after global-route repair)
+    [INFO DRT-0199]   Number of violations = 4826.    (first pass)
+    [INFO DRT-0199]   Number of violations = 0.       (fifth pass, 48 minutes, 12.7 GB peak)
+
+  The transition ECO read ``test_mode`` within the limit now, and the worst
+  pins behind the channel repeaters and at the banks' ``cfg_data``::
+
+    u_bank1/cfg_data[6]                   160.00  214.84  -54.84 (VIOLATED)
+    wire8119/A                            160.00  209.15  -49.15 (VIOLATED)
+    eco: 55 drivers swapped to SLVT
+    wire8119/A                            160.00  203.28  -43.28 (VIOLATED)
+    worst slack max 56.37   worst slack min -6.26
+
+  31 pins stayed over 160 ps. The repair after global routing had passed
+  these nets on global-route parasitics. Their repeaters can stand only in
+  the channels and the north strip, up to a bank's width apart, and the
+  extracted wires between them are slower than the estimate.
+
+Run 3
+  The top now repairs slew on its tree and at global routing to 25% below
+  the limit (``REPAIR_SLEW_MARGIN``), and was run again from its tree.

@@ -8,28 +8,25 @@ moments of each of the tile's 2,048 rows in four banks (sixteen 128 x 64
 row macros), and returns every updated weight to tile memory. An APB slave
 holds the step parameters and gives indirect access to the rows.
 
-![The bank after routing: four row memories at the corners](runs/wue_bank_final_2.png)
+![The bank after routing and its ECO: four row memories at the corners](runs/wue_bank_final_3.png)
 
 The design is **not signed off**. The bank has been taken from RTL to GDS
-twice and judged by a full `signoff run` each time; on its second pass 22
-checks passed and a short at a row memory's edge and five data pins at up
-to 164.5 ps of slew remain. The ingress has been placed on its retimed RTL
-and, on the RTL before it, routed globally without overflow; its detailed
-routing was killed out of memory in its third pass. The top has been
-routed in detail without violations on the partitions' views and waits for
-the ingress's GDS. The passes, their failures and what follows are
-recorded in runs/.
+and through a transition ECO on its routed database, and its sign-off run
+passes 26 checks with one short at a row memory's edge left open. The
+ingress, on its retimed RTL, has its clock tree and is in global routing,
+which it has not yet finished without overflow. The top is routed in
+detail on the partitions' views and waits for the ingress's GDS. The
+passes, their failures and what follows are recorded in runs/.
 
 ## Targets and measured results
 
-The testbench, mutant and coverage figures come from commit `07209f1`
-(the RTL of every level as it stands, and the bench with its stronger
-window run). The bank's routed figures come from
-runs/route_bank_2.rst (flow of commit `5021f9e`, which issues the same
-commands for the bank as the flow of `7acca22`). The ingress's placed
-figure comes from runs/place_ingress_6.rst (RTL of `7acca22`), and the
-top's from runs/route_top_1.rst (flow of commit `6e3f066`). A figure that rests on the SRAM's
-typical-only model is an estimate.
+The testbench, mutant and coverage figures come from commit `ba5488d`
+(the egress that keeps `wout_ready` off its data registers; the bench
+gives the same cycles and figures as before it). The bank's figures come
+from runs/route_bank_3.rst (flow of commit `48092c5`), the ingress's from
+runs/route_ingress_2.rst (RTL of `7acca22`, flow of `64d7bea`), and the
+top's from runs/route_top_2.rst (RTL of `ba5488d`, flow of `64d7bea`). A
+figure that rests on the SRAM's typical-only model is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,22 +36,23 @@ typical-only model is an estimate.
 | Mutants caught, all / control | 85% / 70% | top 26 of 30 / 19 of 20, bank 26 of 30, ingress 29 of 30 | `signoff run --only mutants` |
 | Line and branch coverage | 90% | above 98% at every level | `signoff run --only coverage` |
 | Bank latency, port to state write | at most 24 cycles, fixed | 22 | testbench assertion |
-| Setup at SS, bank, routed | 1.111 ns | +16.1 ps | runs/route_bank_2.rst, sign-off |
-| Hold, bank, routed | 5 ps uncertainty | +8.0 ps | runs/route_bank_2.rst, sign-off |
-| Max transition, bank | 160 ps | 164.5 ps on 5 data pins, else met | runs/route_bank_2.rst, sign-off |
-| Clock-pin slew at TT, bank | 60 ps | met (60.0 ps at a row memory's clock buffer) | sign-off clocks check, `make check-clock-slew` |
-| Routing, bank | no violation | 1 short at row memory 1's edge | runs/route_bank_2.rst, sign-off |
-| DRC, LVS, IR drop, power, bank | no violation, 0.5% | passed, 16.75 mW | runs/route_bank_2.rst, sign-off |
-| Placed setup at SS | within 5% (-55 ps) | bank -4.1 ps, ingress -62.4 ps, top +67.5 ps | runs/route_bank_2.rst, runs/place_ingress_6.rst, runs/route_top_1.rst |
-| Setup at SS after global routing, top | 1.111 ns | -87 ps (`wout_ready` into the egress) | runs/route_top_1.rst |
+| Setup at SS, bank, routed | 1.111 ns | +16.1 ps | runs/route_bank_3.rst, sign-off |
+| Hold, bank, routed | 5 ps uncertainty | +8.0 ps | runs/route_bank_3.rst, sign-off |
+| Max transition, bank | 160 ps | met (5 pins cleared by the ECO) | runs/route_bank_3.rst, sign-off |
+| Clock-pin slew at TT, bank | 60 ps | met | sign-off clocks check, `make check-clock-slew` |
+| Routing, bank | no violation | 1 short at row memory 1's edge | runs/route_bank_3.rst, sign-off |
+| DRC, LVS, IR drop, power, bank | no violation, 0.5% | passed, 16.75 mW | runs/route_bank_3.rst, sign-off |
+| Placed setup at SS | within 5% (-55 ps) | bank -4.1 ps, ingress -62.4 ps, top +72.3 ps | runs/route_bank_2.rst, runs/place_ingress_6.rst, runs/route_top_2.rst |
+| Setup at SS with the clock tree, ingress | 1.111 ns | -61.5 ps | runs/route_ingress_2.rst |
+| Setup and hold at SS, top, routed and extracted | 1.111 ns, 5 ps | +58.0 ps, -14.9 ps (first routed pass, on the ingress's tree-stage views) | runs/route_top_2.rst |
 | SLVT share | at most 35% of cells | bank 1.4%, ingress 3.5% after placement | `make check-slvt`, runs/place_ingress_6.rst |
 | Hold-buffer area, bank | under 10% of cell area | 0.82% (891 buffers) | `make check-hold-area` |
 | Scan shift through every chain, bank | every bit after the chain's length | 4 chains passed | `make check-scan` |
 | Channels between partitions | at most 12 um | 6.048 and 6.48 um | top floorplan stage |
-| Top outline | 3:2 | 444.096 x 298.080 um (1.490), 132,378 um2 | top floorplan stage |
-| Cells after synthesis | bank 23,000, ingress 21,000, top's own 9,000 (bars 1.5 times twice that) | bank 55,457, ingress 98,127 (over its bar), top 13,676 | `make synth` |
+| Top outline | 3:2 | 447.552 x 300.240 um (1.491), 134,373 um2 | top floorplan stage, runs/route_top_2.rst |
+| Cells after synthesis | bank 23,000, ingress 21,000, top's own 9,000 (bars 1.5 times twice that) | bank 55,457, ingress 98,127 (over its bar), top 13,657 | `make synth` |
 | Starting utilization | bank 52%, ingress 54% | 51.9%, 53.9% | floorplan stage |
-| Skew through the hierarchy, idle power, flat timing | 100 ps, 15% | not measured (no routed ingress or top) | |
+| Skew through the hierarchy, idle power, flat timing | 100 ps, 15% | not measured (no routed ingress) | |
 
 ## What is closed and what is open
 
@@ -63,31 +61,30 @@ Closed:
   review table (doc/design_review.rst) and the floorplan (doc/floorplan.rst).
 - The RTL of every level at full size, and the reference model.
 - The top-level testbench, twelve runs bit-exact against the model, and
-  the mutant and coverage bars at every level.
+  the mutant and coverage bars at every level, in CI.
 - Two Murphi models (`make model`).
 - Constraints for both modes at every level, and the early checks of
   `signoff run --early`.
 - The flow from synthesis to GDS (clock tree, global and detailed routing,
-  fill, extraction, GDS, views), run to the end on the bank.
+  transition ECO, fill, extraction, GDS, views), run to the end on the bank.
 - The project's own checks: scan shift simulation, SLVT share, hold-buffer
   area, clock-pin slew and routing layers (`make check-own`), flat timing,
   skew through the hierarchy and idle power (`make hierarchy-checks`), each
   seen to fail on a bad input.
 
 Open:
-- The bank's short at a row memory's edge and its five slew misses, for
-  an ECO on the routed database, and its first passing run for the record.
-- The ingress misses placed timing by 7 ps against about 5% of the period
-  (-62.4 ps, at the accumulate adders' operand selects), and it is over its
-  size bar. Its retimed RTL has not been routed. The run on the RTL before
-  it routed globally without overflow, but its detailed routing (about
-  33 GB) was killed out of memory beside other jobs.
-- The top misses setup by 87 ps after global routing at the egress's
-  `wout_ready`. It is routed in detail without violations on the ingress's
-  tree-stage views, and has no GDS or sign-off run.
+- The bank's short at a row memory's edge. The ECO changes no wire,
+  because detailed routing run again on the routed database crashed.
+- The ingress's global routing has not yet ended without overflow on the
+  retimed RTL, so it has no detailed routing, GDS or sign-off run. It
+  misses 5% of the period by 6.5 ps with its tree (-61.5 ps), and it is
+  over its size bar.
+- The top is routed on the ingress's tree-stage views. It has no GDS (it
+  takes in the ingress's) and no sign-off run, and its first routed pass
+  missed hold by 14.9 ps and slew on 58 pins (`test_mode` unbuffered).
 - Flat timing, skew through the hierarchy and idle power wait for the
   routed ingress and top.
-- RTL freeze is not declared, and the ECO revision has not started.
+- RTL freeze is not declared.
 - The items listed in signoff/pending.
 
 ## Running it
@@ -104,7 +101,7 @@ passing, counts as signed off.
 | `make ci` | the checks of every landing (the test command that CI runs); about an hour from an empty build folder, most of it in mutants and synthesis |
 | `make bench` | builds and runs the testbench |
 | `make model` | runs the Murphi models (outside CI) |
-| `make finish LEVEL=wue_bank` | runs the flow of one level to GDS (stages synth, floorplan, pdn, place, cts, global-route, route, finish) |
+| `make finish LEVEL=wue_bank` | runs the flow of one level to GDS (stages synth, floorplan, pdn, place, cts, global-route, route, eco, finish) |
 | `make views LEVEL=wue_bank` | writes a partition's LEF and its Liberty for each corner |
 | `make check-own LEVEL=wue_bank` | the project's own layout checks of one level |
 | `make signoff` | rebuilds every level to GDS and runs `signoff` and the own checks (hours) |
