@@ -190,11 +190,11 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 7,922 cells, 17,465 die
    * - route_ingress_2
      - ingress
-     - global routing, first attempt stopped with overflow
+     - global routing, stopped with overflow twice
      - -61.5 with the tree
      - -1.07 with the tree
      - +11.7 with the tree
-     - not removed after 57 rounds
+     - 809 after 50 rounds (second attempt)
      - not run
      - 15,073 cells with the tree
    * - route_top_2, run 1

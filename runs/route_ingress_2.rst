@@ -50,8 +50,26 @@ Global routing, second attempt
     M5         Vertical       877865        724939          17.42%
 
   The placement was kept (``make -o`` on its stamps): it was spread with
-  the old room, which is recorded here and not in the stamp.
+  the old room, which is recorded here and not in the stamp. Global
+  routing ran its 50 extra rounds in 75 minutes and stopped with overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              541761        373026           68.85%             3 /  0 / 168
+    M3              883356        645768           73.10%             1 /  1 / 30
+    M4              759303        377391           49.70%             9 /  1 / 574
+    M5              724939        313632           43.26%             2 /  2 / 37
+    Total          2909359       1709817           58.77%            15 /  4 / 809
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+  The layers are 59% used on average, so the overflow is local. Binned in
+  20 um squares from the congestion report, 80% of it lies in the
+  north-east of the core (x 60 to 100 um, y 140 to 227 um), the same
+  quarter that overflowed in runs/cts_ingress_1.rst, next to the east-edge
+  pins of the upper banks' dispatch links. More room on the upper layers
+  did not remove it.
 
 Open
-  Whether the second attempt removes the overflow, and detailed routing,
-  the ECO, GDS and sign-off of the ingress.
+  The ingress's north-east quarter needs fewer wires or more room: its
+  dispatch pins spread along more of the east edge, or a placement
+  density limit there. Its detailed routing, ECO, GDS and sign-off are
+  not run.
