@@ -77,7 +77,8 @@ export PLACE_ROUTABILITY
 # Global routing room above M3
 # The ingress's global routing still had overflow after 49 extra rounds with
 # a quarter of every layer kept back (runs record route_ingress_2), so it
-# keeps less of M4 and M5 back, where no cell pin is reached.
+# keeps less of M4 and M5 back, where no cell pin is reached. That alone
+# left 809 of overflow in its north-east quarter.
 UPPER_LAYER_ROOM_wue_ingress = 0.15
 UPPER_LAYER_ROOM = $(UPPER_LAYER_ROOM_$(LEVEL))
 export UPPER_LAYER_ROOM
