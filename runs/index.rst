@@ -215,3 +215,12 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 0
      - 0 (router)
      - 134,373 die
+   * - route_top_2, run 3
+     - top
+     - transition ECO after detailed routing
+     - +9.2, extracted
+     - 0
+     - -15.6, extracted
+     - 0
+     - 0 (router)
+     - 134,373 die

@@ -69,4 +69,53 @@ Run 2
 
 Run 3
   The top now repairs slew on its tree and at global routing to 25% below
-  the limit (``REPAIR_SLEW_MARGIN``), and was run again from its tree.
+  the limit (``REPAIR_SLEW_MARGIN``), and was run again from its tree::
+
+    [INFO RSZ-0038] Inserted 606 buffers in 363 nets.   (tree stage)
+    worst slack max 9.63    worst slack min -38.70       (tree stage)
+    [INFO RSZ-0038] Inserted 93 buffers in 66 nets.      (after global routing)
+    final |  0 |  77 |  0 | +0.0% | -11.981 | -279.253 | u_ingress/grad_data[86]
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    worst slack max 8.81    worst slack min -11.98
+    [INFO DRT-0199]   Number of violations = 4879.    (first pass)
+    [INFO DRT-0199]   Number of violations = 0.       (fifth pass, 40 minutes, 12.3 GB peak)
+    wire8155/A                            160.00  162.54   -2.54 (VIOLATED)
+    eco: 5 drivers swapped to SLVT
+    worst slack max 9.20    worst slack min -15.63   (after the ECO, extracted)
+
+  No pin is over 160 ps after the ECO. Setup fell from +56.4 to +9.2 ps
+  with the margin's 700 buffers; the worst setup path of this run was not
+  read. Hold is missed by 15.6 ps. After global routing the worst hold
+  endpoint was ``u_ingress/grad_data[86]``, fed from its port by one of the
+  plain feed-through wires, which are dont-touch and so get no hold buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (extracted, after the ECO)
+     - Run 1
+     - Run 2
+     - Run 3
+   * - setup slack at SS
+     - +58.0 ps
+     - +56.4 ps
+     - +9.2 ps
+   * - hold slack, SS and FF
+     - -14.9 ps
+     - -6.3 ps
+     - -15.6 ps
+   * - pins over 160 ps
+     - 58 (``test_mode`` 1,131 ps)
+     - 31 (worst 203 ps)
+     - 0
+   * - detailed-routing violations
+     - 0
+     - 0
+     - 0
+
+Open
+  Hold at the feed-through inputs. The wires stay plain because a port
+  buffer has no room beside a partition pin; the next pass needs hold
+  delay inside the partition's input path or room for a delay cell in the
+  channel. The top has no GDS, since it takes in the ingress's, and no
+  sign-off run. These figures rest on the ingress's tree-stage views.

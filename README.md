@@ -13,8 +13,8 @@ holds the step parameters and gives indirect access to the rows.
 The design is **not signed off**. The bank has been taken from RTL to GDS
 and through a transition ECO on its routed database, and its sign-off run
 passes 26 checks with one short at a row memory's edge left open. The
-ingress, on its retimed RTL, has its clock tree and is in global routing,
-which it has not yet finished without overflow. The top is routed in
+ingress, on its retimed RTL, has its clock tree, and its global routing
+ends with overflow in its north-east quarter. The top is routed in
 detail on the partitions' views and waits for the ingress's GDS. The
 passes, their failures and what follows are recorded in runs/.
 
@@ -24,8 +24,8 @@ The testbench, mutant and coverage figures come from commit `ba5488d`
 (the egress that keeps `wout_ready` off its data registers; the bench
 gives the same cycles and figures as before it). The bank's figures come
 from runs/route_bank_3.rst (flow of commit `48092c5`), the ingress's from
-runs/route_ingress_2.rst (RTL of `7acca22`, flow of `64d7bea`), and the
-top's from runs/route_top_2.rst (RTL of `ba5488d`, flow of `64d7bea`). A
+runs/route_ingress_2.rst (RTL of `7acca22`, flow of `48092c5`), and the
+top's from runs/route_top_2.rst (RTL of `ba5488d`, flow of `200e367`). A
 figure that rests on the SRAM's typical-only model is an estimate.
 
 | Target | Limit | Measured | Run |
@@ -44,7 +44,8 @@ figure that rests on the SRAM's typical-only model is an estimate.
 | DRC, LVS, IR drop, power, bank | no violation, 0.5% | passed, 16.75 mW | runs/route_bank_3.rst, sign-off |
 | Placed setup at SS | within 5% (-55 ps) | bank -4.1 ps, ingress -62.4 ps, top +72.3 ps | runs/route_bank_2.rst, runs/place_ingress_6.rst, runs/route_top_2.rst |
 | Setup at SS with the clock tree, ingress | 1.111 ns | -61.5 ps | runs/route_ingress_2.rst |
-| Setup and hold at SS, top, routed and extracted | 1.111 ns, 5 ps | +58.0 ps, -14.9 ps (first routed pass, on the ingress's tree-stage views) | runs/route_top_2.rst |
+| Setup and hold, top, routed and extracted | 1.111 ns, 5 ps | +9.2 ps, -15.6 ps (third routed pass, on the ingress's tree-stage views) | runs/route_top_2.rst |
+| Max transition, top, routed | 160 ps | met after the ECO (third pass) | runs/route_top_2.rst |
 | SLVT share | at most 35% of cells | bank 1.4%, ingress 3.5% after placement | `make check-slvt`, runs/place_ingress_6.rst |
 | Hold-buffer area, bank | under 10% of cell area | 0.82% (891 buffers) | `make check-hold-area` |
 | Scan shift through every chain, bank | every bit after the chain's length | 4 chains passed | `make check-scan` |
@@ -75,13 +76,15 @@ Closed:
 Open:
 - The bank's short at a row memory's edge. The ECO changes no wire,
   because detailed routing run again on the routed database crashed.
-- The ingress's global routing has not yet ended without overflow on the
-  retimed RTL, so it has no detailed routing, GDS or sign-off run. It
+- The ingress's global routing ends with 809 gcells of overflow in its
+  north-east quarter, next to the upper banks' dispatch pins, so it has no
+  detailed routing, GDS or sign-off run. It
   misses 5% of the period by 6.5 ps with its tree (-61.5 ps), and it is
   over its size bar.
-- The top is routed on the ingress's tree-stage views. It has no GDS (it
-  takes in the ingress's) and no sign-off run, and its first routed pass
-  missed hold by 14.9 ps and slew on 58 pins (`test_mode` unbuffered).
+- The top is routed on the ingress's tree-stage views and meets slew after
+  its ECO, but misses hold by 15.6 ps at the inputs that reach a partition
+  pin by a plain wire. It has no GDS (it takes in the ingress's) and no
+  sign-off run.
 - Flat timing, skew through the hierarchy and idle power wait for the
   routed ingress and top.
 - RTL freeze is not declared.
