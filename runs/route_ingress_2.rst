@@ -4,7 +4,7 @@ Ingress, retimed RTL through its tree and into global routing
 ``wue_ingress`` on its retimed RTL (runs/place_ingress_6.rst) from
 synthesis, with setup repair on its tree again now that no pin reaches the
 root gate's enable in the cycle it arrives. Flow of commit 64d7bea at 8
-threads. Synthesis and placement gave the same figures as
+threads, and of 48092c5 for the second global routing. Synthesis and placement gave the same figures as
 place_ingress_6 (98,127 cells, -62.4 ps placed).
 
 .. image:: wue_ingress_place_6.png
