@@ -113,9 +113,29 @@ Run 3
      - 0
      - 0
 
+The worst hold path, read again on the ECO's database with its
+extraction loaded before the constraints (the port budgets count from the
+mean register arrival, which needs the parasitics)::
+
+    Startpoint: grad_data[86] (input port clocked by clk)
+    Endpoint: u_ingress (rising edge-triggered flip-flop clocked by clk)
+    Corner: FF
+       0.00  366.27 v input external delay
+             368.88   data arrival time
+      30.57  271.53 ^ u_ingress/clk (wue_ingress)
+     107.99  384.51   library hold time
+             -15.63   slack (VIOLATED)
+
+The input counts from the top's mean register arrival at FF (366 ps),
+which the top's tree reaches through twelve delay buffers that balance it
+against the partitions. The ingress's clock pin is reached at 272 ps, and
+its view asks for 108 ps of hold behind the pin, its own tree less its
+input path.
+
 Open
-  Hold at the feed-through inputs. The wires stay plain because a port
-  buffer has no room beside a partition pin; the next pass needs hold
-  delay inside the partition's input path or room for a delay cell in the
-  channel. The top has no GDS, since it takes in the ingress's, and no
+  Hold at the inputs wired straight to the ingress. The wires stay plain
+  because a port buffer has no room beside a partition pin, so the next
+  pass needs about 20 ps more hold delay in the ingress's input path (a
+  port budget that lets its inputs change before its mean arrival), or a
+  later clock at its pin. The top has no GDS, since it takes in the ingress's, and no
   sign-off run. These figures rest on the ingress's tree-stage views.
