@@ -136,6 +136,7 @@ Open
   Hold at the inputs wired straight to the ingress. The wires stay plain
   because a port buffer has no room beside a partition pin, so the next
   pass needs about 20 ps more hold delay in the ingress's input path (a
-  port budget that lets its inputs change before its mean arrival), or a
-  later clock at its pin. The top has no GDS, since it takes in the ingress's, and no
+  port budget that lets its inputs change before its mean arrival), or an
+  earlier clock at its pin, for which the top's setup slack of +9.2 ps
+  leaves little room. The top has no GDS, since it takes in the ingress's, and no
   sign-off run. These figures rest on the ingress's tree-stage views.
