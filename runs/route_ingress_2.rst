@@ -68,6 +68,19 @@ Global routing, second attempt
   pins of the upper banks' dispatch links. More room on the upper layers
   did not remove it.
 
+Placement trial with a density limit
+  A partial placement blockage of 45% over x 60 to 110 um, y 140 to 224 um
+  was added by hand to a copy of the power-grid database, and the
+  placement stage run on it (with the new upper-layer room, which its
+  routability estimate reads too). The blockage is not in the committed
+  scripts, and the trial was not routed::
+
+    [INFO GPL-0041] Total routing overflow: 219.9537   (was 402.1733)
+    worst slack max -82.37   tns max -4996.73          (was -62.36 and -3121.68)
+
+  The placer's estimate of overflow fell by 45%, and setup got 20 ps
+  worse, since the quarter holds the dispatch logic next to its pins.
+
 Open
   The ingress's north-east quarter needs fewer wires or more room: its
   dispatch pins spread along more of the east edge, or a placement
