@@ -79,7 +79,7 @@ Placement trial with a density limit
     worst slack max -82.37   tns max -4996.73          (was -62.36 and -3121.68)
 
   The placer's estimate of overflow fell by 45%, and setup got 20 ps
-  worse, since the quarter holds the dispatch logic next to its pins.
+  worse. The paths that lost the 20 ps were not read.
 
 Open
   The ingress's north-east quarter needs fewer wires or more room: its
