@@ -166,7 +166,7 @@ Merge rule
 ----------
 
 The merge outcome depends only on the order of the accepted pairs and on
-``WINDOW_ENTRIES`` (24 in this revision), never on timing or backpressure.
+``WINDOW_ENTRIES`` (16 in this revision), never on timing or backpressure.
 
 Number rules
   All arithmetic is IEEE 754 binary32 with round to nearest even, with the

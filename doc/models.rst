@@ -51,7 +51,7 @@ load pulse beyond the two sets, or an item out of step order.
      - 4
    * - ``WINDOW_ENTRIES``
      - 2, in 4 slots
-     - 24
+     - 16
    * - steps after a reset
      - 3 (sets 0, 1, 0)
      - unbounded

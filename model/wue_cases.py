@@ -466,14 +466,14 @@ def window():
     run.beat([pair(300, g()), pair(5, g()), pair(300, g()), no_pair()])
     run.beat([pair(300, g()), no_pair(), no_pair(), no_pair()])
 
-    # Full window with row 100 oldest, then row 7 and row 100 in one beat
+    # Full window, then row 7 and a hit on row 100 in one beat
     run.beat([pair(100, g()), no_pair(), no_pair(), no_pair()])
-    for row in range(8, 8 + 21):
+    for row in range(8, 8 + wm.WINDOW_ENTRIES - 3):
         run.beat([pair(row, g()), no_pair(), no_pair(), no_pair()])
     run.beat([pair(7, g()), pair(100, g()), no_pair(), no_pair()], last=True)
 
     # Same rows with a full window before a step end
-    for row in range(24):
+    for row in range(wm.WINDOW_ENTRIES):
         run.beat([pair(32 + row, g()), no_pair(), no_pair(), no_pair()])
     run.beat([pair(3, g()), pair(32, g()), pair(33, g()), pair(3, g())])
 
@@ -517,7 +517,7 @@ def window():
     run.sync()
     run.commit_step(run.engine.commits, wait=False)
     for index in range(120):
-        run.beat([pair(run.random.randrange(26), g()) for _ in range(4)], last=index == 119)
+        run.beat([pair(run.random.randrange(wm.WINDOW_ENTRIES + 2), g()) for _ in range(4)], last=index == 119)
 
     # Four new rows, then the same rows in other pair orders in the next beats
     orders = list(itertools.permutations(range(4)))
@@ -525,7 +525,7 @@ def window():
         group_rows = [(4 * group + 29 * k) % 128 for k in range(4)]
         run.beat([pair(row, g()) for row in group_rows])
         for index in range(3):
-            order = orders[(3 * group + index) % 24]
+            order = orders[(3 * group + index) % len(orders)]
             run.beat([pair(group_rows[order[k]], g()) for k in range(4)], last=group == 79 and index == 2)
 
     # Merged sums below the normal range become zeros
@@ -1151,10 +1151,12 @@ def backpressure_run():
     run.poll(STEP_COUNT, steps, 0xFFFF)
 
     # Steps that end on every beat around the one that fills the link, with the egress stopped
-    # and the next beat already offered
+    # and the next beat already offered. With four new rows of one bank in every beat, the link
+    # stays full from beat WINDOW_ENTRIES / 4 + 22 of the step on.
     run.gap_percent(0)
     run.resume()
-    for length in range(12, 29):
+    full_beat = wm.WINDOW_ENTRIES // 4 + 22
+    for length in range(full_beat - 16, full_beat + 3):
         bank = length % 4
         run.commit_ahead()
         run.sync()
@@ -1547,11 +1549,12 @@ def protocol_run():
     run.commit_ahead()
     run.resume()
     run.sync()
+    entries = wm.WINDOW_ENTRIES
     for number in range(2):
-        base = 28 * number
-        for index in range(6):
+        base = (entries + 4) * number
+        for index in range(entries // 4):
             run.beat([pair((base + 4 * index + k) % 64, g()) for k in range(4)])
-        run.beat([pair((base + 24 + k) % 64, g()) for k in range(4)], last=True)
+        run.beat([pair((base + entries + k) % 64, g()) for k in range(4)], last=True)
     settle()
 
     # The same with single pairs and the egress stopped, so that ended steps stay in the window
@@ -1560,10 +1563,10 @@ def protocol_run():
     run.sync()
     run.link_ready(100)
     for number in range(3):
-        base = 20 * number
-        for index in range(24):
+        base = (entries - 4) * number
+        for index in range(entries):
             run.beat([no_pair(), pair((base + index) % 64, g()), no_pair(), no_pair()])
-        run.beat([pair((base + 24 + k) % 64, g()) for k in range(4)], last=True)
+        run.beat([pair((base + entries + k) % 64, g()) for k in range(4)], last=True)
     run.commit_step(run.engine.commits, wait=False)
     run.wait(300)
     run.ready_percent(0)
@@ -1637,7 +1640,9 @@ def protocol_run():
     run.expect_stall(bank, first)
     first = len(run.engine.lanes[bank])
     one_beat_step([row], last=False)
-    for index in range(8):
+
+    # Take new rows of other banks until the last beat evicts the row
+    for index in range((wm.WINDOW_ENTRIES + 2) // 3):
         run.beat([pair(4 * index + other, g()) for other in (0, 1, 3)] + [no_pair()])
     one_beat_step([row])
     run.expect_stall(bank, first)
