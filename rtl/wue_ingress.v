@@ -1,7 +1,7 @@
 // Ingress partition
 
 module wue_ingress #(
-    parameter WINDOW_ENTRIES = 24
+    parameter WINDOW_ENTRIES = 16
 ) (
     input  wire         clk,
     input  wire         rst_n,

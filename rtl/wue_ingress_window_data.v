@@ -1,7 +1,7 @@
 // Coalescing window sums and adders
 
 module wue_ingress_window_data #(
-    parameter WINDOW_ENTRIES = 24
+    parameter WINDOW_ENTRIES = 16
 ) (
     input  wire         clk,
     input  wire         rst_n,

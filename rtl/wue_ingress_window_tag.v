@@ -1,7 +1,7 @@
 // Coalescing window tag loop
 
 module wue_ingress_window_tag #(
-    parameter WINDOW_ENTRIES = 24
+    parameter WINDOW_ENTRIES = 16
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -3,7 +3,7 @@
 `timescale 1ns/1ps
 
 module ingress_smoke_tb #(
-    parameter WINDOW_ENTRIES = 24
+    parameter WINDOW_ENTRIES = 16
 );
 
     reg clk = 1'b0;

@@ -6,7 +6,7 @@ import sys
 
 from merge_model import Window
 
-WINDOW_ENTRIES = int(os.environ.get("WINDOW_ENTRIES", "24"))
+WINDOW_ENTRIES = int(os.environ.get("WINDOW_ENTRIES", "16"))
 
 
 def pair(row, gradient, enable=1, reserved=0):

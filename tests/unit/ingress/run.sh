@@ -2,7 +2,7 @@
 # Build and run the ingress smoke test
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-entries=${WINDOW_ENTRIES:-24}
+entries=${WINDOW_ENTRIES:-16}
 export WINDOW_ENTRIES=$entries
 work=${INGRESS_BUILD:-$root/build/ingress}/window$entries
 adder=${FP32_ADDER:-"$root/rtl/wue_fp32_add.v"}
