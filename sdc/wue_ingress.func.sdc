@@ -37,6 +37,13 @@ set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$core -max $outside [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
 
+# Gradient link hold
+# The top wires the link from its own ports straight to these pins, timed
+# from its own mean arrival, and a port register here may clock up to 30 ps
+# after this level's mean. The link inputs keep that much hold inside.
+set link_hold -30
+set_input_delay {*}$core -min $link_hold [get_ports {grad_valid grad_last grad_data[*]}]
+
 # Root gate wake signals
 # Returned credits reach the enable of the root clock gate from their port
 # register, and the bank drives them from a flop at once, so the pair keeps
