@@ -211,9 +211,10 @@ Sizes
 -----
 
 The sizes below are the first synthesis's (``make synth``), in ASAP7 cells
-after mapping, with LVT flip-flops and no SLVT. ``WINDOW_ENTRIES`` stays at
-24: at 16, the smallest value allowed, the ingress still had 67,642 cells,
-so no window size brings it near its estimate.
+after mapping, with LVT flip-flops and no SLVT, for ``WINDOW_ENTRIES`` of
+24. At 16, the smallest value its range allows, the ingress had 67,642
+cells, so ``WINDOW_ENTRIES`` is 16: no value in the range brings the
+ingress nearer its estimate.
 
 .. list-table::
    :header-rows: 1
@@ -242,16 +243,19 @@ so no window size brings it near its estimate.
 
 Later RTL changes moved these counts. Without inferred clock gates every
 enabled register takes a multiplexer, and the ingress's retimed paths add
-registers, so the ingress now synthesizes to 98,127 cells with 10,857
-flip-flops and the bank to 55,457 cells (runs/place_ingress_6.rst,
-runs/route_bank_2.rst).
+registers. The bank now synthesizes to 55,457 cells (runs/route_bank_2.rst).
+The ingress synthesizes to 86,501 cells with 9,633 flip-flops at 16 window
+entries, against 98,127 cells and 10,857 flip-flops at 24
+(runs/route_ingress_3.rst, runs/place_ingress_6.rst).
 
-The block therefore holds about 285,000 placed cells, not 122,000. The
-corrected sizes are the ones above. No function was padded or cut to reach
+The block therefore holds about 322,000 cells after synthesis (four banks,
+the ingress and the top's own), not 122,000. The corrected sizes are the
+ones above. No function was padded or cut to reach
 them. The ingress is over its size bar (1.5 times the planned 42,000 cells),
 and the plan to bring it down is to reduce the read ports on the window's
 partial sums and the depth of the dispatch queues.
 
 The partition outlines follow from these sizes at the starting
-utilizations (doc/floorplan.rst): the bank is 148 x 102 um and the ingress
-101 x 210 um, against 112 x 74 um and 34 x 154 um in the first cut.
+utilizations (doc/floorplan.rst): the bank is 158.544 x 110.160 um and the
+ingress 100.224 x 226.800 um, against 112 x 74 um and 34 x 154 um in the
+first cut.
