@@ -1,0 +1,66 @@
+Ingress at 16 window entries, from synthesis
+============================================
+
+``wue_ingress`` with ``WINDOW_ENTRIES`` at 16 (commit 777520f), the value
+of its range that brings the ingress nearest its estimate, and with 30 ps
+of hold kept inside at the gradient link (commit 93ef1fa). Flow of commit
+93ef1fa at 8 threads, from synthesis.
+
+.. image:: wue_ingress_place_7.png
+   :width: 240
+
+Synthesis and floorplan
+  The window's slots fall from 28 to 20, and with them the read ports'
+  multiplexers and the accumulate adders' operand selects::
+
+    summary wue_ingress: cells 86501 flops 9633 clock_gates 1 slvt_pct 0.0
+    floorplan: die 100.224 x 226.800 um, core 95.904 x 222.480 um
+    floorplan: utilization 53.8% (cells and macros over the core)
+
+Placement
+  The placer's routability estimate settled at a quarter of the 24-entry
+  run's, and it inflated the cells by 3.7% where it had needed 18.7%::
+
+    [INFO GPL-0041] Total routing overflow: 68.3164        (402.1733 at 24 entries)
+    [INFO GPL-1012] Total routability artificial inflation: 571.39 (+3.68%)
+    Design area 12605 um^2 59% utilization.
+    worst slack max -21.57
+    tns max -187.42
+
+  The picture shows the cells spread evenly over the core, where the
+  24-entry placement left its north-east quarter thin.
+
+Clock tree
+  Before repair, the worst path ended at the root gate's enable. The
+  window's and the channels' busy flags come from gated registers, which
+  the tree clocks about 300 ps after the gate::
+
+       0* | ... | -152.787 |    -6599.6 | ... |  368 | u_root_gate.u_icg/ENA
+    final | ... |    0.356 |        0.0 | ... |    0 | u_data.g_leave\[1\].u_add_leave.stage1_sum\[17\]$_DFFE_PP_/D
+    [INFO RSZ-0032] Inserted 248 hold buffers.       (shift mode)
+    [INFO RSZ-0032] Inserted 817 hold buffers.       (functional mode)
+    worst slack max 1.06     worst slack min 13.35     tns max 0.00
+
+  Setup repair closed every path, the enable's among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 24 entries (route_ingress_2)
+     - 16 entries (this run)
+   * - cells after synthesis
+     - 98,127
+     - 86,501
+   * - die
+     - 114.048 x 226.800 um
+     - 100.224 x 226.800 um
+   * - placer's overflow estimate
+     - 402
+     - 68
+   * - WNS, TNS after placement (SS)
+     - -62.4 ps, -3.1 ns
+     - -21.6 ps, -0.19 ns
+   * - WNS, hold with the tree
+     - -61.5 ps, +11.7 ps
+     - +1.1 ps, +13.4 ps
