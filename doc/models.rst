@@ -291,14 +291,16 @@ Surviving mutants
 -----------------
 
 Sign-off's mutant check (``signoff run signoff/LEVEL.toml --only
-lock,design,bench,mutants``) catches 26 of the bank's 30 drawn mutants and
-29 of the ingress's 30 (the ingress from its retimed RTL of
-runs/place_ingress_6.rst, with every control mutant caught or equivalent).
-The window run's sums through the leaving bypass were added when a stuck
-exponent bit there survived. The top's draw, which reaches into the
-partitions, catches 26 of 30 and 19 of 20 control mutants. The survivors below were read one by one. Each is
-either equivalent at the ports or not yet explained, and none was removed
-by a change of the design.
+lock,design,bench,mutants``) catches 26 of the bank's 30 drawn mutants. It
+catches 29 of the ingress's 30 and 19 of its 20 control mutants, on the RTL
+of commit 777520f with 16 window entries. The window run's sums through the
+leaving bypass were added when a stuck exponent bit there survived. Its
+rounding ties on every leave lane were added when an inverted guard bit in
+the third lane's leaving adder survived, because the cases regenerated for
+16 entries no longer sent a tie through that lane. The top's draw, which
+reaches into the partitions, catches 26 of 30 and 19 of 20 control mutants.
+The survivors below were read one by one. Each is either equivalent at the
+ports or not yet explained, and none was removed by a change of the design.
 
 .. list-table::
    :header-rows: 1
@@ -330,6 +332,12 @@ by a change of the design.
      - reset value of the wake counter 0 instead of 4
      - The gate runs during reset, and the hold counter then keeps it open
        for eight cycles, which covers the wake counter's four.
+   * - ingress (control draw)
+     - the root gate's hold counter counts down past zero
+     - The counter then wraps, and the gate stays open in 15 of every 16
+       idle cycles. Eight idle cycles after the last activity every gated
+       register reloads its own value, so the extra clock edges change only
+       the idle power.
    * - top
      - carry-save majority bit 0 stuck at 1 in the half-estimate reduction of
        bank 1's reciprocal square root

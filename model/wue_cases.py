@@ -538,6 +538,7 @@ def window():
         run.row_check(row)
     exact_sums(run, 512)
     leaving_sums(run, 1024)
+    guard_ties(run, 1152)
     run.write_files()
 
 
@@ -707,7 +708,39 @@ def leaving_sums(run, first_row):
                     pairs[position] = pair(row, draw())
                 beats.append(pairs)
                 steps.append((rows, beats))
+    exact_steps(run, steps)
 
+
+def guard_ties(run, first_row):
+    rand = run.random
+
+    # Put the smaller sum's leading one on the guard bit of the larger, with at most the next
+    # bit set, so that only its guard bits decide whether the leaving sum rounds up as a tie.
+    # Each shape runs on every leave lane, with either sum larger and both of one sign.
+    steps = []
+    next_row = first_row
+    for lane in range(4):
+        for sign in (0, 1):
+            for small_first in (0, 1):
+                for fraction in (0x00, 0x40):
+                    field = rand.randint(60, 180)
+                    big = bf16_parts(sign, field, rand.randrange(128))
+                    small = bf16_parts(sign, field - 24, fraction)
+                    values = [small, big] if small_first else [big, small]
+
+                    # Older entries take the lanes below, so the tie entry leaves on this one
+                    older = list(range(next_row, next_row + lane))
+                    tie = next_row + lane
+                    next_row += lane + 1
+                    first = [pair(row, bf16_parts(rand.randrange(2), rand.randint(60, 180), rand.randrange(128)))
+                             for row in older] + [pair(tie, values[0])]
+                    second = [no_pair()] * 4
+                    second[len(steps) % 4] = pair(tie, values[1])
+                    steps.append((older + [tie], [first + [no_pair()] * (3 - lane), second]))
+    exact_steps(run, steps)
+
+
+def exact_steps(run, steps):
     # Load the rows and commit the exact parameters for two steps
     all_rows = [row for rows, _ in steps for row in rows]
     run.row_fill(all_rows, EXACT_ROW)
