@@ -121,10 +121,10 @@ the planned 272 x 181 um. The top's own cells fill little of the strip,
 because the 3:2 shape, not their area, sets its height.
 
 The same derivation on the present RTL gives a bank die of 158.544 x
-110.160 um, an ingress die of 114.048 x 226.800 um, and a top die of
-447.552 x 300.240 um (134,373 um2, aspect 1.491), as the floorplan stages
-wrote them for the runs of runs/route_bank_3.rst, runs/route_ingress_2.rst
-and runs/route_top_2.rst.
+110.160 um, an ingress die of 100.224 x 226.800 um at 16 window entries,
+and a top die of 433.728 x 289.440 um (125,538 um2, aspect 1.499), as the
+floorplan stages wrote them for the runs of runs/route_bank_3.rst,
+runs/route_ingress_3.rst and runs/route_top_3.rst.
 
 Bank
 ----
