@@ -1,4 +1,4 @@
-# Transition ECO on the routed database, finding the swaps
+# Transition and setup ECO on the routed database, finding the swaps
 
 # Detailed routing run again on the routed database broke thousands of nets
 # and crashed (checkConnectivity break), so this stage changes no wire.
@@ -81,6 +81,55 @@ foreach pin_name [slew_violators] {
 puts "eco: $swapped drivers swapped to SLVT"
 report_check_types -max_slew -violators
 read_mode func
+
+# Swap the cells of failing setup paths to the fastest flavour
+# Each round takes the worst path to every endpoint under the margin, from its
+# launching register to the endpoint, and stops at the clock pin. The margin
+# covers the sign-off's own extraction.
+set setup_margin 3
+set setup_swapped 0
+for {set round 1} {$round <= 4} {incr round} {
+    set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+    puts [format "eco: setup round %d, worst slack %.1f ps" $round $worst]
+    if {$worst >= $setup_margin} {
+        break
+    }
+    set round_swaps 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $setup_margin] {
+        foreach pin [[$path_end path] pins] {
+            set pin_name [get_full_name $pin]
+            if {[string match */CLK $pin_name] || [string match */GCLK $pin_name]} {
+                break
+            }
+            if {[get_property $pin direction] != "output"} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {[lsearch -exact $seen $inst] >= 0} {
+                continue
+            }
+            lappend seen $inst
+            # Hold buffers keep their delay
+            if {[string match hold* [$inst getName]]} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            set fastest [regsub {_(R|L)$} $master "_SL"]
+            if {$fastest == $master || [$db findMaster $fastest] == "NULL"} {
+                continue
+            }
+            $inst swapMaster [$db findMaster $fastest]
+            incr round_swaps
+            lappend swaps [list [$inst getName] $fastest]
+        }
+    }
+    puts "eco: setup round $round swapped $round_swaps cells to SLVT"
+    incr setup_swapped $round_swaps
+    if {$round_swaps == 0} {
+        break
+    }
+}
+puts "eco: $setup_swapped cells on setup paths swapped to SLVT"
 
 # Report the repaired design
 puts "eco: after"
