@@ -40,9 +40,11 @@ side::
      - global routing with repair (``6_1_grt.odb``), detailed routing
        (``6_2_route.odb``)
    * - ``eco``
-     - transition ECO on the routed database (``6_3_eco.odb``): the wires
-       are extracted, and every driver of an edge slower than 150 ps is
-       swapped to its SLVT twin, which has the same footprint and pins
+     - transition and setup ECO on the routed database (``6_3_eco.odb``):
+       the wires are extracted, every driver of an edge slower than 150 ps
+       is swapped to its SLVT twin, which has the same footprint and pins,
+       and then the cells of the worst path to each endpoint under 3 ps of
+       setup slack, in up to four rounds (hold buffers excepted)
    * - ``finish``
      - fill, final database, netlist, SPEF and GDS (``6_final.*``) and the
        layout picture
