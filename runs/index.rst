@@ -224,3 +224,21 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 0
      - 0 (router)
      - 134,373 die
+   * - route_ingress_3
+     - ingress
+     - global routing (16 window entries)
+     - -19.7
+     - -0.05
+     - +14.9
+     - 0 after 11 rounds
+     - not run
+     - 22,731 die
+   * - route_top_3
+     - top
+     - transition ECO after detailed routing
+     - +81.6, extracted
+     - 0
+     - +7.6, extracted
+     - 0
+     - 0 (router)
+     - 125,538 die
