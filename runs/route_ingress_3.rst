@@ -43,6 +43,22 @@ Clock tree
 
   Setup repair closed every path, the enable's among them.
 
+Global routing
+  No overflow after 11 extra rounds, with the layers 45% used (59% at 24
+  entries). Setup repair after routing left four endpoints at the
+  accumulate adders' first stage::
+
+    M2              472692        281094           59.47%             0 /  0 /  0
+    M3              777918        481862           61.94%             0 /  0 /  0
+    Total          2554065       1146773           44.90%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 862372 um
+    final | ... |  -19.730 | ... |  4 | u_data.g_accumulate\[0\].u_add_accumulate.stage1_sum\[26\]$_DFFE_PP_/D
+    worst slack max -19.73   worst slack min 14.87   tns max -54.66
+
+  The ECO stage's new setup swaps, tried on this database with the
+  router's wire estimate, took the worst path to +0.2 ps with 131 cells on
+  SLVT, and hold to +9.1 ps.
+
 .. list-table::
    :header-rows: 1
 
@@ -64,3 +80,6 @@ Clock tree
    * - WNS, hold with the tree
      - -61.5 ps, +11.7 ps
      - +1.1 ps, +13.4 ps
+   * - global routing
+     - 809 of overflow after 50 rounds
+     - no overflow after 11 rounds, WNS -19.7 ps
