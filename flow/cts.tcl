@@ -125,6 +125,11 @@ foreach inst $memories {
 }
 global_connect
 
+# Keep a site free beside each cell where pins crowd
+if {$::env(PLACE_PADDING) > 0} {
+    set_placement_padding -global -right $::env(PLACE_PADDING)
+}
+
 # Legalize the tree
 estimate_parasitics -placement
 detailed_placement

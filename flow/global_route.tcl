@@ -18,6 +18,11 @@ source $flow_dir/routing_layers.tcl
 # Route globally
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_1_congestion.rpt -verbose
 
+# Keep a site free beside each cell where pins crowd
+if {$::env(PLACE_PADDING) > 0} {
+    set_placement_padding -global -right $::env(PLACE_PADDING)
+}
+
 # Repair with global-route parasitics
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -10,6 +10,7 @@ PLACE_ROUTABILITY_STAMP = $(if $(filter 1,$(PLACE_ROUTABILITY)),-v "PLACE_ROUTAB
 GRT_REPAIR_DESIGN_STAMP = $(if $(filter 0,$(GRT_REPAIR_DESIGN)),-v "GRT_REPAIR_DESIGN=0")
 UPPER_LAYER_ROOM_STAMP = $(if $(UPPER_LAYER_ROOM),-v "UPPER_LAYER_ROOM=$(UPPER_LAYER_ROOM)")
 REPAIR_SLEW_MARGIN_STAMP = $(if $(REPAIR_SLEW_MARGIN),-v "REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN)")
+PLACE_PADDING_STAMP = $(if $(filter-out 0,$(PLACE_PADDING)),-v "PLACE_PADDING=$(PLACE_PADDING)")
 PHYSICAL_SETTINGS = -v "VT_LIST=$(VT_LIST)" -v "DONT_USE=$(DONT_USE)" -v "TOP_LAYER=$(TOP_LAYER)" \
     -v "UTILIZATION=$(UTILIZATION)" -v "DIE_AREA=$(DIE_AREA)" -v "PLACE_DENSITY=$(PLACE_DENSITY)" \
     -v "TOP_FLOORPLAN=$(TOP_CHANNEL_X) $(TOP_CHANNEL_Y) $(TOP_STRIP_UTILIZATION)"
@@ -60,7 +61,7 @@ $(BUILD)/4_1_global.odb: $(STAMPS)/global_place
 place: $(BUILD)/4_place.odb
 
 $(STAMPS)/place: $(BUILD)/3_pdn.odb FORCE
-	@$(STAMP) $@ $(PLACE_SCRIPTS) $(PHYSICAL_SETTINGS) $(PLACE_ROUTABILITY_STAMP) $(UPPER_LAYER_ROOM_STAMP) $(SDC_FUNC) $(BUILD)/3_pdn.odb $(BLOCK_LIBS_SS)
+	@$(STAMP) $@ $(PLACE_SCRIPTS) $(PHYSICAL_SETTINGS) $(PLACE_ROUTABILITY_STAMP) $(UPPER_LAYER_ROOM_STAMP) $(PLACE_PADDING_STAMP) $(SDC_FUNC) $(BUILD)/3_pdn.odb $(BLOCK_LIBS_SS)
 
 $(BUILD)/4_place.odb: $(STAMPS)/place
 	@echo "$(LEVEL): placement, log in $(LOGS)/4_place.log"
@@ -72,7 +73,7 @@ $(BUILD)/4_place.odb: $(STAMPS)/place
 cts: $(BUILD)/5_cts.odb
 
 $(STAMPS)/cts: $(BUILD)/4_place.odb FORCE
-	@$(STAMP) $@ $(SETUP_REPAIR_STAMP) $(REPAIR_SLEW_MARGIN_STAMP) flow/cts.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
+	@$(STAMP) $@ $(SETUP_REPAIR_STAMP) $(REPAIR_SLEW_MARGIN_STAMP) $(PLACE_PADDING_STAMP) flow/cts.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
 	    $(BUILD)/4_place.odb $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF)
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts
@@ -84,7 +85,7 @@ $(BUILD)/5_cts.odb: $(STAMPS)/cts
 global-route: $(BUILD)/6_1_grt.odb
 
 $(STAMPS)/global_route: $(BUILD)/5_cts.odb FORCE
-	@$(STAMP) $@ $(SETUP_REPAIR_STAMP) $(GRT_REPAIR_DESIGN_STAMP) $(UPPER_LAYER_ROOM_STAMP) $(REPAIR_SLEW_MARGIN_STAMP) flow/global_route.tcl flow/routing_layers.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
+	@$(STAMP) $@ $(SETUP_REPAIR_STAMP) $(GRT_REPAIR_DESIGN_STAMP) $(UPPER_LAYER_ROOM_STAMP) $(REPAIR_SLEW_MARGIN_STAMP) $(PLACE_PADDING_STAMP) flow/global_route.tcl flow/routing_layers.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
 	    $(BUILD)/5_cts.odb $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF)
 
 $(BUILD)/6_1_grt.odb: $(STAMPS)/global_route

@@ -105,6 +105,11 @@ set tie_tag [string map {VT ""} [lindex $::env(VT_LIST) 0]]
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_$tie_tag/H
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_$tie_tag/L
 
+# Keep a site free beside each cell where pins crowd
+if {$::env(PLACE_PADDING) > 0} {
+    set_placement_padding -global -right $::env(PLACE_PADDING)
+}
+
 # Legalize
 detailed_placement
 optimize_mirroring

@@ -83,6 +83,15 @@ UPPER_LAYER_ROOM_wue_ingress = 0.15
 UPPER_LAYER_ROOM = $(UPPER_LAYER_ROOM_$(LEVEL))
 export UPPER_LAYER_ROOM
 
+# Free site to the right of every cell in detailed placement
+# The 16-entry ingress routed globally without overflow at 59%, but its
+# detailed routing stalled at about 20,000 violations, most of them
+# end-of-line keep-outs and shorts on M2 between abutting cells' pins
+# (runs record route_ingress_3).
+PLACE_PADDING_wue_ingress = 1
+PLACE_PADDING = $(or $(PLACE_PADDING_$(LEVEL)),0)
+export PLACE_PADDING
+
 # Setup repair after placement, on the tree and at global routing
 # Every level repairs setup at each stage. The ingress once skipped it on
 # its tree and at global routing, while it missed by 229 ps at its root
