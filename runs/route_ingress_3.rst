@@ -59,6 +59,25 @@ Global routing
   router's wire estimate, took the worst path to +0.2 ps with 131 cells on
   SLVT, and hold to +9.1 ps.
 
+Detailed routing
+  At 8 threads, run alone at first and then beside the top's detailed
+  routing (29.2 GB peak here). The first pass took 34 minutes and left
+  51,875 violations (54,145 at 24 entries). The second brought them to
+  19,837, and the third rose to 21,139::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5      (third pass)
+    CutSpcTbl            0      0      0      0    683      0    466      0
+    EOL                  0   1106      0    639      0    510      0     91
+    Metal Spacing      600    458      0   2227      0    500      0     91
+    Short                0   1360     92    776     29   1069     30     90
+    eolKeepOut           0   4863      0   2029      0   2809      0    372
+
+  The cells abut without a gap, and after the first pass a third of the
+  violations sat on M1 and M2 around the cells' pins. A second placement
+  with a free site to the right of every cell in detailed placement
+  (``PLACE_PADDING``, commit 527c6ce) was started beside it in a
+  build folder of its own, from the same netlist and floorplan.
+
 .. list-table::
    :header-rows: 1
 
