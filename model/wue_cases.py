@@ -837,6 +837,9 @@ def steps_run():
     run.sync()
     run.set_ctrl(HALT | STEP_IRQ_EN)
     run.wait(20)
+
+    # Check that the open step's window entries keep DRAINED clear
+    run.read(STATUS, CORE_READY, HALTED | DRAINED | CORE_READY)
     run.sync()
     for index in range(4):
         run.beat([pair(index + 12, g())] + [no_pair()] * 3, last=index == 3)
@@ -880,6 +883,7 @@ def steps_run():
     run.beat([pair(25, g())] + [no_pair()] * 3)
     run.sync()
     run.wait(20)
+    run.read(STATUS, CORE_READY, HALTED | DRAINED | CORE_READY)
     run.write(ROW_INDEX, 25)
     run.write(ROW_CMD, 1, error=True)
     run.read(STATUS, ROW_ERROR, ROW_ERROR | ROW_BUSY)
@@ -1088,6 +1092,7 @@ def special_run():
     for row in range(64, 96):
         run.row_check(row)
     small_operand_steps(run)
+    rsqrt_ties(run)
     run.write_files()
 
 
@@ -1157,6 +1162,49 @@ def small_operand_steps(run):
         run.row_check(row)
 
 
+def newton_tie(x):
+    # Check whether the Newton product t = ms * Ysq lies exactly halfway between two binary32 values
+    fraction = x & 0x7FFFFF
+    q = (exponent_field(x) - 127) % 2
+    estimate = wm.RSQRT_TABLE[64 * q + (fraction >> 17)]
+    product = ((1 << 23) | fraction) * estimate * estimate
+    dropped = product.bit_length() - 24
+    return product & ((1 << dropped) - 1) == 1 << (dropped - 1)
+
+
+def rsqrt_ties(run):
+    # Second moments in [1, 4) whose Newton product is a rounding tie; with g = 1 and w = 0,
+    # w1 = -rsqrt(v), so a stray low bit in the product's carry-save tree shows in the weight
+    ties = [field for field in range(0x3F80, 0x4080) if newton_tie(field << 16)]
+    rows = []
+    for index, field in enumerate(ties):
+        for bank in range(4):
+            power = run.random.randint(-30, 30)
+            rows.append((4 * (264 + index) + bank, field + (power << 8)))
+
+    # First moments that are NaN or become NaN under beta1 = 0, in every bank
+    base = 264 + len(ties)
+    nan_rows = [(4 * (base + offset) + bank, moment)
+                for offset, moment in enumerate((0x7FC1, 0x7F80)) for bank in range(4)]
+    for row, second in rows:
+        run.row_write(row, second)
+    for row, moment in nan_rows:
+        run.row_write(row, (moment << 16) | 0x3FBD)
+
+    # Pass v through to x and the gradient through to m1
+    run.commit([f32(1.0), 0, f32(1.0), f32(1.0), 0, 0])
+    run.resume()
+    run.sync()
+    pairs = [pair(row, bf16(1.0)) for row, _ in rows + nan_rows]
+    for index in range(0, len(pairs), 4):
+        run.beat(pairs[index:index + 4], last=index + 4 >= len(pairs))
+    run.sync()
+    run.halt_and_drain()
+    run.check_steps()
+    for row, _ in rows[::9] + nan_rows:
+        run.row_check(row)
+
+
 def backpressure_run():
     run = Run("backpressure", 8, ready_low=40, valid_gap=30)
     rows = range(128)
@@ -1204,7 +1252,39 @@ def backpressure_run():
     run.check_steps()
     for row in range(0, 128, 7):
         run.row_check(row)
+    marker_follower_steps(run)
     run.write_files()
+
+
+def marker_follower_steps(run):
+    # Back up bank 3's queue behind the stopped egress. The second step's fourth update repeats
+    # the first step's last row while it is in flight, with a marker four queue entries either side.
+    fillers = [4 * j + 3 for j in range(24)]
+    repeated, *others = [4 * j + 3 for j in range(24, 31)]
+    g = run.gradient
+    run.resume()
+    for target in (4, 6):
+        run.commit_ahead()
+        run.sync()
+        run.engine.flush()
+
+        # Pick the filler count that puts the first step's marker in queue entry target
+        items = len(run.engine.lanes[3])
+        count = 96 + (target - items - 97) % 8
+        rows = [fillers[index % len(fillers)] for index in range(count)] + [repeated]
+        pairs = [no_pair()] * (-len(rows) % 4) + [pair(row, g()) for row in rows]
+        run.link_ready(100)
+        for index in range(0, len(pairs), 4):
+            run.beat(pairs[index:index + 4], last=index + 4 == len(pairs))
+        run.beat([pair(row, g()) for row in others[:3] + [repeated]])
+        run.beat([pair(row, g()) for row in others[3:]] + [no_pair()], last=True)
+        run.wait(100)
+        run.ready_percent(0)
+        run.sync()
+    run.halt_and_drain()
+    run.check_steps()
+    for row in [repeated] + others:
+        run.row_check(row)
 
 
 def errors_run():
