@@ -13,26 +13,28 @@ holds the step parameters and gives indirect access to the rows.
 The design is **not signed off**. The bank has been taken from RTL to GDS
 and through a transition ECO on its routed database, and its sign-off run
 passes 26 checks with one short at a row memory's edge left open. The
-ingress, on its retimed RTL, has its clock tree, and its global routing
-ends with overflow in its north-east quarter. The top is routed in
-detail on the partitions' views and waits for the ingress's GDS. The
-passes, their failures and what follows are recorded in runs/.
+ingress, now with 16 window entries, meets setup and hold with its clock
+tree and routes globally without overflow. Its detailed routing had not
+converged when these figures were taken. The top is routed in detail on
+the partitions' views and waits for the ingress's GDS. The passes, their
+failures and what follows are recorded in runs/.
 
 ## Targets and measured results
 
-The testbench, mutant and coverage figures come from commit `ba5488d`
-(the egress that keeps `wout_ready` off its data registers; the bench
-gives the same cycles and figures as before it). The bank's figures come
-from runs/route_bank_3.rst (flow of commit `48092c5`), the ingress's from
-runs/route_ingress_2.rst (RTL of `7acca22`, flow of `48092c5`), and the
-top's from runs/route_top_2.rst (RTL of `ba5488d`, flow of `200e367`). A
-figure that rests on the SRAM's typical-only model is an estimate.
+The testbench figures come from commit `03989e2` (16 window entries and
+the cases generated for them), as do the ingress's mutant figures; the
+other mutant and coverage figures name their commit below. The bank's
+figures come from runs/route_bank_3.rst (flow of commit `48092c5`), the
+ingress's from runs/route_ingress_3.rst (RTL of `777520f`, flow of
+`93ef1fa`), and the top's from runs/route_top_3.rst (RTL of `777520f`, flow
+of `93ef1fa`, ECO of `e63aca2`). A figure that rests on the SRAM's
+typical-only model is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Full rate, sustained segment | at least 3,990 pairs per 1,000 cycles | 4,000 | testbench `test=workload`, RTL |
 | Hot rows in every beat (DR-1) | full rate | 4,000 | testbench `test=hot`, RTL |
-| Random rows per bank (DR-5) | reported | 3,253 | testbench `test=random`, RTL |
+| Random rows per bank (DR-5) | reported | 3,210 | testbench `test=random`, RTL |
 | Mutants caught, all / control | 85% / 70% | top 26 of 30 / 19 of 20, bank 26 of 30, ingress 29 of 30 | `signoff run --only mutants` |
 | Line and branch coverage | 90% | above 98% at every level | `signoff run --only coverage` |
 | Bank latency, port to state write | at most 24 cycles, fixed | 22 | testbench assertion |
@@ -42,17 +44,18 @@ figure that rests on the SRAM's typical-only model is an estimate.
 | Clock-pin slew at TT, bank | 60 ps | met | sign-off clocks check, `make check-clock-slew` |
 | Routing, bank | no violation | 1 short at row memory 1's edge | runs/route_bank_3.rst, sign-off |
 | DRC, LVS, IR drop, power, bank | no violation, 0.5% | passed, 16.75 mW | runs/route_bank_3.rst, sign-off |
-| Placed setup at SS | within 5% (-55 ps) | bank -4.1 ps, ingress -62.4 ps, top +72.3 ps | runs/route_bank_2.rst, runs/place_ingress_6.rst, runs/route_top_2.rst |
-| Setup at SS with the clock tree, ingress | 1.111 ns | -61.5 ps | runs/route_ingress_2.rst |
-| Setup and hold, top, routed and extracted | 1.111 ns, 5 ps | +9.2 ps, -15.6 ps (third routed pass, on the ingress's tree-stage views) | runs/route_top_2.rst |
-| Max transition, top, routed | 160 ps | met after the ECO (third pass) | runs/route_top_2.rst |
-| SLVT share | at most 35% of cells | bank 1.4%, ingress 3.5% after placement | `make check-slvt`, runs/place_ingress_6.rst |
+| Placed setup at SS | within 5% (-55 ps) | bank -4.1 ps, ingress -21.6 ps, top +92.7 ps | runs/route_bank_2.rst, runs/route_ingress_3.rst, runs/route_top_3.rst |
+| Setup and hold at SS and FF with the clock tree, ingress | 1.111 ns, 5 ps | +1.1 ps, +13.4 ps | runs/route_ingress_3.rst |
+| Global routing overflow, ingress | none | none after 11 rounds; setup -19.7 ps after its repair | runs/route_ingress_3.rst |
+| Setup and hold, top, routed and extracted | 1.111 ns, 5 ps | +81.6 ps, +7.6 ps (on the ingress's tree-stage views) | runs/route_top_3.rst |
+| Max transition, top, routed | 160 ps | met after the ECO (worst 151 ps) | runs/route_top_3.rst |
+| SLVT share | at most 35% of cells | bank 1.4%, ingress 3.5% after placement at 24 entries | `make check-slvt`, runs/place_ingress_6.rst |
 | Hold-buffer area, bank | under 10% of cell area | 0.82% (891 buffers) | `make check-hold-area` |
 | Scan shift through every chain, bank | every bit after the chain's length | 4 chains passed | `make check-scan` |
 | Channels between partitions | at most 12 um | 6.048 and 6.48 um | top floorplan stage |
-| Top outline | 3:2 | 447.552 x 300.240 um (1.491), 134,373 um2 | top floorplan stage, runs/route_top_2.rst |
-| Cells after synthesis | bank 23,000, ingress 21,000, top's own 9,000 (bars 1.5 times twice that) | bank 55,457, ingress 98,127 (over its bar), top 13,657 | `make synth` |
-| Starting utilization | bank 52%, ingress 54% | 51.9%, 53.9% | floorplan stage |
+| Top outline | 3:2 | 433.728 x 289.440 um (1.499), 125,538 um2 | top floorplan stage, runs/route_top_3.rst |
+| Cells after synthesis | bank 23,000, ingress 21,000, top's own 9,000 (bars 1.5 times twice that) | bank 55,457, ingress 86,501 at 16 window entries (over its bar), top 13,657 | `make synth` |
+| Starting utilization | bank 52%, ingress 54% | 51.9%, 53.8% | floorplan stage |
 | Skew through the hierarchy, idle power, flat timing | 100 ps, 15% | not measured (no routed ingress) | |
 
 ## What is closed and what is open
@@ -67,7 +70,8 @@ Closed:
 - Constraints for both modes at every level, and the early checks of
   `signoff run --early`.
 - The flow from synthesis to GDS (clock tree, global and detailed routing,
-  transition ECO, fill, extraction, GDS, views), run to the end on the bank.
+  transition and setup ECO, fill, extraction, GDS, views), run to the end on
+  the bank.
 - The project's own checks: scan shift simulation, SLVT share, hold-buffer
   area, clock-pin slew and routing layers (`make check-own`), flat timing,
   skew through the hierarchy and idle power (`make hierarchy-checks`), each
@@ -76,15 +80,15 @@ Closed:
 Open:
 - The bank's short at a row memory's edge. The ECO changes no wire,
   because detailed routing run again on the routed database crashed.
-- The ingress's global routing ends with 809 gcells of overflow in its
-  north-east quarter, next to the upper banks' dispatch pins, so it has no
-  detailed routing, GDS or sign-off run. It
-  misses 5% of the period by 6.5 ps with its tree (-61.5 ps), and it is
-  over its size bar.
-- The top is routed on the ingress's tree-stage views and meets slew after
-  its ECO, but misses hold by 15.6 ps at the inputs that reach a partition
-  pin by a plain wire. It has no GDS (it takes in the ingress's) and no
-  sign-off run.
+- The ingress's detailed routing. At 16 window entries it meets setup and
+  hold with its tree and routes globally without overflow, but detailed
+  routing stalled at about 20,000 violations after three passes, most of
+  them between neighbouring cells' pins and wires on M2 to M4. A placement
+  with a free site beside each cell (`PLACE_PADDING`) follows. It has no
+  GDS and no sign-off run, and it is over its size bar.
+- The top is routed on the ingress's tree-stage views and meets setup,
+  hold and slew after its ECO. It has no GDS (it takes in the ingress's)
+  and no sign-off run.
 - Flat timing, skew through the hierarchy and idle power wait for the
   routed ingress and top.
 - RTL freeze is not declared.
