@@ -71,7 +71,8 @@ Closed:
   `signoff run --early`.
 - The flow from synthesis to GDS (clock tree, global and detailed routing,
   transition and setup ECO, fill, extraction, GDS, views), run to the end on
-  the bank.
+  the bank with the ECO's transition swaps, before its setup swaps were
+  added.
 - The project's own checks: scan shift simulation, SLVT share, hold-buffer
   area, clock-pin slew and routing layers (`make check-own`), flat timing,
   skew through the hierarchy and idle power (`make hierarchy-checks`), each
