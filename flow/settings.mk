@@ -83,12 +83,11 @@ UPPER_LAYER_ROOM_wue_ingress = 0.15
 UPPER_LAYER_ROOM = $(UPPER_LAYER_ROOM_$(LEVEL))
 export UPPER_LAYER_ROOM
 
-# Free site to the right of every cell in detailed placement
-# The 16-entry ingress routed globally without overflow at 59%, but its
-# detailed routing stalled at about 20,000 violations, most of them
-# end-of-line keep-outs and shorts on M2 between abutting cells' pins
-# (runs record route_ingress_3).
-PLACE_PADDING_wue_ingress = 1
+# Free sites to the right of every cell in detailed placement
+# No level uses it now. The 16-entry ingress's detailed routing rose to
+# 21,139 violations in its third pass and was given a padded placement,
+# but the unpadded run then fell to 1,812 by its fifth pass and was kept
+# (runs record route_ingress_3). Set PLACE_PADDING_LEVEL to use it.
 PLACE_PADDING = $(or $(PLACE_PADDING_$(LEVEL)),0)
 export PLACE_PADDING
 
