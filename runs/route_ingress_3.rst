@@ -76,7 +76,13 @@ Detailed routing
   violations sat on M1 and M2 around the cells' pins. A second placement
   with a free site to the right of every cell in detailed placement
   (``PLACE_PADDING``, commit 527c6ce) was started beside it in a
-  build folder of its own, from the same netlist and floorplan.
+  build folder of its own, from the same netlist and floorplan. It placed
+  at 59% with a WNS of -23.9 ps (-21.6 ps unpadded) and a TNS of -0.23 ns.
+
+  The unpadded run then converged, and the padded one was stopped in its
+  clock tree stage. The flow leaves the ingress unpadded (commit 726ff55)::
+
+    51875  19837  21139  4468  1812  927  485  352      (violations after passes 1 to 8)
 
 .. list-table::
    :header-rows: 1
