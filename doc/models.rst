@@ -291,16 +291,25 @@ Surviving mutants
 -----------------
 
 Sign-off's mutant check (``signoff run signoff/LEVEL.toml --only
-lock,design,bench,mutants``) catches 26 of the bank's 30 drawn mutants. It
-catches 29 of the ingress's 30 and 19 of its 20 control mutants, on the RTL
-of commit 777520f with 16 window entries. The window run's sums through the
-leaving bypass were added when a stuck exponent bit there survived. Its
-rounding ties on every leave lane were added when an inverted guard bit in
-the third lane's leaving adder survived, because the cases regenerated for
-16 entries no longer sent a tie through that lane. The top's draw, which
-reaches into the partitions, catches 26 of 30 and 19 of 20 control mutants.
-The survivors below were read one by one. Each is either equivalent at the
-ports or not yet explained, and none was removed by a change of the design.
+lock,design,bench,mutants``) catches 26 of the bank's 30 drawn mutants and
+19 of its 20 control mutants. It catches 29 of the ingress's 30 and 19 of
+its 20 control mutants, on the RTL of commit 777520f with 16 window entries,
+and the counts of both levels are unchanged with the cases of commit
+274d656. The window run's sums through the leaving bypass were added when a
+stuck exponent bit there survived. Its rounding ties on every leave lane
+were added when an inverted guard bit in the third lane's leaving adder
+survived, because the cases regenerated for 16 entries no longer sent a tie
+through that lane. The top's draw, which reaches into the partitions,
+catches 28 of 30 and 19 of 20 control mutants with the cases of commit
+274d656, which added tests for three survivors of the 16-entry RTL. The
+special-value run gained second moments whose Newton product in the
+reciprocal square root is an exact rounding tie, so that a stray low bit of
+the product's carry-save tree shows in the weight. The backpressure run
+backs bank 3's queue up behind the stopped egress, so that a row still in
+flight follows a marker with markers four entries either side. The steps run
+reads ``STATUS`` while the window holds an open step. The survivors below
+were read one by one. Each is either equivalent at the ports or not yet
+explained, and none was removed by a change of the design.
 
 .. list-table::
    :header-rows: 1
@@ -339,21 +348,15 @@ ports or not yet explained, and none was removed by a change of the design.
        register reloads its own value, so the extra clock edges change only
        the idle power.
    * - top
-     - carry-save majority bit 0 stuck at 1 in the half-estimate reduction of
-       bank 1's reciprocal square root
-     - Not explained.
-   * - top
      - NaN detection of bank 1's first-moment rounding stuck at 0
-     - Not explained. The special-value run may not bring a NaN first moment
-       to bank 1.
+     - The first moment comes from the FP32 adder, which gives every NaN as
+       ``0x7FC00000``. Its low half is zero, so no random value carries into
+       the kept half, and the rounding gives ``0x7FC0`` either way. The
+       special-value run brings NaN first moments to every bank.
    * - top
      - bank 1's root gate enable held by its hold counter
      - The gate then never closes, which is invisible at the ports. The
        idle-power check sees it.
-   * - top
-     - the ingress's ``sts_idle`` stuck at 1
-     - Not explained. No run may read the idle status while the ingress is
-       busy.
    * - top (control draw)
      - the ingress's wake counter never counts down
      - The gate then stays open after reset, which is invisible at the
