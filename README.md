@@ -21,9 +21,9 @@ failures and what follows are recorded in runs/.
 
 ## Targets and measured results
 
-The testbench figures come from commit `03989e2` (16 window entries and
-the cases generated for them), as do the ingress's mutant figures; the
-other mutant and coverage figures name their commit below. The bank's
+The testbench and mutant figures come from commit `274d656` (16 window
+entries and the cases generated for them); the top's line and branch
+coverage, 98.6% and 98.7%, from `03989e2`. The bank's
 figures come from runs/route_bank_3.rst (flow of commit `48092c5`), the
 ingress's from runs/route_ingress_3.rst (RTL of `777520f`, flow of
 `93ef1fa`), and the top's from runs/route_top_3.rst (RTL of `777520f`, flow
@@ -35,7 +35,7 @@ typical-only model is an estimate.
 | Full rate, sustained segment | at least 3,990 pairs per 1,000 cycles | 4,000 | testbench `test=workload`, RTL |
 | Hot rows in every beat (DR-1) | full rate | 4,000 | testbench `test=hot`, RTL |
 | Random rows per bank (DR-5) | reported | 3,210 | testbench `test=random`, RTL |
-| Mutants caught, all / control | 85% / 70% | top 26 of 30 / 19 of 20, bank 26 of 30, ingress 29 of 30 | `signoff run --only mutants` |
+| Mutants caught, all / control | 85% / 70% | top 28 of 30 / 19 of 20, bank 26 of 30 / 19 of 20, ingress 29 of 30 / 19 of 20 (cases of `274d656`) | `signoff run --only mutants` |
 | Line and branch coverage | 90% | above 98% at every level | `signoff run --only coverage` |
 | Bank latency, port to state write | at most 24 cycles, fixed | 22 | testbench assertion |
 | Setup at SS, bank, routed | 1.111 ns | +16.1 ps | runs/route_bank_3.rst, sign-off |
