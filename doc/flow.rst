@@ -100,8 +100,10 @@ keeps only 15% of M4 and M5 back for the detailed router
 (``UPPER_LAYER_ROOM``), where the other levels keep a quarter, for reasons
 recorded in runs/. Every level repairs setup after placement, on
 its tree and at global routing (``SETUP_REPAIR=0`` skips the last two), and
-slew and load after global routing (``GRT_REPAIR_DESIGN=0`` skips that). A
-setting that keeps its usual value is left out of the stamp, so the other
+slew and load after global routing (``GRT_REPAIR_DESIGN=0`` skips that).
+``PLACE_PADDING`` keeps free sites to the right of every cell in the
+detailed placements of the placement, tree and global-routing stages. No
+level sets it now. A setting that keeps its usual value is left out of the stamp, so the other
 levels do not rerun when one level's value changes.
 
 A port of the top that feeds exactly one partition pin is left a plain wire
