@@ -226,12 +226,12 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 134,373 die
    * - route_ingress_3
      - ingress
-     - global routing (16 window entries)
-     - -19.7
-     - -0.05
-     - +14.9
+     - detailed routing (16 window entries)
+     - -19.7 at global routing
+     - -0.05 at global routing
+     - +14.9 at global routing
      - 0 after 11 rounds
-     - not run
+     - 0 (router, 23 passes)
      - 22,731 die
    * - route_top_3
      - top

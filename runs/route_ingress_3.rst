@@ -84,6 +84,15 @@ Detailed routing
 
     51875  19837  21139  4468  1812  927  485  352      (violations after passes 1 to 8)
 
+  Detailed routing ended without violations after 23 passes, in 3 hours
+  37 minutes at 8 threads with a peak of 29.2 GB::
+
+    ... 250  165  96  64  53  35  35  29  29  29  26  24  23  23  0   (passes 9 to 23)
+    [INFO DRT-0267] cpu time = 22:21:17, elapsed time = 03:37:11, memory = 22090.28 (MB), peak = 29194.29 (MB)
+
+  The ECO and finish stages were started on this database at once, from
+  the chained script that waited for the router.
+
 .. list-table::
    :header-rows: 1
 
@@ -108,3 +117,6 @@ Detailed routing
    * - global routing
      - 809 of overflow after 50 rounds
      - no overflow after 11 rounds, WNS -19.7 ps
+   * - detailed routing
+     - not run
+     - 0 violations after 23 passes, 3 h 37 min, 29.2 GB
