@@ -226,10 +226,10 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 134,373 die
    * - route_ingress_3
      - ingress
-     - detailed routing (16 window entries)
-     - -19.7 at global routing
-     - -0.05 at global routing
-     - +14.9 at global routing
+     - GDS after the ECO (16 window entries)
+     - +3.8, extracted
+     - 0
+     - +1.1, extracted
      - 0 after 11 rounds
      - 0 (router, 23 passes)
      - 22,731 die
