@@ -13,9 +13,9 @@ holds the step parameters and gives indirect access to the rows.
 The design is **not signed off**. The bank has been taken from RTL to GDS
 and through a transition ECO on its routed database, and its sign-off run
 passes 26 checks with one short at a row memory's edge left open. The
-ingress, now with 16 window entries, meets setup and hold with its clock
-tree and is routed in detail without violations, but has no GDS or
-sign-off run yet. The top is routed in detail on
+ingress, now with 16 window entries, is routed to GDS and meets setup and
+hold after its ECO, with slow edges left and no sign-off run yet. The top
+is routed in detail on
 the partitions' views and waits for the ingress's GDS. The passes, their
 failures and what follows are recorded in runs/.
 
@@ -48,6 +48,8 @@ typical-only model is an estimate.
 | Setup and hold at SS and FF with the clock tree, ingress | 1.111 ns, 5 ps | +1.1 ps, +13.4 ps | runs/route_ingress_3.rst |
 | Global routing overflow, ingress | none | none after 11 rounds; setup -19.7 ps after its repair | runs/route_ingress_3.rst |
 | Detailed routing, ingress | no violation | none after 23 passes | runs/route_ingress_3.rst |
+| Setup and hold, ingress, routed and extracted | 1.111 ns, 5 ps | +3.8 ps, +1.1 ps after the ECO | runs/route_ingress_3.rst |
+| Max transition, ingress | 160 ps | 412 pins over, worst 498.5 ps | runs/route_ingress_3.rst |
 | Setup and hold, top, routed and extracted | 1.111 ns, 5 ps | +81.6 ps, +7.6 ps (on the ingress's tree-stage views) | runs/route_top_3.rst |
 | Max transition, top, routed | 160 ps | met after the ECO (worst 151 ps) | runs/route_top_3.rst |
 | SLVT share | at most 35% of cells | bank 1.4%, ingress 3.5% after placement at 24 entries | `make check-slvt`, runs/place_ingress_6.rst |
@@ -82,11 +84,11 @@ Closed:
 Open:
 - The bank's short at a row memory's edge. The ECO changes no wire,
   because detailed routing run again on the routed database crashed.
-- The ingress's GDS and sign-off run. At 16 window entries it meets setup
-  and hold with its tree, routes globally without overflow, and its
-  detailed routing ended without violations after 23 passes. Its ECO and
-  finish, its final views and its sign-off run have not been recorded. It
-  is over its size bar.
+- The ingress's slew and sign-off run. At 16 window entries it meets setup
+  and hold with its tree, routes without violations, and after its ECO
+  meets setup (+3.8 ps) and hold (+1.1 ps) on its routed wires, with its
+  GDS written. 412 pins stay over 160 ps of slew, which the ECO's swaps
+  cannot cure. It has no sign-off run, and it is over its size bar.
 - The top is routed on the ingress's tree-stage views and meets setup,
   hold and slew after its ECO. It has no GDS (it takes in the ingress's)
   and no sign-off run.
