@@ -242,3 +242,12 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 0
      - 0 (router)
      - 125,538 die
+   * - route_top_3, final views
+     - top
+     - GDS after the ECO on the ingress's final views
+     - +18.7, extracted
+     - 0
+     - -50.7 at FF, extracted
+     - 0
+     - 0 (router)
+     - 125,538 die

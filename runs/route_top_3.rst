@@ -64,8 +64,34 @@ ECO on the routed wires
      - -15.6 ps
      - +7.6 ps
 
+ECO and finish on the ingress's final views
+  Once the ingress was routed to GDS (runs/route_ingress_3.rst), its views
+  were written from its final database and the top's ECO and finish ran
+  again on them, keeping the top's routing::
+
+    eco: setup round 1, worst slack -33.5 ps
+    eco: setup round 1 swapped 15 cells to SLVT
+    worst slack max 18.66   worst slack min -50.72                 (after the ECO, FF)
+    gds: PASS build/wue_top/6_final.gds, 253 cells
+
+  A session of its own on the final netlist and SPEF read the hold miss at
+  the gradient link, where the top's ports reach the ingress by plain
+  wires::
+
+    348.3  clock network delay (propagated)      grad_valid (in), FF
+    278.6  clock network delay (propagated)      u_ingress/clk
+    117.1  400.6   library hold time
+                       -50.7   slack (VIOLATED)
+
+  The final view asks 117 ps of hold behind the ingress's clock pin, where
+  the tree-stage view that the top's tree was built on asked less, so the
+  top's tree now clocks the ingress too late for its own inputs. The top's
+  tree needs building again on the final views, or the link more hold
+  inside the ingress.
+
+.. image:: wue_top_final.png
+   :width: 480
+
 Open
-  These figures rest on the ingress's tree-stage views. The top's GDS
-  takes in the ingress's, so it waits for the ingress's detailed routing,
-  and the ECO runs again on the ingress's final views. No sign-off run of
-  the top has been made.
+  The hold miss at the gradient link, and the top's sign-off run, which has
+  not been made.
