@@ -15,8 +15,8 @@ and through a transition ECO on its routed database, and its sign-off run
 passes 26 checks with one short at a row memory's edge left open. The
 ingress, now with 16 window entries, is routed to GDS and meets setup and
 hold after its ECO, with slow edges left and no sign-off run yet. The top
-is routed in detail on
-the partitions' views and waits for the ingress's GDS. The passes, their
+is routed to GDS on the partitions' final views and misses hold at its
+gradient link. The passes, their
 failures and what follows are recorded in runs/.
 
 ## Targets and measured results
@@ -50,7 +50,7 @@ typical-only model is an estimate.
 | Detailed routing, ingress | no violation | none after 23 passes | runs/route_ingress_3.rst |
 | Setup and hold, ingress, routed and extracted | 1.111 ns, 5 ps | +3.8 ps, +1.1 ps after the ECO | runs/route_ingress_3.rst |
 | Max transition, ingress | 160 ps | 412 pins over, worst 498.5 ps | runs/route_ingress_3.rst |
-| Setup and hold, top, routed and extracted | 1.111 ns, 5 ps | +81.6 ps, +7.6 ps (on the ingress's tree-stage views) | runs/route_top_3.rst |
+| Setup and hold, top, routed and extracted | 1.111 ns, 5 ps | +81.6 ps, +7.6 ps on the ingress's tree-stage views; +18.7 ps, -50.7 ps at FF on its final views | runs/route_top_3.rst |
 | Max transition, top, routed | 160 ps | met after the ECO (worst 151 ps) | runs/route_top_3.rst |
 | SLVT share | at most 35% of cells | bank 1.4%, ingress 3.5% after placement at 24 entries | `make check-slvt`, runs/place_ingress_6.rst |
 | Hold-buffer area, bank | under 10% of cell area | 0.82% (891 buffers) | `make check-hold-area` |
@@ -89,9 +89,11 @@ Open:
   meets setup (+3.8 ps) and hold (+1.1 ps) on its routed wires, with its
   GDS written. 412 pins stay over 160 ps of slew, which the ECO's swaps
   cannot cure. It has no sign-off run, and it is over its size bar.
-- The top is routed on the ingress's tree-stage views and meets setup,
-  hold and slew after its ECO. It has no GDS (it takes in the ingress's)
-  and no sign-off run.
+- The top is routed to GDS. On the ingress's tree-stage views it met
+  setup, hold and slew after its ECO, but on the ingress's final views it
+  misses hold by 50.7 ps at FF where its ports reach the ingress by plain
+  wires, because its tree was built on the earlier view. It has no
+  sign-off run.
 - Flat timing, skew through the hierarchy and idle power wait for the
   routed ingress and top.
 - RTL freeze is not declared.
