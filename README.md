@@ -26,7 +26,7 @@ entries and the cases generated for them); the top's line and branch
 coverage, 98.6% and 98.7%, from `03989e2`. The bank's
 figures come from runs/route_bank_3.rst (flow of commit `48092c5`), the
 ingress's from runs/route_ingress_3.rst (RTL of `777520f`, flow of
-`93ef1fa`), and the top's from runs/route_top_3.rst (RTL of `777520f`, flow
+`93ef1fa`, ECO of `e63aca2`), and the top's from runs/route_top_3.rst (RTL of `777520f`, flow
 of `93ef1fa`, ECO of `e63aca2`). A figure that rests on the SRAM's
 typical-only model is an estimate.
 
