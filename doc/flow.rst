@@ -45,6 +45,21 @@ side::
        is swapped to its SLVT twin, which has the same footprint and pins,
        and then the cells of the worst path to each endpoint under 3 ps of
        setup slack, in up to four rounds (hold buffers excepted)
+   * - ``eco-route``
+     - buffering and hold ECO with incremental routing (``6_4_eco.odb``,
+       ``flow/eco_route.tcl``): on the extracted wires, slow edges are
+       buffered to ``ECO_SLEW_LIMIT`` (150 ps) and hold is repaired at FF in
+       both modes to ``ECO_HOLD_MARGIN`` (6 ps); new and resized cells are
+       placed with every other cell locked, the wires of each net whose pins
+       changed or moved, and of each net in the router's violation report,
+       are removed, and only those nets are routed again, globally and in
+       detail. Every other net gets its guides and non-default rule back
+       after the incremental global routing, so its wire stays as the
+       router left it. Hold repair may delay the top's dont_touch
+       feed-throughs. With no net changed, the database is written as it
+       is. A level with ``ECO_ROUTE_LEVEL = 0`` skips the stage and
+       finishes from ``6_3_eco.odb``; the ingress does, because the router
+       routed it again as if from the start (runs/eco_route_1.rst).
    * - ``finish``
      - fill, final database, netlist, SPEF and GDS (``6_final.*``) and the
        layout picture

@@ -4,7 +4,7 @@ set level $::env(LEVEL)
 set build_dir $::env(BUILD)
 set reports $::env(REPORTS)
 set flow_dir [file dirname [file normalize [info script]]]
-read_db $build_dir/6_3_eco.odb
+read_db $::env(FINISH_DB)
 
 # Fill the rows with every flavour's fillers
 # The detailed placer fills each gap with cells of its neighbours' implant.

@@ -20,7 +20,7 @@ BLOCK_VIEWS = $(BLOCK_LEFS) $(BLOCK_LIBS_SS)
 FLOORPLAN_NEIGHBOURS_wue_ingress = build/wue_bank/2_floorplan.odb
 FLOORPLAN_NEIGHBOURS = $(FLOORPLAN_NEIGHBOURS_$(LEVEL))
 
-.PHONY: floorplan pdn place global-place cts global-route route eco finish views check-floorplan layout-png ci-flow
+.PHONY: floorplan pdn place global-place cts global-route route eco eco-route finish views check-floorplan layout-png ci-flow
 
 # Floorplan, macros, pins, taps and scan flops
 floorplan: $(BUILD)/2_floorplan.odb
@@ -117,12 +117,29 @@ $(BUILD)/6_3_eco.odb: $(STAMPS)/eco
 	@$(OPENROAD_RUN) flow/eco_apply.tcl >> $(LOGS)/6_3_eco.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/6_3_eco.log; exit 1; }
 	@grep -E "^eco:|^(Design area|worst slack|tns)" $(LOGS)/6_3_eco.log | tail -12
 
+# Buffering and hold ECO with incremental routing
+eco-route: $(BUILD)/6_4_eco.odb
+
+$(STAMPS)/eco_route: $(BUILD)/6_3_eco.odb FORCE
+	@$(STAMP) $@ flow/eco_route.tcl flow/routing_layers.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) \
+	    -v ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) -v ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/6_3_eco.odb $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF)
+
+$(BUILD)/6_4_eco.odb: $(STAMPS)/eco_route
+	@echo "$(LEVEL): buffering and hold ECO with incremental routing, log in $(LOGS)/6_4_eco_route.log"
+	@$(OPENROAD_RUN) flow/eco_route.tcl > $(LOGS)/6_4_eco_route.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/6_4_eco_route.log; exit 1; }
+	@grep -E "^eco_route:|^(Design area|worst slack|tns)|DRT-0199" $(LOGS)/6_4_eco_route.log | tail -12
+
 # Fill, netlist, parasitics and GDS
 finish: $(BUILD)/6_final.gds
 
-$(STAMPS)/finish: $(BUILD)/6_3_eco.odb FORCE
+# A level with ECO_ROUTE=0 finishes from the swaps of the ECO alone.
+FINISH_DB = $(BUILD)/$(if $(filter 0,$(ECO_ROUTE)),6_3_eco.odb,6_4_eco.odb)
+export FINISH_DB
+
+$(STAMPS)/finish: $(FINISH_DB) FORCE
 	@$(STAMP) $@ flow/finish.tcl flow/modes.tcl flow/libraries.tcl scripts/write_gds.py $(PHYSICAL_SETTINGS) \
-	    $(SDC_FUNC) $(BUILD)/6_3_eco.odb $(BLOCK_GDS) $(BLOCK_LIBS_SS)
+	    $(SDC_FUNC) $(FINISH_DB) $(BLOCK_GDS) $(BLOCK_LIBS_SS)
 
 $(BUILD)/6_final.gds: $(STAMPS)/finish
 	@echo "$(LEVEL): fill and parasitics, log in $(LOGS)/6_finish.log"

@@ -117,6 +117,20 @@ REPAIR_SLEW_MARGIN_wue_top = 25
 REPAIR_SLEW_MARGIN = $(REPAIR_SLEW_MARGIN_$(LEVEL))
 export REPAIR_SLEW_MARGIN
 
+# Buffering and hold ECO on the routed database (flow/eco_route.tcl)
+# Slow edges are buffered to 150 ps, 10 ps inside the 160 ps limit, for the
+# extraction of the new wires. Hold is repaired at FF in both modes to the
+# margin, which covers the 4 to 6 ps that a partition's hold reads worse in
+# flat timing than alone; an empty margin repairs no hold.
+ECO_SLEW_LIMIT = 150
+ECO_HOLD_MARGIN = 6
+export ECO_SLEW_LIMIT ECO_HOLD_MARGIN
+# The ingress skips the stage: its 194 changed nets set off a reroute of the
+# crowded partition (27,038 violations at 80% of the router's first pass,
+# runs record eco_route_1), where a full detailed routing takes 3 h 37 min.
+ECO_ROUTE_wue_ingress = 0
+ECO_ROUTE = $(or $(ECO_ROUTE_$(LEVEL)),1)
+
 # Routing
 TOP_LAYER_wue_bank = M5
 TOP_LAYER_wue_ingress = M5

@@ -1,0 +1,225 @@
+# Buffering and hold ECO on the routed database, with incremental routing
+
+# The swaps of eco.tcl leave slow edges whose drivers have no faster twin, and
+# hold misses that only a delay can mend. This stage buffers them, places the
+# new cells with every unchanged cell locked, removes the wires of each net
+# whose pins changed or moved, routes those nets globally and in detail, and
+# keeps every other wire as the router left it. Nets named in the router's
+# violation report are routed again too.
+
+set level $::env(LEVEL)
+set build_dir $::env(BUILD)
+set reports $::env(REPORTS)
+set flow_dir [file dirname [file normalize [info script]]]
+read_db $build_dir/6_3_eco.odb
+
+set ::env(CORNERS) "SS FF"
+source $flow_dir/libraries.tcl
+source $flow_dir/modes.tcl
+set_dont_use $::env(DONT_USE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $flow_dir/routing_layers.tcl
+set block [ord::get_db_block]
+
+# Time the routed wires
+# The extraction of eco.tcl holds every routed wire; the swaps kept them.
+foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/6_3_eco_before.spef
+}
+read_mode func
+puts "eco_route: before"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# Record each cell's master and place, and each net's pins
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+array set old_master {}
+array set old_place {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set old_master($name) [[$inst getMaster] getName]
+    set old_place($name) [$inst getLocation]
+}
+array set old_pins {}
+foreach net [$block getNets] {
+    set old_pins([$net getName]) [net_pins $net]
+}
+
+# Record each net's route guides and non-default rule
+# Incremental global routing knows only the guides, not the routed wires, so
+# it sees room that the wires fill and moves thousands of unchanged nets
+# (4,389 on the ingress for 194 changed ones), some of them off their
+# non-default rule. Their wires would then stand outside their guides. Every
+# net that is not routed again gets its own guides and rule back.
+proc guide_list {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    return $guides
+}
+array set old_guides {}
+array set old_rule {}
+foreach net [$block getNets] {
+    set old_guides([$net getName]) [guide_list $net]
+    set old_rule([$net getName]) [$net getNonDefaultRule]
+}
+
+# Start incremental global routing from the guides the database holds
+global_route -start_incremental
+
+# Buffer slow edges
+# The margin leaves room for the extraction of the new wires.
+# The test controls are freed as in repair_design_free_test, without the
+# level's repair margin, which the limit here replaces.
+set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+set test_ports [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $test_ports
+repair_design
+read_mode func
+
+# Repair hold in both modes at the fast corner
+# The top's ports that feed one partition pin are dont_touch wires
+# (flow/place.tcl), which keeps slew repair off them. Hold repair may put a
+# delay on them: on the routed top, grad_valid missed hold into the ingress
+# and nothing else could mend it, since slowing the ingress's clock makes
+# its hold requirement later still. The wires are dont_touch again after.
+if {$::env(ECO_HOLD_MARGIN) != ""} {
+    set feed_throughs {}
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch] && [$net getSigType] == "SIGNAL"} {
+            $net setDoNotTouch 0
+            lappend feed_throughs [$net getName]
+        }
+    }
+    repair_hold_modes $::env(ECO_HOLD_MARGIN)
+    foreach name $feed_throughs {
+        set net [$block findNet $name]
+        if {$net != "NULL"} {
+            $net setDoNotTouch 1
+        }
+    }
+    puts "eco_route: [llength $feed_throughs] dont_touch wires open to hold repair"
+}
+
+# Place new and resized cells, with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists old_master($name)] && $old_master($name) == [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] == "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets to route again: new pins, moved or resized cells, router violations
+array set reroute {}
+set added 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists old_master($name)]} {
+        incr added
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    # A flavour twin has the footprint and pins of its cell
+    regsub {_(R|L|SL)$} $master "" base
+    regsub {_(R|L|SL)$} $old_master($name) "" old_base
+    set twin [expr {$base eq $old_base}]
+    if {$old_place($name) != [$inst getLocation] || ($master != $old_master($name) && !$twin)} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net != "NULL"} {
+                set reroute([$net getName]) 1
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![info exists old_pins($name)] || $old_pins($name) != [net_pins $net]} {
+        set reroute($name) 1
+    }
+}
+set drc_file $reports/6_2_route_drc.rpt
+if {[file exists $drc_file]} {
+    set fh [open $drc_file]
+    foreach line [split [read $fh] "\n"] {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            set reroute([string map {\\ ""} $name]) 1
+        }
+    }
+    close $fh
+}
+set destroyed 0
+foreach name [array names reroute] {
+    set net [$block findNet $name]
+    if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco_route: $added cells added, [llength [array names reroute]] nets to route, $destroyed wires removed"
+
+# Nothing to route: keep the database as it is
+if {[array size reroute] == 0} {
+    write_db $build_dir/6_4_eco.odb
+    puts "eco_route: no net changed, $level written"
+    exit
+}
+
+# Route the changed nets globally, and give every other net its guides back
+global_route -end_incremental -congestion_report_file $reports/6_4_congestion.rpt
+set restored 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[info exists reroute($name)] || ![info exists old_guides($name)]} {
+        continue
+    }
+    if {[$net getNonDefaultRule] != $old_rule($name)} {
+        $net setNonDefaultRule $old_rule($name)
+    }
+    if {[guide_list $net] == $old_guides($name)} {
+        continue
+    }
+    $net clearGuides
+    foreach guide $old_guides($name) {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested jumper term
+        set new_guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+        $new_guide setIsJumper $jumper
+        $new_guide setIsConnectedToTerm $term
+    }
+    incr restored
+}
+puts "eco_route: guides of $restored unchanged nets restored"
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+detailed_route -output_drc $reports/6_4_eco_route_drc.rpt -output_maze $build_dir/6_4_maze.log \
+    -verbose 1 -drc_report_iter_step 8
+check_antennas -report_file $reports/6_4_antennas.rpt
+if {![design_is_routed]} {
+    error "eco_route: FAIL nets left unrouted"
+}
+write_db $build_dir/6_4_eco.odb
+puts "eco_route: $level written"
