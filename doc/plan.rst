@@ -252,10 +252,24 @@ The block therefore holds about 322,000 cells after synthesis (four banks,
 the ingress and the top's own), not 122,000. The corrected sizes are the
 ones above. No function was padded or cut to reach
 them. The ingress is over its size bar (1.5 times the planned 42,000 cells),
-and the plan to bring it down is to reduce the read ports on the window's
-partial sums and the depth of the dispatch queues.
+and bringing it down would mean fewer read ports on the window's partial
+sums and shallower dispatch queues (see RTL freeze below).
 
 The partition outlines follow from these sizes at the starting
 utilizations (doc/floorplan.rst): the bank is 158.544 x 110.160 um and the
 ingress 100.224 x 226.800 um, against 112 x 74 um and 34 x 154 um in the
 first cut.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 777520f (16 window entries). The runs after it
+called for no RTL change: the bank's and the ingress's sign-off runs pass
+their rtl, equiv, structure, design, bench and coverage checks, and what
+they leave open is physical (one short, slow edges, a hold miss at the
+top's gradient link), recorded in runs/ and signoff/pending. The ingress
+stays over its size bar at freeze: bringing it down means fewer read ports
+on the window's partial sums and shallower dispatch queues, which is a
+change of architecture, not a repair. From here on an RTL change needs a
+reason from a report, a review finding or a failing test, named in its
+commit.

@@ -251,3 +251,30 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 0
      - 0 (router)
      - 125,538 die
+   * - eco_route_1
+     - bank, ingress
+     - buffering ECO with incremental routing: bank 0 violations after 61 passes; ingress stopped in the router's first pass
+     - bank +16.1, ingress +3.8 (before the stage)
+     - 0
+     - bank +8.2, ingress +1.1 (before the stage)
+     - not measured
+     - bank 0; ingress 27,038 at 80% of the first pass, stopped
+     - unchanged
+   * - signoff_ingress_1
+     - ingress
+     - sign-off run of the GDS of route_ingress_3
+     - +3.8, sign-off
+     - 0
+     - +1.1, sign-off
+     - not measured
+     - 0 (sign-off routing and drc passed)
+     - 22,731 die
+   * - route_top_4
+     - top
+     - GDS and sign-off run on the partitions' final views
+     - +73.1, extracted
+     - 0
+     - -104.3 at SS in shift mode, sign-off (reset synchronizers); functional mode met
+     - 0
+     - 0 (router); 5 shorts of VSS at partition edges (sign-off)
+     - 125,538 die
