@@ -266,8 +266,9 @@ RTL freeze
 The RTL is frozen at commit 777520f (16 window entries). The runs after it
 called for no RTL change: the bank's and the ingress's sign-off runs pass
 their rtl, equiv, structure, design, bench and coverage checks, and what
-they leave open is physical (one short, slow edges, a hold miss at the
-top's gradient link), recorded in runs/ and signoff/pending. The ingress
+the runs of every level leave open is physical (slow edges in the ingress,
+and at the top its port buffers, scan stitching, tree, rails and hold
+repair in shift mode), recorded in runs/ and signoff/pending. The ingress
 stays over its size bar at freeze: bringing it down means fewer read ports
 on the window's partial sums and shallower dispatch queues, which is a
 change of architecture, not a repair. From here on an RTL change needs a

@@ -278,3 +278,12 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 0
      - 0 (router); 5 shorts of VSS at partition edges (sign-off)
      - 125,538 die
+   * - route_bank_4
+     - bank
+     - GDS after the buffering ECO; SIGNOFF PASS
+     - +15.9, sign-off
+     - 0
+     - +8.5, sign-off
+     - 0
+     - 0 (sign-off routing and drc passed)
+     - 17,465 die

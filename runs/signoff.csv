@@ -7,16 +7,16 @@ wue_bank,bench_idle_end_ns,24107.6
 wue_bank,bench_idle_start_ns,20774.6
 wue_bank,bench_isolated_latency_cycles,39
 wue_bank,bench_pairs_per_kcycle,4000
-wue_bank,bench_random_pairs_per_kcycle,3253
+wue_bank,bench_random_pairs_per_kcycle,3210
 wue_bank,cell_area_um2,7921.8
 wue_bank,core_area_um2,16323.1
 wue_bank,die_area_um2,17465.2
 wue_bank,excepted_endpoints,0
 wue_bank,exceptions,4
-wue_bank,hold_slack_ns,0.008043
+wue_bank,hold_slack_ns,0.008476
 wue_bank,period_ns,1.111
-wue_bank,power_mw,16.7543
-wue_bank,setup_slack_ns,0.016073
+wue_bank,power_mw,16.7544
+wue_bank,setup_slack_ns,0.015907
 wue_bank,synth_cells,55457
 wue_bank,timed_endpoints,24016
-wue_bank,wire_length_um,271885
+wue_bank,wire_length_um,271884
