@@ -473,3 +473,20 @@ input: a top netlist that defines ``wue_bank``, a partition view loaded
 beside the netlists, missing SPEF, a chain of 100 buffers before the clock
 pin of ``u_ingress``, and the sustained activity given as the idle
 segment's.
+
+Known weaknesses
+----------------
+
+- Each stage loads the functional SDC and then the shift SDC in one
+  OpenSTA session. OpenSTA adds constraints without clearing them, so the
+  functional mode's exceptions stay in force while hold is repaired in
+  shift mode: the ``set_false_path -hold`` from ``rst_n`` and ``presetn``
+  hid the reset synchronizers' shift-mode hold misses from the top's
+  repair, and the sign-off run found them (runs/route_top_4.rst).
+  OpenSTA's ``set_mode`` crashed on the top's database, so each mode's hold
+  repair needs a session of its own.
+- The ``eco-route`` stage kept every unchanged wire on the bank and on the
+  top, but the router routed the ingress again as if from the start
+  (runs/eco_route_1.rst); the cause was not found.
+- The top's clock tree balances the partitions' clock pins, not their
+  registers: the banks' registers arrive 100 ps apart (runs/route_top_4.rst).

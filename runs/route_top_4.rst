@@ -123,9 +123,12 @@ Crossings
     PASS  crossings    8 of 8 items passed, 53 s
 
 Flat timing and skew through the hierarchy
-  ``make hierarchy-checks`` on the final netlists and SPEF of the top, the
-  bank of runs/route_bank_3.rst and the ingress of runs/route_ingress_3.rst,
-  one corner and mode a session::
+  ``make hierarchy-checks`` on the final netlists and SPEF of this top and
+  the ingress of runs/route_ingress_3.rst, one corner and mode a session.
+  The bank's final files were written again by runs/route_bank_4.rst while
+  the sessions ran: SS func, SS shift and FF func read the bank of
+  runs/route_bank_3.rst, and FF shift and idle power the bank of
+  runs/route_bank_4.rst, which differ in one net's wires::
 
     flat timing SS func: FAIL setup WNS 3.8 ps TNS 0.0 ps, hold WNS -15.4 ps TNS -15.4 ps, boundary setup 39.8 hold 6.9, SPEF
     flat timing SS shift: FAIL setup WNS 476.5 ps TNS 0.0 ps, hold WNS -104.0 ps TNS -191.9 ps, boundary setup 4432.1 hold 49.7, SPEF
@@ -151,3 +154,9 @@ Flat timing and skew through the hierarchy
   synchronizers in shift mode (-104 ps at SS, as the sign-off run found).
   The ports count from the mean arrival of the whole hierarchy here
   (648.7 ps at SS), earlier than the top's own registers.
+
+Idle power (``make hierarchy-checks``, standard cells at TT on the final
+SPEF, from the testbench's idle and sustained segments)::
+
+    idle power busy: standard cells 2.710256e-01 W, row memories 7.891826e-02 W, SPEF
+    idle power: PASS idle 5.877 mW is 2.2% of sustained 271.026 mW (limit 15%), standard cells at TT, SPEF
