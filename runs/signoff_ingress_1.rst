@@ -39,8 +39,11 @@ Reading
     They need buffers, and the stage that buffers on the routed database
     could not route the ingress incrementally (runs/eco_route_1.rst).
   - drc ran on 51 of the die's 253 windows, as the tool draws them.
-  - record: a second run with ``--record`` writes the ingress's row in
-    runs/signoff.csv (runs/index.rst names it).
+  - record: a second run with ``--record`` (``--out
+    build/signoff/wue_ingress_rec``) passed the same checks up to rtl and
+    was then killed by the kernel for memory (8.1 GB) while the bank's
+    ECO and the top's run shared the machine, so runs/signoff.csv still
+    has no row for the ingress.
 
 Own checks (``make check-own LEVEL=wue_ingress``, on the same database)::
 
