@@ -76,8 +76,25 @@ Sign-off run
              u_reset.u_apb_sync.stage1 -48.1 ps, stage2 -21.4 ps)
     FAIL  equiv        5 of 6 items passed
             fail macros: 4 of 670 macro inputs differ from the synthesised netlist: u_ingress/scan_in[0], u_ingress/scan_in[1], u_ingress/scan_in[2], u_ingress/scan_in[3]
+    FAIL  routing      5 of 6 items passed
+            fail shorts: 5 shorts: VSS to the obstruction of u_bank0 on M2 at 186.624 112.316 um, VSS to the obstruction of u_bank1 on M2 at 351.216 112.316 um, VSS to the obstruction of u_bank2 on M2 at 186.624 228.956 um, VSS to the obstruction of u_bank3 on M2 at 351.216 228.956 um, VSS to the obstruction of u_ingress on M2 at 52.276 228.956 um
+    FAIL  crossings    1 of 2 items passed
+            fail unlisted/func: 446 crossings with no [[crossing]] entry: presetn (asynchronous) to u_reset.u_apb_sync.stage2 (pclk), ...
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 110.54 ps (at most 60), u_apb.u_commit.req$_SDFF_PN0_/CLK; 3 of 2536 pins over
+    FAIL  ir           1 of 2 items passed
+            fail drop/VSS: 4.7677 % (at most 2.5), 33.4 mV at wire8088 (168.696, 228.96)
+    FAIL  rtl          5 of 6 items passed
+            fail macros: 4 of 670 macro inputs differ from the RTL: u_ingress/scan_in[0], u_ingress/scan_in[1], u_ingress/scan_in[2], u_ingress/scan_in[3]
 
-Diagnosis of the three misses
+  The other checks that had ended passed: size, structure, design,
+  placement, grid, parasitics, corners, macros, power, constrained,
+  exceptions, bench, sdc, gatesim, coverage, lvs and mutants. The drc
+  check, the last, had finished 147 of its windows after about 40 minutes
+  when the results were committed, so the run has no verdict line and
+  wrote no row in runs/signoff.csv.
+
+Diagnosis of the three timing and netlist misses
   port_buffers
     The plain feed-through wires, chosen in runs/route_top_1.rst for timing,
     are what the electrical check forbids: every digital port needs a

@@ -43,7 +43,7 @@ is an estimate.
 | Bank latency, port to state write | at most 24 cycles, fixed | 22 | testbench assertion |
 | Sign-off run, bank | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/route_bank_4.rst |
 | Sign-off run, ingress | SIGNOFF PASS | FAIL: electrical (412 slow pins), record (its `--record` run was killed for memory); size open; 24 checks pass | runs/signoff_ingress_1.rst |
-| Sign-off run, top, both modes | SIGNOFF PASS | FAIL: electrical (port buffers), slack (shift-mode hold), equiv and rtl (ingress scan inputs), routing (5 rail shorts), clocks (3 pins), ir (VSS 4.77%), crossings (entries added since, `--only crossings` passes) | runs/route_top_4.rst |
+| Sign-off run, top, both modes | SIGNOFF PASS | FAIL: electrical (port buffers), slack (shift-mode hold), equiv and rtl (ingress scan inputs), routing (5 rail shorts), clocks (3 pins), ir (VSS 4.77%), crossings (entries added since, `--only crossings` passes); its drc check had not finished at this landing, so the run has no verdict line and no record row | runs/route_top_4.rst |
 | Setup at SS, routed, sign-off | 1.111 ns | bank +15.9 ps, ingress +3.8 ps, top +73.1 ps (flow's extraction) | runs/route_bank_4.rst, runs/signoff_ingress_1.rst, runs/route_top_4.rst |
 | Hold, routed, sign-off | 5 ps uncertainty | bank +8.5 ps, ingress +1.1 ps, top functional met, shift -104.3 ps at SS | same |
 | Max transition | 160 ps | bank met, ingress 412 pins over (worst 498.5 ps), top met | same |
