@@ -53,7 +53,8 @@ Ingress
   them, and as wide as its cell area at 54% needs.
 
 Top
-  The core is as wide as the ingress, two banks and two 6.048 um channels.
+  The core is as wide as the ingress, two banks and three 6.048 um
+  channels, one of them the port channel west of the ingress.
   The partitions take the two bank rows, with a 6.48 um channel between the
   rows and another above the upper row, which is also the ingress column
   and its channel. The height makes the die a 3:2 rectangle, and the north
@@ -171,8 +172,8 @@ when the partition's checkpoint has changed. Views written from a placed
 partition have ideal clocks and estimated wires, so every top figure that
 rests on them is an estimate.
 
-The ingress stands at the west core edge, and the banks stand east of it in
-two rows. Bank ``b`` stands in row ``b / 2`` and column ``b % 2``. Every
+The ingress stands a port channel (6.048 um) east of the west core edge,
+and the banks stand east of it in two rows. Bank ``b`` stands in row ``b / 2`` and column ``b % 2``. Every
 partition is placed in ``R0``, because each mirror makes the top's wires
 longer. ``MY`` would move a bank's ``disp_`` pins to its east edge, away
 from the ingress, and put ``cfg_`` at the east end of its north pins, away
@@ -195,6 +196,8 @@ bank (about 110 um). Both lie within the 250 um of the partition budget.
      - 6.480 um
    * - ingress and upper row to the strip
      - 6.480 um
+   * - west core edge to the ingress (port channel)
+     - 6.048 um
 
 The floorplan stage measures each partition against its nearest
 neighbours on the east and north, and stops if a channel is wider than
@@ -205,7 +208,8 @@ strip. The placement stage removes it before repair, together with the
 banks' hold room.
 
 Each gradient pin (``grad_``) is placed on M4 at the height of the ingress
-pin that it feeds, so the link crosses only the 2.16 um margin. Clocks,
+pin that it feeds, so the link crosses only the 2.16 um margin and the port
+channel, where the pin's buffer stands. Clocks,
 resets, test and APB pins lie on the west edge beside the strip. Note that
 the placer pulls the APB registers (``u_apb``) east of the ingress, toward
 the configuration logic, because their 10 ns paths give them no weight. A
@@ -266,9 +270,10 @@ partition's root gate.
 After global placement, the flops of each clock domain are ordered in a
 serpentine over bands of eight rows and cut into chains of equal length. A
 partition has four chains from ``scan_in[i]`` to ``scan_out[i]``. At the top,
-chains 0 to 3 carry the ``clk`` flops and end at ``u_ingress/scan_in[i]``,
-from where the RTL runs them through the partitions, and chain 4 carries the
-``pclk`` flops to ``scan_out[4]``. A chain never ends on a synchronizer's
+chains 0 to 3 run from ``scan_in[i]`` through the partitions as the RTL
+wires them, ingress first, and then through the top's ``clk`` flops from
+``u_bank3/scan_out[i]`` to ``scan_out[i]``, so every partition pin keeps its
+RTL driver. Chain 4 carries the ``pclk`` flops to ``scan_out[4]``. A chain never ends on a synchronizer's
 first stage, nor on a flop that only feeds the next register of a pipe.
 
 ``SDFH`` has only ``QN``, so the data inverts at every flop of a chain. The

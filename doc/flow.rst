@@ -35,7 +35,9 @@ side::
      - physical checkpoints up to placement (``flow/physical.mk``)
    * - ``cts``
      - clock tree, setup repair at SS and hold repair at SS and FF in both
-       modes (``5_cts.odb``)
+       modes (``5_cts.odb``); at the top, the partitions' clock pins are
+       then delayed so that their registers arrive with the top's own
+       (``flow/clock_balance.tcl``)
    * - ``global-route``, ``route``
      - global routing with repair (``6_1_grt.odb``), detailed routing
        (``6_2_route.odb``)
@@ -55,8 +57,7 @@ side::
        are removed, and only those nets are routed again, globally and in
        detail. Every other net gets its guides and non-default rule back
        after the incremental global routing, so its wire stays as the
-       router left it. Hold repair may delay the top's dont_touch
-       feed-throughs. With no net changed, the database is written as it
+       router left it. With no net changed, the database is written as it
        is. A level with ``ECO_ROUTE_LEVEL = 0`` skips the stage and
        finishes from ``6_3_eco.odb``; the ingress does, because the router
        routed it again as if from the start (runs/eco_route_1.rst).
@@ -121,9 +122,20 @@ detailed placements of the placement, tree and global-routing stages. No
 level sets it now. A setting that keeps its usual value is left out of the stamp, so the other
 levels do not rerun when one level's value changes.
 
-A port of the top that feeds exactly one partition pin is left a plain wire
-by the placement stage, since a port buffer has no room beside a
-partition's pins. A port that reaches several partitions is buffered.
+Every port is buffered in the placement stage. At the top, a port channel
+as wide as the others lies between the core's west edge and the ingress,
+and the gradient ports' buffers are legalized there, beside the ingress pins
+that they feed. Rows stop a row's height (0.27 um) short of every partition,
+so that no followpin rail of the top touches a partition's obstruction.
+
+Hold is repaired in the shift mode before the functional one in every
+session, because OpenSTA adds each SDC to the constraints already loaded.
+The shift SDC sets every value that the functional SDC sets, and its
+exceptions are a subset of the functional ones, so reading the functional
+SDC after it gives the functional mode exactly. Read the other way round,
+the functional ``set_false_path -hold`` from ``rst_n`` and ``presetn`` would
+stay in force in shift mode. ``read_mode`` in ``flow/modes.tcl`` stops with
+an error if shift is read after the functional mode.
 
 Outputs
 -------
@@ -477,14 +489,6 @@ segment's.
 Known weaknesses
 ----------------
 
-- Each stage loads the functional SDC and then the shift SDC in one
-  OpenSTA session. OpenSTA adds constraints without clearing them, so the
-  functional mode's exceptions stay in force while hold is repaired in
-  shift mode: the ``set_false_path -hold`` from ``rst_n`` and ``presetn``
-  hid the reset synchronizers' shift-mode hold misses from the top's
-  repair, and the sign-off run found them (runs/route_top_4.rst).
-  OpenSTA's ``set_mode`` crashed on the top's database, so each mode's hold
-  repair needs a session of its own.
 - The ``eco-route`` stage kept every unchanged wire on the bank and on the
   top, but the router routed the ingress again as if from the start
   (runs/eco_route_1.rst); the cause was not found.

@@ -9,7 +9,7 @@ read_db $build_dir/4_place.odb
 set ::env(CORNERS) "SS FF"
 source $flow_dir/libraries.tcl
 source $flow_dir/modes.tcl
-read_sdc_checked $::env(SDC_FUNC)
+read_sdc_checked $::env(SDC_SHIFT)
 set_dont_use $::env(DONT_USE)
 
 # Estimate clock wires on M5
@@ -134,7 +134,11 @@ if {$::env(PLACE_PADDING) > 0} {
 estimate_parasitics -placement
 detailed_placement
 
-# Repair on the built tree, setup at SS and hold at SS and FF in both modes
+# Repair hold in shift mode before the functional constraints are read
+estimate_parasitics -placement
+repair_hold_mode shift 15
+
+# Repair on the built tree, setup at SS and hold at SS and FF
 read_mode func
 estimate_parasitics -placement
 report_clock_skew
@@ -143,7 +147,7 @@ repair_design_free_test
 if {$::env(SETUP_REPAIR)} {
     repair_timing -setup -repair_tns 100 -max_passes 4
 }
-repair_hold_modes 15
+repair_hold_mode func 15
 
 # Legalize
 detailed_placement

@@ -26,11 +26,9 @@ set block [ord::get_db_block]
 foreach corner {SS FF} {
     read_spef -corner $corner $build_dir/6_3_eco_before.spef
 }
-read_mode func
-puts "eco_route: before"
-report_worst_slack -max
+read_mode shift
+puts "eco_route: before, shift mode"
 report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
 
 # Record each cell's master and place, and each net's pins
 proc net_pins {net} {
@@ -80,38 +78,29 @@ foreach net [$block getNets] {
 # Start incremental global routing from the guides the database holds
 global_route -start_incremental
 
+# Repair hold in shift mode at the fast corner
+if {$::env(ECO_HOLD_MARGIN) != ""} {
+    repair_hold_mode shift $::env(ECO_HOLD_MARGIN)
+}
+
 # Buffer slow edges
 # The margin leaves room for the extraction of the new wires.
 # The test controls are freed as in repair_design_free_test, without the
 # level's repair margin, which the limit here replaces.
+read_mode func
+puts "eco_route: before, functional mode"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
 set test_ports [get_ports -quiet {scan_en test_mode}]
 unset_case_analysis $test_ports
 repair_design
 read_mode func
 
-# Repair hold in both modes at the fast corner
-# The top's ports that feed one partition pin are dont_touch wires
-# (flow/place.tcl), which keeps slew repair off them. Hold repair may put a
-# delay on them: on the routed top, grad_valid missed hold into the ingress
-# and nothing else could mend it, since slowing the ingress's clock makes
-# its hold requirement later still. The wires are dont_touch again after.
+# Repair hold in functional mode at the fast corner
 if {$::env(ECO_HOLD_MARGIN) != ""} {
-    set feed_throughs {}
-    foreach net [$block getNets] {
-        if {[$net isDoNotTouch] && [$net getSigType] == "SIGNAL"} {
-            $net setDoNotTouch 0
-            lappend feed_throughs [$net getName]
-        }
-    }
-    repair_hold_modes $::env(ECO_HOLD_MARGIN)
-    foreach name $feed_throughs {
-        set net [$block findNet $name]
-        if {$net != "NULL"} {
-            $net setDoNotTouch 1
-        }
-    }
-    puts "eco_route: [llength $feed_throughs] dont_touch wires open to hold repair"
+    repair_hold_mode func $::env(ECO_HOLD_MARGIN)
 }
 
 # Place new and resized cells, with every other cell locked

@@ -1,6 +1,9 @@
 # Top floorplan
 
-set macro_halo 0
+# Keep rows a row's height from the partitions
+# A row that abuts a partition puts its followpin rail 9 nm into the partition's
+# obstruction, which sign-off reads as a short.
+set macro_halo 0.27
 set channel_x $::env(TOP_CHANNEL_X)
 set channel_y $::env(TOP_CHANNEL_Y)
 set strip_utilization [expr {$::env(TOP_STRIP_UTILIZATION) / 100.0}]
@@ -31,8 +34,9 @@ set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($dbu)}
 
 # Size the die as a 3:2 rectangle around the partitions
 # The north strip takes the height that the shape leaves above the bank rows, and the die grows if
-# the strip would hold the top's own cells above its utilization.
-set core_width [expr {ceil(($ingress_width + 2 * $channel_x + 2 * $bank_width) / $x_grid) * $x_grid}]
+# the strip would hold the top's own cells above its utilization. A port channel as wide as the
+# others lies west of the ingress for the gradient ports' buffers.
+set core_width [expr {ceil(($ingress_width + 3 * $channel_x + 2 * $bank_width) / $x_grid) * $x_grid}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set array_height [expr {max(2 * $bank_height + $channel_y, $ingress_height) + $channel_y}]
 set strip_height [expr {max($die_width / $aspect - 2 * $core_margin - $array_height, $cell_area / $strip_utilization / $core_width)}]
@@ -51,10 +55,11 @@ puts [format "floorplan: north strip %.2f um tall, %.1f%% of it for the top's ow
 # Place the ingress column on the west and the banks in two rows east of it
 # Bank b stands in row b / 2 and column b % 2. Every partition stays in R0, because a mirrored bank
 # would turn its disp_ pins or its north pins away from the ingress and the strip.
-place_macro -macro_name [$ingress getName] -location [list $core_margin $core_margin] -orientation R0
+set ingress_x [expr {$core_margin + $channel_x}]
+place_macro -macro_name [$ingress getName] -location [list $ingress_x $core_margin] -orientation R0
 $ingress setPlacementStatus FIRM
 foreach bank $banks index {0 1 2 3} {
-    set x [expr {$core_margin + $ingress_width + $channel_x + ($index % 2) * ($bank_width + $channel_x)}]
+    set x [expr {$ingress_x + $ingress_width + $channel_x + ($index % 2) * ($bank_width + $channel_x)}]
     set y [expr {$core_margin + ($index / 2) * ($bank_height + $channel_y)}]
     place_macro -macro_name [$bank getName] -location [list $x $y] -orientation R0
     $bank setPlacementStatus FIRM
@@ -104,6 +109,9 @@ foreach first $partitions {
 if {$channel_errors > 0} {
     error "floorplan: $channel_errors channels over $channel_limit um"
 }
+set ingress_box [$ingress getBBox]
+lappend channels [list [expr {round($core_margin * $dbu)}] [$ingress_box yMin] [$ingress_box xMin] [$ingress_box yMax]]
+puts [format "floorplan: port channel west of %s %.3f um" [$ingress getName] $channel_x]
 
 # Keep the top's own logic out of the channels during global placement
 # The channel rows stay for the repeaters that repair inserts on wires between partitions. The

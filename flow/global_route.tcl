@@ -9,7 +9,7 @@ read_db $build_dir/5_cts.odb
 set ::env(CORNERS) "SS FF"
 source $flow_dir/libraries.tcl
 source $flow_dir/modes.tcl
-read_mode func
+read_mode shift
 set_dont_use $::env(DONT_USE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -23,8 +23,14 @@ if {$::env(PLACE_PADDING) > 0} {
     set_placement_padding -global -right $::env(PLACE_PADDING)
 }
 
-# Repair with global-route parasitics
+# Repair hold in shift mode before the functional constraints are read
+# Hold is repaired with 15 ps of margin, because sign-off read -2.2 ps at FF
+# on the bank after a margin of 10 ps here.
 estimate_parasitics -global_routing
+repair_hold_mode shift 15
+
+# Repair with global-route parasitics
+read_mode func
 report_worst_slack -max
 report_worst_slack -min
 if {$::env(GRT_REPAIR_DESIGN)} {
@@ -37,9 +43,7 @@ estimate_parasitics -global_routing
 if {$::env(SETUP_REPAIR)} {
     repair_timing -setup -repair_tns 100 -max_passes 4
 }
-# Hold is repaired with 15 ps of margin, because sign-off read -2.2 ps at FF
-# on the bank after a margin of 10 ps here.
-repair_hold_modes 15
+repair_hold_mode func 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair_timing.rpt

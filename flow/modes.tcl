@@ -14,21 +14,26 @@ proc read_sdc_checked {file} {
 
 # Read a mode's constraints on the built tree
 # Port budgets count from the mean clock arrival, which the SDC reads once the tree exists.
+# OpenSTA adds each SDC to what is loaded, so a session reads shift before func: the shift
+# constraints set every value that the functional ones set, and their exceptions are a subset,
+# whereas read after func they would keep its hold false paths on rst_n and presetn.
 proc read_mode {mode} {
+    if {$mode == "shift" && [info exists ::loaded_mode] && $::loaded_mode == "func"} {
+        error "modes: shift mode read after the functional constraints"
+    }
     set ::clock_tree_built 1
     read_sdc_checked $::env(SDC_[string toupper $mode])
     set_propagated_clock [all_clocks]
+    set ::loaded_mode $mode
 }
 
-# Repair hold in shift mode, then in functional mode, which stays loaded
+# Repair hold in one mode
 # Each mode holds scan_en and test_mode by case analysis, so the shift paths
 # into the scan inputs are repaired without timing the enables themselves.
-proc repair_hold_modes {margin} {
-    foreach mode {shift func} {
-        read_mode $mode
-        puts "repair hold in $mode mode"
-        repair_timing -hold -hold_margin $margin -max_buffer_percent 10
-    }
+proc repair_hold_mode {mode margin} {
+    read_mode $mode
+    puts "repair hold in $mode mode"
+    repair_timing -hold -hold_margin $margin -max_buffer_percent 10
 }
 
 # Repair slew and load with the test controls freed

@@ -67,30 +67,9 @@ estimate_parasitics -placement
 set test_ports [get_ports -quiet {scan_en test_mode}]
 unset_case_analysis $test_ports
 
-# Keep the top's feed-throughs to a partition pin as plain wires
-# A port buffer has no room beside a partition's pins, and on the top it
-# landed in the north strip: grad_last took 400 ps from the west pin to the
-# ingress pin beside it (runs record route_top_1). A port that reaches
-# several partitions (test_mode) is buffered, because a plain wire across
-# the die gave it 1.1 ns of slew (runs record route_top_2).
-set feed_throughs 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] != 1} {
-        continue
-    }
-    set partitions_only 1
-    foreach iterm [$net getITerms] {
-        if {![string match wue_* [[[$iterm getInst] getMaster] getName]]} {
-            set partitions_only 0
-        }
-    }
-    if {$partitions_only} {
-        set_dont_touch [get_nets [$net getName]]
-        incr feed_throughs
-    }
-}
-puts "place: $feed_throughs ports wired straight to partition pins"
+# Buffer every port
+# At the top, the gradient ports' buffers are legalized into the port channel
+# beside the ingress pins that they feed.
 buffer_ports
 repair_design
 set_case_analysis 0 $test_ports

@@ -82,7 +82,8 @@ dict for {source flops} $domains {
 }
 
 # Find each chain's input and where it must end
-# At the top, a chain that the RTL runs into a partition ends at that partition's scan input.
+# At the top, a chain that the RTL runs through the partitions keeps them as the RTL wires them, and the
+# top's own flops of that domain follow the last partition, ahead of the chain's scan output.
 # Bus bits may be stored escaped (scan_in\[0\]) or plain, so names are compared without backslashes.
 set chains {}
 foreach bterm [$block getBTerms] {
@@ -97,11 +98,12 @@ foreach bterm [$block getBTerms] {
 set chains [lsort -integer $chains]
 set served {}
 foreach index $chains {
+    if {![dict exists $scan_outputs $index]} {
+        error "scan stitching: chain $index has no scan_out\[$index\]"
+    }
     set start_net [[dict get $scan_inputs $index] getNet]
-    set end_target [expr {[dict exists $scan_outputs $index] ? [dict get $scan_outputs $index] : "NULL"}]
-    set end_kind port
+    set end_target [dict get $scan_outputs $index]
     set chain_clock ""
-    set repeaters {}
     set nets [list $start_net]
     while {[llength $nets] > 0} {
         set nets [lassign $nets net]
@@ -111,23 +113,25 @@ foreach index $chains {
                 continue
             }
             if {[[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
-                set end_target $iterm
-                set end_kind partition
-                set chain_clock [clock_source [[$inst findITerm clk] getNet]]
-                lappend served $chain_clock
+                if {$chain_clock == ""} {
+                    set chain_clock [clock_source [[$inst findITerm clk] getNet]]
+                    lappend served $chain_clock
+                }
+                set output [$inst findITerm [string map {scan_in scan_out} [[$iterm getMTerm] getName]]]
+                if {$output == "NULL" || [$output getNet] == "NULL"} {
+                    error "scan stitching: [$inst getName] passes chain $index to no net"
+                }
+                lappend nets [$output getNet]
             } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-                lappend repeaters $inst
                 lappend nets [[$inst findITerm Y] getNet]
             }
         }
     }
-    dict set chain_repeaters $index $repeaters
-    if {$end_target == "NULL"} {
-        error "scan stitching: chain $index has neither scan_out\[$index\] nor a partition to end in"
+    if {$chain_clock != ""} {
+        set start_net [$end_target getNet]
     }
     dict set chain_start $index $start_net
     dict set chain_end $index $end_target
-    dict set chain_end_kind $index $end_kind
     dict set chain_clock_of $index $chain_clock
 }
 
@@ -207,9 +211,6 @@ dict for {source flops} $domains {
 foreach index $chains {
     set net [dict get $chain_start $index]
     set end_target [dict get $chain_end $index]
-    if {[dict get $chain_end_kind $index] == "partition"} {
-        $end_target disconnect
-    }
     set flops [expr {[dict exists $chain_flops $index] ? [dict get $chain_flops $index] : {}}]
     foreach inst $flops {
         [$inst findITerm SI] connect $net
@@ -221,33 +222,21 @@ foreach index $chains {
         }
     }
 
-    # Hand the chain output to the port or partition pin
-    # Repair may already have buffered the wire from scan_in to the partition. Those buffers drive
-    # nothing once the partition pin moves to the chain, so they are removed, last first.
-    if {[dict get $chain_end_kind $index] == "partition"} {
-        $end_target connect $net
-        foreach inst [lreverse [dict get $chain_repeaters $index]] {
-            set output_net [[$inst findITerm Y] getNet]
-            if {$output_net != "NULL" && [llength [$output_net getITerms]] == 1 && [llength [$output_net getBTerms]] == 0} {
+    # Hand the chain output to the port
+    # A chain through the partitions keeps its old net, which still feeds the first flop.
+    set old_net [$end_target getNet]
+    $end_target disconnect
+    $end_target connect $net
+    if {$old_net != "NULL" && [llength [$old_net getBTerms]] == 0} {
+        foreach iterm [$old_net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [llength [$old_net getITerms]] == 1 &&
+                [regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
                 odb::dbInst_destroy $inst
-                odb::dbNet_destroy $output_net
             }
         }
-    } else {
-        set old_net [$end_target getNet]
-        $end_target disconnect
-        $end_target connect $net
-        if {$old_net != "NULL" && [llength [$old_net getBTerms]] == 0} {
-            foreach iterm [$old_net getITerms] {
-                set inst [$iterm getInst]
-                if {[$iterm isOutputSignal] && [llength [$old_net getITerms]] == 1 &&
-                    [regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
-                    odb::dbInst_destroy $inst
-                }
-            }
-            if {[llength [$old_net getITerms]] == 0} {
-                odb::dbNet_destroy $old_net
-            }
+        if {[llength [$old_net getITerms]] == 0} {
+            odb::dbNet_destroy $old_net
         }
     }
     puts "scan stitching: chain $index on [dict get $chain_clock_of $index], [llength $flops] flops"
@@ -261,12 +250,7 @@ puts $chain_file "# chain INDEX CLOCK LENGTH START END"
 puts $chain_file "# INDEX POSITION INSTANCE"
 foreach index $chains {
     set flops [expr {[dict exists $chain_flops $index] ? [dict get $chain_flops $index] : {}}]
-    set end_target [dict get $chain_end $index]
-    if {[dict get $chain_end_kind $index] == "partition"} {
-        set end_name [string map {\\ ""} "[[$end_target getInst] getName]/[[$end_target getMTerm] getName]"]
-    } else {
-        set end_name [string map {\\ ""} [$end_target getName]]
-    }
+    set end_name [string map {\\ ""} [[dict get $chain_end $index] getName]]
     set start_name [string map {\\ ""} [[dict get $scan_inputs $index] getName]]
     puts $chain_file "chain $index [dict get $chain_clock_of $index] [llength $flops] $start_name $end_name"
     set position 0

@@ -45,6 +45,43 @@ proc buffered_source {net} {
     return $net
 }
 
+# Find the partition scan output that a net reaches through buffers and a partition's scan input
+proc partition_pass {net depth} {
+    if {$net == "NULL" || $depth > 16} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+            set output [$inst findITerm [string map {scan_in scan_out} $pin]]
+            return [expr {$output == "NULL" ? "" : [$output getNet]}]
+        }
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set found [partition_pass [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+            if {$found != ""} {
+                return $found
+            }
+        }
+    }
+    return ""
+}
+
+# Follow a chain's input through the partitions that the RTL threads it through
+proc chain_entry {net} {
+    for {set count 0} {$count < 16} {incr count} {
+        set next [partition_pass $net 0]
+        if {$next == "" || $next == "NULL"} {
+            return $net
+        }
+        set net $next
+    }
+    return $net
+}
+
 proc microns {value} {
     global dbu
     return [expr {$value / double($dbu)}]
@@ -249,7 +286,7 @@ foreach line $chain_lines {
     set si_net [buffered_source [[$inst findITerm SI] getNet]]
     if {$position == 0} {
         set start_term [find_port [lindex [dict get $chain_ends $index] 0]]
-        set expected [expr {$start_term == "NULL" ? "NULL" : [$start_term getNet]}]
+        set expected [expr {$start_term == "NULL" ? "NULL" : [chain_entry [$start_term getNet]]}]
     } else {
         set expected [[$previous findITerm QN] getNet]
     }
