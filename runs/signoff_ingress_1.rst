@@ -42,8 +42,14 @@ Reading
   - record: a second run with ``--record`` (``--out
     build/signoff/wue_ingress_rec``) passed the same checks up to rtl and
     was then killed by the kernel for memory (8.1 GB) while the bank's
-    ECO and the top's run shared the machine, so runs/signoff.csv still
-    has no row for the ingress.
+    ECO and the top's run shared the machine. A third, on the same
+    database and alone beside one detailed routing, ended::
+
+        SIGNOFF OPEN wue_ingress (not signed off): 24 passed; open: size, electrical; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+        N/A   record       21 figures were written to runs/signoff.csv, not compared
+
+    with the same figures (setup +3.8 ps, hold +1.1 ps, 3.097 mW, 412
+    pins over 160 ps at SS), and runs/signoff.csv now holds its row.
 
 Own checks (``make check-own LEVEL=wue_ingress``, on the same database)::
 
