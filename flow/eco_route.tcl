@@ -27,8 +27,9 @@ foreach corner {SS FF} {
     read_spef -corner $corner $build_dir/6_3_eco_before.spef
 }
 read_mode shift
-puts "eco_route: before, shift mode"
+puts "eco_route: before"
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 
 # Record each cell's master and place, and each net's pins
 proc net_pins {net} {
@@ -78,30 +79,28 @@ foreach net [$block getNets] {
 # Start incremental global routing from the guides the database holds
 global_route -start_incremental
 
-# Repair hold in shift mode at the fast corner
-if {$::env(ECO_HOLD_MARGIN) != ""} {
-    repair_hold_mode shift $::env(ECO_HOLD_MARGIN)
-}
-
 # Buffer slow edges
-# The margin leaves room for the extraction of the new wires.
-# The test controls are freed as in repair_design_free_test, without the
-# level's repair margin, which the limit here replaces.
-read_mode func
-puts "eco_route: before, functional mode"
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
+# The margin leaves room for the extraction of the new wires. The test
+# controls are freed as in repair_design_free_test, without the level's
+# repair margin, which the limit here replaces. Slew is repaired before
+# hold: run after a hold repair, repair_design built its wires from the
+# incremental global routes and stopped on the ingress (RSZ-0074).
 set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
 set test_ports [get_ports -quiet {scan_en test_mode}]
 unset_case_analysis $test_ports
 repair_design
-read_mode func
 
-# Repair hold in functional mode at the fast corner
+# Repair hold at the fast corner, shift mode first
 if {$::env(ECO_HOLD_MARGIN) != ""} {
+    repair_hold_mode shift $::env(ECO_HOLD_MARGIN)
     repair_hold_mode func $::env(ECO_HOLD_MARGIN)
+} else {
+    read_mode shift
+    read_mode func
 }
+puts "eco_route: after repair, functional mode"
+report_worst_slack -max
+report_worst_slack -min
 
 # Place new and resized cells, with every other cell locked
 set locked {}
