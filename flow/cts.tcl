@@ -41,6 +41,11 @@ clock_tree_synthesis -buf_list $buffers -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
     -balance_levels -dont_use_dummy_load -repair_clock_nets
 
+# Balance the partitions at the top
+if {$level == "wue_top"} {
+    source $flow_dir/clock_balance.tcl
+}
+
 # Hang each row memory on the tree next to the nearest leaf of its own branch
 # A leaf is the output net of a tree buffer that drives clock pins, and its
 # buffers must trace back to the memory's old net, so gating stays as it was.

@@ -73,7 +73,7 @@ $(BUILD)/4_place.odb: $(STAMPS)/place
 cts: $(BUILD)/5_cts.odb
 
 $(STAMPS)/cts: $(BUILD)/4_place.odb FORCE
-	@$(STAMP) $@ $(SETUP_REPAIR_STAMP) $(REPAIR_SLEW_MARGIN_STAMP) $(PLACE_PADDING_STAMP) flow/cts.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
+	@$(STAMP) $@ $(SETUP_REPAIR_STAMP) $(REPAIR_SLEW_MARGIN_STAMP) $(PLACE_PADDING_STAMP) flow/cts.tcl flow/clock_balance.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
 	    $(BUILD)/4_place.odb $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF)
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts

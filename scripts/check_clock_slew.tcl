@@ -26,6 +26,8 @@ source $flow_dir/libraries.tcl
 read_sdc $::env(MODE_SDC)
 
 # Read the extracted parasitics, or estimate them only when asked to
+# Clocks are propagated first, because an estimate made with ideal clocks leaves the clock nets out.
+set_propagated_clock [all_clocks]
 if {[file exists $::env(CHECK_SPEF)]} {
     read_spef $::env(CHECK_SPEF)
     puts "check_clock_slew: parasitics from $::env(CHECK_SPEF)"
@@ -36,7 +38,6 @@ if {[file exists $::env(CHECK_SPEF)]} {
 } else {
     give_up "$::env(CHECK_SPEF) not found (set CHECK_ESTIMATE=1 to estimate from placement)"
 }
-set_propagated_clock [all_clocks]
 
 # Read the slew at every pin that a clock reaches
 # This covers buffers, inverters, clock gates, muxes and the clock pins of registers, macros and partitions.
