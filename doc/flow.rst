@@ -489,8 +489,11 @@ segment's.
 Known weaknesses
 ----------------
 
-- The ``eco-route`` stage kept every unchanged wire on the bank and on the
-  top, but the router routed the ingress again as if from the start
-  (runs/eco_route_1.rst); the cause was not found.
-- The top's clock tree balances the partitions' clock pins, not their
-  registers: the banks' registers arrive 100 ps apart (runs/route_top_4.rst).
+- The ``eco-route`` stage kept every unchanged wire on the bank (3,052 of
+  3,053 sampled nets the same before and after), but on the
+  ingress the router's first pass read 10,398 violations at 30% in both of
+  its runs, and the second run held 34 GB at 6 threads before it was
+  stopped (runs/eco_route_1.rst, runs/route_top_5.rst). The cause was not
+  found, so the ingress skips the stage.
+- ``flow/libraries.tcl`` reads the SS views when ``CORNERS`` names one
+  corner and ``CORNER`` is unset. No stage or check sets only ``CORNERS``.

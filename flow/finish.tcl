@@ -5,6 +5,20 @@ set build_dir $::env(BUILD)
 set reports $::env(REPORTS)
 set flow_dir [file dirname [file normalize [info script]]]
 read_db $::env(FINISH_DB)
+set block [ord::get_db_block]
+
+# Free the port names
+# write_verilog writes a net under its own name, so a net that keeps a port's
+# name without the port is joined to that port in the netlist. The top's scan
+# stitching left four such nets, each driven against an output buffer.
+foreach net [$block getNets] {
+    set bterm [$block findBTerm [$net getName]]
+    if {$bterm != "NULL" && [$bterm getNet] != $net} {
+        set name [$net getName]
+        $net rename "[regsub -all {[^A-Za-z0-9]+} [string map {\\ ""} $name] _]internal"
+        puts "finish: net $name renamed [$net getName], since port $name lies on [[$bterm getNet] getName]"
+    }
+}
 
 # Fill the rows with every flavour's fillers
 # The detailed placer fills each gap with cells of its neighbours' implant.

@@ -223,10 +223,14 @@ foreach index $chains {
     }
 
     # Hand the chain output to the port
-    # A chain through the partitions keeps its old net, which still feeds the first flop.
+    # A chain through the partitions keeps its old net, which still feeds the first flop. That net
+    # is renamed, because write_verilog writes a net under its own name and would join it to the port.
     set old_net [$end_target getNet]
     $end_target disconnect
     $end_target connect $net
+    if {$old_net != "NULL" && [$old_net getName] == [$end_target getName]} {
+        $old_net rename "scan_chain_${index}_entry"
+    }
     if {$old_net != "NULL" && [llength [$old_net getBTerms]] == 0} {
         foreach iterm [$old_net getITerms] {
             set inst [$iterm getInst]
