@@ -79,7 +79,10 @@ covers it. A run named ``test=NAME`` is a run of the top-level testbench.
      - high
      - The tree is built to at most 60 ps at TT, about 90 ps at SS.
      - sign-off clocks check and the project's clock-slew script, at every
-       level (open until the clock tree is built)
+       level: the bank (runs/route_bank_4.rst) and the top
+       (runs/route_top_5.rst, 49.1 ps) pass; the ingress's sign-off clocks
+       check passes, and two root-buffer inputs at 149.4 ps stay open in
+       the script (runs/signoff_ingress_1.rst)
    * - DR-9
      - With clock-to-output, setup, OCV and uncertainty a stage has about
        850 ps of logic, and port registers must lie within 55.6 ps of the
@@ -93,7 +96,8 @@ covers it. A run named ``test=NAME`` is a run of the top-level testbench.
        single feed points.
      - medium
      - 2.5% for the top, fed over bump pads on M9, and 0.5% per partition.
-     - sign-off ir check at every level (open until the grid is routed)
+     - sign-off ir check at every level, passed by the bank, the ingress
+       and the top (runs/route_top_5.rst: VDD 1.32%, VSS 1.28%)
    * - R2-1
      - Switching sets at the marker runs step 2 with step 1's parameters
        when software commits after step-done.

@@ -123,9 +123,11 @@ because the 3:2 shape, not their area, sets its height.
 
 The same derivation on the present RTL gives a bank die of 158.544 x
 110.160 um, an ingress die of 100.224 x 226.800 um at 16 window entries,
-and a top die of 433.728 x 289.440 um (125,538 um2, aspect 1.499), as the
-floorplan stages wrote them for the runs of runs/route_bank_3.rst,
-runs/route_ingress_3.rst and runs/route_top_3.rst.
+and a top die of 439.776 x 293.760 um (129,189 um2, aspect 1.497) with the
+port channel, as the floorplan stages wrote them for the runs of
+runs/route_bank_3.rst, runs/route_ingress_3.rst and runs/route_top_5.rst.
+Without the port channel the top's die was 433.728 x 289.440 um
+(runs/route_top_3.rst).
 
 Bank
 ----

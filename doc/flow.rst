@@ -128,6 +128,17 @@ and the gradient ports' buffers are legalized there, beside the ingress pins
 that they feed. Rows stop a row's height (0.27 um) short of every partition,
 so that no followpin rail of the top touches a partition's obstruction.
 
+At the top, ``flow/clock_balance.tcl`` runs right after the tree is built.
+It reads each partition's insertion delay from the rising ``min`` and
+``max_clock_tree_path`` of its SS view, scaled by the late cell derate,
+and measures the partitions' pins and the top's registers with placement
+parasitics. It buffers every partition clock pin, splits clock nets whose
+pins read over 55 ps at SS, and adds buffer stages in front of the early
+partitions, or of the top's register tree, until every register range is
+centred on the latest. Its lines begin with ``clock_balance:`` and end with
+the predicted skew through the hierarchy, which ``make hierarchy-skew``
+then measures on the routed hierarchy.
+
 Hold is repaired in the shift mode before the functional one in every
 session, because OpenSTA adds each SDC to the constraints already loaded.
 The shift SDC sets every value that the functional SDC sets, and its

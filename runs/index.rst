@@ -278,6 +278,16 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 0
      - 0 (router); 5 shorts of VSS at partition edges (sign-off)
      - 125,538 die
+   * - route_top_5
+     - top
+     - GDS and sign-off run, from the floorplan with port buffers and the balanced clock
+     - +34.0, sign-off
+     - 0
+     - +11.4 at FF, sign-off, both modes
+     - 0
+     - 0 (router and sign-off routing check); 1,134 M6.W.2 markers of the
+       power grid's via stacks (sign-off drc)
+     - 129,189 die
    * - route_bank_4
      - bank
      - GDS after the buffering ECO; SIGNOFF PASS

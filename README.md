@@ -8,18 +8,21 @@ moments of each of the tile's 2,048 rows in four banks (sixteen 128 x 64
 row macros), and returns every updated weight to tile memory. An APB slave
 holds the step parameters and gives indirect access to the rows.
 
-![The top after routing: the ingress on the west, four banks to its east](runs/wue_top_final_4.png)
+![The top after routing: the ingress on the west behind its port channel, four banks to its east](runs/wue_top_final_5.png)
 
 The design is **not signed off**. Every level is routed to GDS and has been
 judged by a `signoff run` in both modes. The bank is signed off (SIGNOFF
-PASS, 27 checks), its short cleared by a buffering ECO with incremental
-routing. The ingress passes 24 checks and fails on 412 slow pins (electrical); it is over its size bar.
-The top passes its functional-mode timing and fails on unbuffered ports,
-hold in shift mode at its reset synchronizers, scan inputs of the ingress
-that differ from the RTL, five power-rail shorts at the partitions' edges,
-clock-pin slew and IR drop. Flat timing and skew through the hierarchy
-fail. RTL freeze is declared (doc/plan.rst). The passes, their failures
-and what follows are recorded in runs/.
+PASS, 27 checks). The ingress passes 24 checks and fails on 412 slow pins
+(electrical), and it is over its size bar. The top was built again from its
+floorplan, with every port buffered in a port channel, rows clear of the
+partitions, scan chains through the partitions as the RTL wires them, hold
+repaired in shift mode without the functional false paths, and a clock tree
+that balances the partitions' registers against its own. It fails on one pin
+at 164.1 ps of slew and on 1,134 markers of the M6 maximum-width rule
+(M6.W.2) on its power grid's via stacks. Flat timing of the whole
+hierarchy and skew through it (91.3 ps) pass. RTL freeze is declared
+(doc/plan.rst). The passes, their failures and what follows are recorded
+in runs/.
 
 ## Targets and measured results
 
@@ -28,10 +31,15 @@ entries and the cases generated for them); the top's line and branch
 coverage, 98.6% and 98.7%, from `03989e2`. The bank's figures come from
 runs/route_bank_4.rst (flow of commit `6a6de17`), the ingress's from
 runs/signoff_ingress_1.rst (RTL of `777520f`, flow of `93ef1fa`, ECO of
-`e63aca2`), the top's from runs/route_top_4.rst (flow of `274baaa` to
-detailed routing, ECO stages of `6a6de17`), and the hierarchy's from the
-same final databases. A figure that rests on the SRAM's typical-only model
-is an estimate.
+`e63aca2`), the top's from runs/route_top_5.rst (flow of `6ce2bd7` to
+placement, `41b00c7` for the tree and routing, ECO stages of `b2c47f5`,
+finish of `2ff7a9e`), and the hierarchy's from the same final databases.
+The partitions' databases were made by the flow of their own commits; the
+flow has changed since only where the top needed it (its floorplan, power
+grid, stitching and clock balance), in the order of the mode reads and in
+the finish stage's port-name step, so `make` would run them again from
+their placement stage. A figure that rests on the SRAM's typical-only model is
+an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,24 +50,24 @@ is an estimate.
 | Line and branch coverage | 90% | above 98% at every level | `signoff run --only coverage` |
 | Bank latency, port to state write | at most 24 cycles, fixed | 22 | testbench assertion |
 | Sign-off run, bank | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/route_bank_4.rst |
-| Sign-off run, ingress | SIGNOFF PASS | FAIL: electrical (412 slow pins), record (its `--record` run was killed for memory); size open; 24 checks pass | runs/signoff_ingress_1.rst |
-| Sign-off run, top, both modes | SIGNOFF PASS | FAIL: electrical (port buffers), slack (shift-mode hold), equiv and rtl (ingress scan inputs), routing (5 rail shorts), clocks (3 pins), ir (VSS 4.77%), crossings (entries added since, `--only crossings` passes); its drc check had not finished at this landing, so the run has no verdict line and no record row | runs/route_top_4.rst |
-| Setup at SS, routed, sign-off | 1.111 ns | bank +15.9 ps, ingress +3.8 ps, top +73.1 ps (flow's extraction) | runs/route_bank_4.rst, runs/signoff_ingress_1.rst, runs/route_top_4.rst |
-| Hold, routed, sign-off | 5 ps uncertainty | bank +8.5 ps, ingress +1.1 ps, top functional met, shift -104.3 ps at SS | same |
-| Max transition | 160 ps | bank met, ingress 412 pins over (worst 498.5 ps), top met | same |
-| Clock-pin slew at TT | 60 ps | bank met; ingress 2 root-buffer inputs over (149.4 ps); top 47 pins over (110.5 ps) | `make check-own`, sign-off clocks check |
-| Routing and DRC | no violation | bank clean; ingress clean; top 5 VSS shorts at partition edges | sign-off |
-| Placed setup at SS | within 5% (-55 ps) | bank -4.1 ps, ingress -21.6 ps, top +92.7 ps | runs/route_bank_2.rst, runs/route_ingress_3.rst, runs/route_top_3.rst |
-| Power, sign-off | reported | bank 16.75 mW, ingress 3.10 mW | sign-off power check |
-| IR drop | 2.5% | bank and ingress pass; top VSS 4.77% | sign-off ir check |
+| Sign-off run, ingress | SIGNOFF PASS | SIGNOFF OPEN: electrical (412 slow pins) and size open, 24 checks pass | runs/signoff_ingress_1.rst |
+| Sign-off run, top, both modes | SIGNOFF PASS | SIGNOFF FAIL: drc (M6.W.2, 1,134 markers on the power grid's M5 to M8 via stacks) and electrical (1 pin at 164.1 ps); 26 checks pass, among them slack, equiv, routing, clocks, ir, lvs, gatesim and mutants | runs/route_top_5.rst |
+| Setup at SS, routed, sign-off | 1.111 ns | bank +15.9 ps, ingress +3.8 ps, top +34.0 ps | runs/route_bank_4.rst, runs/signoff_ingress_1.rst, runs/route_top_5.rst |
+| Hold, routed, sign-off | 5 ps uncertainty | bank +8.5 ps, ingress +1.1 ps, top +11.4 ps (both modes) | same |
+| Max transition | 160 ps | bank met, ingress 412 pins over (worst 498.5 ps), top 1 pin over (164.1 ps) | same |
+| Clock-pin slew at TT | 60 ps | bank met; ingress 2 root-buffer inputs over (149.4 ps); top met (49.1 ps) | `make check-own`, sign-off clocks check |
+| Routing and DRC | no violation | bank clean; ingress clean; top routing clean, top drc 1,134 M6.W.2 markers on the power grid's via stacks (in 264 of 1,320 windows) | sign-off |
+| Placed setup at SS | within 5% (-55 ps) | bank -4.1 ps, ingress -21.6 ps, top +7.6 ps | runs/route_bank_2.rst, runs/route_ingress_3.rst, runs/route_top_5.rst |
+| Power, sign-off | reported | bank 16.75 mW, ingress 3.10 mW, top 75.13 mW (partitions counted with their own runs) | sign-off power check |
+| IR drop | 2.5% | bank and ingress pass; top VDD 1.32%, VSS 1.28% | sign-off ir check |
 | SLVT share | at most 35% of cells | bank 1.4%, ingress 4.3%, top 0.5% | `make check-slvt` |
-| Hold-buffer area | under 10% of cell area | bank 0.82%, ingress 0.95%, top 3.06% | `make check-hold-area` |
+| Hold-buffer area | under 10% of cell area | bank 0.82%, ingress 0.95%, top 1.54% | `make check-hold-area` |
 | Scan shift through every chain | every bit after the chain's length | bank 4, ingress 4, top 5 chains passed | `make check-scan` |
-| Skew through the hierarchy | 100 ps | 197.3 ps at SS (banks 569 to 669 ps mean, ingress 727 ps, top 687 ps) | `make hierarchy-checks` |
-| Flat timing, SS and FF, func and shift | no negative slack | setup met in all four; hold -20.1 ps at FF func, -15.4 ps at SS func, -104 ps at SS shift | `make hierarchy-checks` |
-| Standard-cell idle power | 15% of full load | 5.877 mW idle against 271.0 mW sustained, 2.2% | `make hierarchy-checks` |
-| Channels between partitions | at most 12 um | 6.048 and 6.48 um | top floorplan stage |
-| Top outline | 3:2 | 433.728 x 289.440 um (1.499), 125,538 um2 | top floorplan stage |
+| Skew through the hierarchy | 100 ps | 91.3 ps at SS (means: banks 725 to 750 ps, ingress 740 ps, top 756 ps) | `make hierarchy-skew` |
+| Flat timing, SS and FF, func and shift | no negative slack | met in all four; worst setup +3.8 ps (SS func), worst hold +1.1 ps (FF func) | `make flat-timing` |
+| Standard-cell idle power | 15% of full load | 6.034 mW idle against 271.2 mW sustained, 2.2% | `make idle-power` |
+| Channels between partitions | at most 12 um | 6.048 and 6.48 um, and a 6.048 um port channel west of the ingress | top floorplan stage |
+| Top outline | 3:2 | 439.776 x 293.760 um (1.497), 129,189 um2 | top floorplan stage |
 | Cells after synthesis | bank 23,000, ingress 21,000, top's own 9,000 (bars 1.5 times twice that) | bank 55,457, ingress 86,501 at 16 window entries (over its bar), top 13,657 | `make synth` |
 | Starting utilization | bank 52%, ingress 54% | 51.9%, 53.8% | floorplan stage |
 
@@ -79,31 +87,35 @@ Closed:
   swap ECO, buffering and hold ECO with incremental routing, fill,
   extraction, GDS, views).
 - Every level routed to GDS and judged by one `signoff run` in both
-  modes; the own checks at every level; flat timing, skew through the
-  hierarchy and idle power on the final databases (runs/route_top_4.rst
-  names which bank each session read).
+  modes, each with its row in runs/signoff.csv; the own checks at every
+  level; flat timing, skew through the hierarchy and idle power on the
+  final databases.
 - The bank: SIGNOFF PASS on its GDS (runs/route_bank_4.rst).
-- Idle power: 2.2% of sustained load.
+- The top: every check but drc and electrical passes, among them slack
+  in both modes, equivalence, routing, clocks, IR drop, crossings, LVS and
+  gate-level simulation (runs/route_top_5.rst); own checks pass.
+- Flat timing in both modes at SS and FF, and skew through the hierarchy
+  (91.3 ps).
 - The project's own checks: scan shift simulation, SLVT share, hold-buffer
   area, clock-pin slew and routing layers (`make check-own`), flat timing,
   skew through the hierarchy and idle power (`make hierarchy-checks`), each
   seen to fail on a bad input.
 
 Open (each with its figure in signoff/pending):
-- Ingress: 412 slow pins. The buffering ECO could not route the ingress
-  incrementally (runs/eco_route_1.rst); they need a slew margin at global
-  routing and a full detailed routing (3 h 37 min alone). Two root-buffer
-  inputs over 60 ps at TT on the clk port's 113 um wire. Over its size bar.
-- Top: plain feed-through ports (electrical), hold in shift mode at the
-  reset synchronizers (the flow reads both modes' SDCs in one session),
-  the ingress's scan inputs (equiv, rtl), VSS rail shorts at the
-  partitions' north edges (routing), clock-pin slew, VSS drop. They need
-  the top run again from its floorplan (rows for port buffers, rails
-  clear of the partitions), with each mode's hold repair in a session of
-  its own.
-- Skew through the hierarchy (197.3 ps): the top's tree does not balance
-  the partitions' insertion delays; flat hold at the gradient link and the
-  scan and reset inputs.
+- Ingress: 412 slow pins. The buffering ECO stage routes the ingress again
+  as if from the start, and its second run held 34 GB at 6 threads in the
+  router's first pass, so it was stopped to leave the machine to the top
+  (runs/route_top_5.rst). The pins need that stage, or a slew margin at
+  global routing and a full detailed routing (3 h 37 min, alone). Two
+  root-buffer inputs over 60 ps at TT on the clk port's 113 um wire. Over
+  its size bar.
+- Top: one pin at 164.1 ps of slew, on a net that its buffering ECO
+  rerouted. DRC: 1,134 markers of M6.W.2 (640 nm maximum) on the M6
+  shapes, 1.57 um long, of the power grid's via stacks from the M5 straps
+  to the 1.6 um M8 straps; the grid needs smaller via arrays there or
+  straps of its own on M6 and M7, and so the top's power grid stage and
+  every stage after it run again. Once the ingress is routed again, the top's ECO stages, finish
+  and sign-off run must follow on its new views.
 
 ## Running it
 
