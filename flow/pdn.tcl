@@ -35,12 +35,14 @@ if {$level != "wue_top"} {
     add_pdn_connect -grid core -layers {M2 M5}
     # Space the stacked V5 to V7 cuts at 80 nm and the V8 cuts at 114 nm. pdngen's default arrays
     # leave them closer than the kit's deck allows, although the technology LEF accepts them.
-    add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08}
+    # Eight rows at most keep each stack's M6 and M7 shapes under M6.W.2's 640 nm: the full 1.6 um
+    # of the M8 strap gave 20 rows and 1.574 um shapes.
+    add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 8
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
     # Drop via stacks from M8 onto the partitions' M5 pins
     define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {wue_bank wue_ingress}
-    add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.08 0.08}
+    add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 8
 }
 
 pdngen

@@ -126,9 +126,13 @@ Sign-off run
   (163.107, 242.547). They are the M6 shapes of the power grid's via stacks
   from M5 to the 1.6 um M8 straps, nearly as tall as the M8 strap is
   wide; the position was matched to the straps, not traced shape by shape. The last top run never finished its drc check, so this
-  is the first time the rule was read. The grid needs smaller via arrays
-  there, or M6 and M7 straps of its own, and the top then runs again from
-  its power grid.
+  is the first time the rule was read. In the database the stacks are
+  arrays of 20 rows (``VIA56_20_1_80_80``, M6 shape 46 x 1,574 nm), and
+  10,410 of the grid's 10,744 M6 via shapes are over 640 nm. A power grid
+  written on the same floorplan with ``-max_rows 8`` on both M5 to M8
+  connections has none over 640 nm (614 nm at most). The top has not been
+  run again from that grid, so neither the drc check nor the IR drop with
+  fewer cuts has been read.
 
 Own checks (``make check-own LEVEL=wue_top`` on the final database)::
 

@@ -112,9 +112,9 @@ Open (each with its figure in signoff/pending):
 - Top: one pin at 164.1 ps of slew, on a net that its buffering ECO
   rerouted. DRC: 1,134 markers of M6.W.2 (640 nm maximum) on the M6
   shapes, 1.57 um long, of the power grid's via stacks from the M5 straps
-  to the 1.6 um M8 straps; the grid needs smaller via arrays there or
-  straps of its own on M6 and M7, and so the top's power grid stage and
-  every stage after it run again. Once the ingress is routed again, the top's ECO stages, finish
+  to the 1.6 um M8 straps. The power grid stage now caps those via arrays
+  at eight rows (M6 shapes of 614 nm at most in a trial grid of the same
+  floorplan); the top must run again from its power grid to show it. Once the ingress is routed again, the top's ECO stages, finish
   and sign-off run must follow on its new views.
 
 ## Running it
