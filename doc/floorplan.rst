@@ -254,8 +254,11 @@ joined to them by a macro grid. At the top, a macro grid over each partition
 drops via stacks from the M8 straps onto the partition's M5 pins, so M6 and
 M7 stay free for signals apart from those stacks. The cuts of the M5 to M8
 stacks are spaced at 0.08 um and the M8 to M9 cuts at 0.114 um, because
-pdngen's default arrays leave them closer than the kit's deck allows. The
-top's own M5 straps never cross a partition.
+pdngen's default arrays leave them closer than the kit's deck allows. Each
+M5 to M8 stack has eight rows of cuts at most, because a stack as wide as
+the 1.6 um M8 strap has M6 shapes over the deck's 640 nm limit (M6.W.2).
+The top's own M5 straps never cross a partition. Rows stop 0.27 um short
+of every partition, so that no followpin rail reaches into one.
 The power grid stage fails if ``check_power_grid`` finds an unconnected
 shape on ``VDD`` or ``VSS``.
 
