@@ -504,7 +504,10 @@ Known weaknesses
   3,053 sampled nets the same before and after), but on the
   ingress the router's first pass read 10,398 violations at 30% in both of
   its runs, and the second run held 34 GB at 6 threads before it was
-  stopped (runs/eco_route_1.rst, runs/route_top_5.rst). The cause was not
-  found, so the ingress skips the stage.
+  stopped (runs/eco_route_1.rst, runs/route_top_5.rst). The router alone,
+  run on the ingress's unchanged ECO database in a fresh session, read 14
+  violations at 30% of its first pass (27.8 GB at 8 threads), so the
+  stage's own edits set the reroute off; which of them was not found, and
+  the ingress skips the stage.
 - ``flow/libraries.tcl`` reads the SS views when ``CORNERS`` names one
   corner and ``CORNER`` is unset. No stage or check sets only ``CORNERS``.

@@ -225,6 +225,17 @@ The ingress's buffering ECO, run again beside this top
 
   It was stopped there, because the top's tree and routing needed the
   memory, so the ingress keeps its database of runs/route_ingress_3.rst.
+  Later, with the machine free, ``detailed_route`` alone was run on the
+  unchanged ECO database of the ingress in a fresh session (8 threads,
+  ``-droute_end_iter 1``) and stopped at 30% of its first pass::
+
+    Completing 30% with 14 violations.
+    elapsed time = 00:04:17, memory = 27821.55 (MB).
+
+  The existing wires are therefore clean to the router, and the stage's
+  own edits (incremental global routing, the restored guides and rules,
+  the placement of the new cells) set off the reroute. Which of them does
+  was not found.
 
 Open
   - DRC: 1,134 markers of M6.W.2 on the power grid's via stacks.
