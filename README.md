@@ -38,7 +38,9 @@ The partitions' databases were made by the flow of their own commits; the
 flow has changed since only where the top needed it (its floorplan, power
 grid, stitching and clock balance), in the order of the mode reads and in
 the finish stage's port-name step, so `make` would run them again from
-their placement stage. A figure that rests on the SRAM's typical-only model is
+their placement stage. The top's power grid stage changed after its run
+(commit `b7e1e84`, capped via stacks), so `make` would run the top again
+from its power grid. A figure that rests on the SRAM's typical-only model is
 an estimate.
 
 | Target | Limit | Measured | Run |
