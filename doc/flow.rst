@@ -50,17 +50,19 @@ side::
    * - ``eco-route``
      - buffering and hold ECO with incremental routing (``6_4_eco.odb``,
        ``flow/eco_route.tcl``): on the extracted wires, slow edges are
-       buffered to ``ECO_SLEW_LIMIT`` (150 ps) and hold is repaired at FF in
+       buffered to ``ECO_SLEW_LIMIT`` (150 ps; 135 ps at the top) and hold is repaired at FF in
        both modes to ``ECO_HOLD_MARGIN`` (6 ps); new and resized cells are
        placed with every other cell locked, the wires of each net whose pins
        changed or moved, and of each net in the router's violation report,
        are removed, and only those nets are routed again, globally and in
-       detail. Every other net gets its guides and non-default rule back
-       after the incremental global routing, so its wire stays as the
-       router left it. With no net changed, the database is written as it
-       is. A level with ``ECO_ROUTE_LEVEL = 0`` skips the stage and
-       finishes from ``6_3_eco.odb``; the ingress does, because the router
-       routed it again as if from the start (runs/eco_route_1.rst).
+       detail. Every wire is detached before incremental global routing
+       starts and attached again once it has ended, since ending it
+       destroys the wire of every net that it routed again, changed or
+       not (runs/eco_route_2.rst); every other net also gets its guides
+       and non-default rule back, so its wire stays as the router left
+       it. With no net changed, the database is written as it is. A level
+       with ``ECO_ROUTE_LEVEL = 0`` skips the stage and finishes from
+       ``6_3_eco.odb``; no level does.
    * - ``finish``
      - fill, final database, netlist, SPEF and GDS (``6_final.*``) and the
        layout picture
@@ -500,14 +502,5 @@ segment's.
 Known weaknesses
 ----------------
 
-- The ``eco-route`` stage kept every unchanged wire on the bank (3,052 of
-  3,053 sampled nets the same before and after), but on the
-  ingress the router's first pass read 10,398 violations at 30% in both of
-  its runs, and the second run held 34 GB at 6 threads before it was
-  stopped (runs/eco_route_1.rst, runs/route_top_5.rst). The router alone,
-  run on the ingress's unchanged ECO database in a fresh session, read 14
-  violations at 30% of its first pass (27.8 GB at 8 threads), so the
-  stage's own edits set the reroute off; which of them was not found, and
-  the ingress skips the stage.
 - ``flow/libraries.tcl`` reads the SS views when ``CORNERS`` names one
   corner and ``CORNER`` is unset. No stage or check sets only ``CORNERS``.

@@ -76,6 +76,24 @@ foreach net [$block getNets] {
     set old_rule([$net getName]) [$net getNonDefaultRule]
 }
 
+# Keep every wire out of global routing's reach
+# Ending incremental global routing destroys the wire of every net that it
+# routed again, and it routes again every net that the repairs touched,
+# changed or not: on the ingress 4,737 nets lost their wires for 194 changed
+# ones, and the detailed router then routed the partition as if from the
+# start (runs record eco_route_2). Every wire is detached here, before the
+# global router watches the database (a detach after that counts as a
+# change), and attached again once it is done; the wires of nets routed
+# again are destroyed.
+array set parked {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+        $wire detach
+        set parked([$net getName]) $wire
+    }
+}
+
 # Start incremental global routing from the guides the database holds
 global_route -start_incremental
 
@@ -163,16 +181,37 @@ foreach name [array names reroute] {
     if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
     }
-    set wire [$net getWire]
-    if {$wire != "NULL"} {
-        odb::dbWire_destroy $wire
+    if {[info exists parked($name)]} {
+        odb::dbWire_destroy $parked($name)
+        unset parked($name)
         incr destroyed
     }
 }
 puts "eco_route: $added cells added, [llength [array names reroute]] nets to route, $destroyed wires removed"
 
+# Attach the kept wires again
+proc attach_parked {} {
+    global parked block
+    set attached 0
+    foreach name [array names parked] {
+        set net [$block findNet $name]
+        if {$net == "NULL"} {
+            odb::dbWire_destroy $parked($name)
+            continue
+        }
+        if {[$net getWire] != "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $parked($name) attach $net
+        incr attached
+    }
+    array unset parked
+    return $attached
+}
+
 # Nothing to route: keep the database as it is
 if {[array size reroute] == 0} {
+    attach_parked
     write_db $build_dir/6_4_eco.odb
     puts "eco_route: no net changed, $level written"
     exit
@@ -180,6 +219,7 @@ if {[array size reroute] == 0} {
 
 # Route the changed nets globally, and give every other net its guides back
 global_route -end_incremental -congestion_report_file $reports/6_4_congestion.rpt
+puts "eco_route: wires of [attach_parked] unchanged nets attached again"
 set restored 0
 foreach net [$block getNets] {
     set name [$net getName]

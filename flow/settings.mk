@@ -122,13 +122,13 @@ export REPAIR_SLEW_MARGIN
 # extraction of the new wires. Hold is repaired at FF in both modes to the
 # margin, which covers the 4 to 6 ps that a partition's hold reads worse in
 # flat timing than alone; an empty margin repairs no hold.
-ECO_SLEW_LIMIT = 150
+# The top buffers to 135 ps: one net that it buffered at 150 ps read 164.1 ps
+# once its new wire was extracted (runs record route_top_5).
+ECO_SLEW_LIMIT_wue_top = 135
+ECO_SLEW_LIMIT = $(or $(ECO_SLEW_LIMIT_$(LEVEL)),150)
 ECO_HOLD_MARGIN = 6
 export ECO_SLEW_LIMIT ECO_HOLD_MARGIN
-# The ingress skips the stage: its 194 changed nets set off a reroute of the
-# crowded partition (27,038 violations at 80% of the router's first pass,
-# runs record eco_route_1), where a full detailed routing takes 3 h 37 min.
-ECO_ROUTE_wue_ingress = 0
+# A level may skip the stage with ECO_ROUTE_<level> = 0.
 ECO_ROUTE = $(or $(ECO_ROUTE_$(LEVEL)),1)
 
 # Routing
