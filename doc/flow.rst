@@ -62,7 +62,9 @@ side::
        and non-default rule back, so its wire stays as the router left
        it. With no net changed, the database is written as it is. A level
        with ``ECO_ROUTE_LEVEL = 0`` skips the stage and finishes from
-       ``6_3_eco.odb``; no level does.
+       ``6_3_eco.odb``; the ingress does, because its router, with the
+       wires kept, still had 2,278 violations after nine passes around the
+       new slew buffers (runs/eco_route_2.rst).
    * - ``finish``
      - fill, final database, netlist, SPEF and GDS (``6_final.*``) and the
        layout picture
@@ -502,5 +504,10 @@ segment's.
 Known weaknesses
 ----------------
 
+- On the ingress the ``eco-route`` stage keeps every wire now, but the 93
+  slew buffers it adds go into the partition's most crowded area, and the
+  router's violations there fell only from 11,130 to 2,278 in nine passes
+  (2 h 2 min, 36.7 GB at 8 threads) before the run was stopped
+  (runs/eco_route_2.rst). The ingress skips the stage.
 - ``flow/libraries.tcl`` reads the SS views when ``CORNERS`` names one
   corner and ``CORNER`` is unset. No stage or check sets only ``CORNERS``.

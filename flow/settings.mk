@@ -128,7 +128,12 @@ ECO_SLEW_LIMIT_wue_top = 135
 ECO_SLEW_LIMIT = $(or $(ECO_SLEW_LIMIT_$(LEVEL)),150)
 ECO_HOLD_MARGIN = 6
 export ECO_SLEW_LIMIT ECO_HOLD_MARGIN
-# A level may skip the stage with ECO_ROUTE_<level> = 0.
+# A level may skip the stage with ECO_ROUTE_<level> = 0. The ingress does:
+# with its wires kept, the router's violations fell only from 11,130 to 2,278
+# in nine passes (2 h 2 min), 93% of them in one 40 x 40 um among its 93
+# slew buffers (runs record eco_route_2), so its final database
+# stays that of the swap ECO.
+ECO_ROUTE_wue_ingress = 0
 ECO_ROUTE = $(or $(ECO_ROUTE_$(LEVEL)),1)
 
 # Routing

@@ -58,3 +58,46 @@ Fix
 
   The global router then moved no unchanged net's guides either (4,215
   before).
+
+The ingress with its wires kept, at 8 threads
+  The stage of commit d7eb69d on the same database (detailed routing
+  alone on the machine for its first passes, beside the top's ECO stage
+  later)::
+
+    eco_route: 95 cells added, 194 nets to route, 97 wires removed
+    eco_route: wires of 99733 unchanged nets attached again
+    eco_route: guides of 0 unchanged nets restored
+    [INFO DRT-0157] Number of guides:     1084794
+    Completing 20% with 0 violations.
+    Completing 30% with 3411 violations.
+
+    pass        0       1      2      3      4      5      6      7      8
+    violations  11,130  6,965  6,324  4,609  3,677  3,069  2,774  2,502  2,278
+    minutes     21.6    20.1   4.9    14.9   12.1   11.7   11.0   10.8   15.2
+    peak memory 36.7 GB
+
+  The full routing of the ingress had 51,875 after its first pass and
+  fell below 2,000 in its fifth. Here the count fell by 9 to 20% a pass
+  from the fifth on. The router's report after the ninth pass
+  (``6_4_eco_route_drc.rpt-8.rpt``) holds 2,278 markers: 874 end-of-line
+  keep-out, 711 shorts, 289 metal spacing, 207 end-of-line spacing, 151
+  cut spacing; 714 on M2, 779 on M3, 472 on M4. Counted in 20 um squares,
+  2,129 of them (93%) lie in the 40 x 40 um from (40, 160) to (80, 200) um,
+  among the repair's 93 slew buffers (x from 28 to 77 um, y from 113 to
+  216 um), and the nets named most often are the new buffers'
+  (``net41226`` 57 times, ``net41278`` 48). The run was stopped there, at
+  2 h 21 min, to leave the machine to the top's sign-off run.
+
+  Diagnosis: the wires are kept now, and what is left is local crowding:
+  93 buffers set into the partition's most crowded quarter, where the
+  legalizer found room between locked cells whose pins the kept wires
+  already reach. The ingress skips the stage again
+  (``ECO_ROUTE_wue_ingress = 0``) and its final database stays that of the
+  swap ECO, with its 412 slow pins.
+
+What follows
+  Either spread the slow nets' buffers before they go in (a wider
+  legalization window, or the repair at global routing with a slew margin
+  so that the buffers are placed with the rest, followed by a full
+  detailed routing), or give this stage more passes alone on the machine.
+  Neither was run.

@@ -260,6 +260,15 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - not measured
      - bank 0; ingress 27,038 at 80% of the first pass, stopped
      - unchanged
+   * - eco_route_2
+     - ingress
+     - buffering ECO with every wire kept through incremental global routing; stopped after the router's ninth pass
+     - +3.8 (before the stage)
+     - 0
+     - +1.1 (before the stage)
+     - not measured
+     - 2,278 after nine passes (11,130 after the first), 93% in one 40 x 40 um
+     - unchanged
    * - signoff_ingress_1
      - ingress
      - sign-off run of the GDS of route_ingress_3
