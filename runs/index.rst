@@ -297,6 +297,15 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 0 (router and sign-off routing check); 1,134 M6.W.2 markers of the
        power grid's via stacks (sign-off drc)
      - 129,189 die
+   * - route_top_6
+     - top
+     - GDS from the capped power grid, with the ECO stage that keeps every wire; sign-off run to IR drop
+     - +62.2, sign-off
+     - 0
+     - +11.6 at FF, sign-off, both modes
+     - 0
+     - 0 (router and sign-off routing check); sign-off drc not ended
+     - 129,189 die
    * - route_bank_4
      - bank
      - GDS after the buffering ECO; SIGNOFF PASS

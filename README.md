@@ -8,21 +8,20 @@ moments of each of the tile's 2,048 rows in four banks (sixteen 128 x 64
 row macros), and returns every updated weight to tile memory. An APB slave
 holds the step parameters and gives indirect access to the rows.
 
-![The top after routing: the ingress on the west behind its port channel, four banks to its east](runs/wue_top_final_5.png)
+![The top after routing: the ingress on the west behind its port channel, four banks to its east](runs/wue_top_final_6.png)
 
 The design is **not signed off**. Every level is routed to GDS and has been
 judged by a `signoff run` in both modes. The bank is signed off (SIGNOFF
 PASS, 27 checks). The ingress passes 24 checks and fails on 412 slow pins
-(electrical), and it is over its size bar. The top was built again from its
-floorplan, with every port buffered in a port channel, rows clear of the
-partitions, scan chains through the partitions as the RTL wires them, hold
-repaired in shift mode without the functional false paths, and a clock tree
-that balances the partitions' registers against its own. It fails on one pin
-at 164.1 ps of slew and on 1,134 markers of the M6 maximum-width rule
-(M6.W.2) on its power grid's via stacks. Flat timing of the whole
-hierarchy and skew through it (91.3 ps) pass. RTL freeze is declared
-(doc/plan.rst). The passes, their failures and what follows are recorded
-in runs/.
+(electrical), and it is over its size bar; its buffering ECO stage keeps
+its wires now, but the router did not clear the crowding around the new
+buffers in nine passes (runs/eco_route_2.rst). The top was run again from
+its power grid with capped via stacks and the ECO stage that keeps every
+wire (runs/route_top_6.rst); its sign-off run fails on nine slow pins
+behind the ECO's new buffers, which the stage sized without parasitics.
+Flat timing of the whole hierarchy and skew through it pass on the earlier
+top of runs/route_top_5.rst. RTL freeze is declared (doc/plan.rst). The
+passes, their failures and what follows are recorded in runs/.
 
 ## Targets and measured results
 
@@ -31,17 +30,15 @@ entries and the cases generated for them); the top's line and branch
 coverage, 98.6% and 98.7%, from `03989e2`. The bank's figures come from
 runs/route_bank_4.rst (flow of commit `6a6de17`), the ingress's from
 runs/signoff_ingress_1.rst (RTL of `777520f`, flow of `93ef1fa`, ECO of
-`e63aca2`), the top's from runs/route_top_5.rst (flow of `6ce2bd7` to
-placement, `41b00c7` for the tree and routing, ECO stages of `b2c47f5`,
-finish of `2ff7a9e`), and the hierarchy's from the same final databases.
-The partitions' databases were made by the flow of their own commits; the
-flow has changed since only where the top needed it (its floorplan, power
-grid, stitching and clock balance), in the order of the mode reads and in
-the finish stage's port-name step, so `make` would run them again from
-their placement stage. The top's power grid stage changed after its run
-(commit `b7e1e84`, capped via stacks), so `make` would run the top again
-from its power grid. A figure that rests on the SRAM's typical-only model is
-an estimate.
+`e63aca2`), the top's from runs/route_top_6.rst (power grid of `b7e1e84`,
+the rest of the flow to the swap ECO as in runs/route_top_5.rst, the
+buffering ECO stage of `d7eb69d`), and the hierarchy's from the final
+databases named in each row. The partitions' databases were made by the
+flow of their own commits; the flow has changed since only where the top
+needed it (its floorplan, power grid, stitching and clock balance), in the
+order of the mode reads and in the finish stage's port-name step, so `make`
+would run them again from their placement stage. A figure that rests on
+the SRAM's typical-only model is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -53,21 +50,21 @@ an estimate.
 | Bank latency, port to state write | at most 24 cycles, fixed | 22 | testbench assertion |
 | Sign-off run, bank | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/route_bank_4.rst |
 | Sign-off run, ingress | SIGNOFF PASS | SIGNOFF OPEN: electrical (412 slow pins) and size open, 24 checks pass | runs/signoff_ingress_1.rst |
-| Sign-off run, top, both modes | SIGNOFF PASS | SIGNOFF FAIL: drc (M6.W.2, 1,134 markers on the power grid's M5 to M8 via stacks) and electrical (1 pin at 164.1 ps); 26 checks pass, among them slack, equiv, routing, clocks, ir, lvs, gatesim and mutants | runs/route_top_5.rst |
-| Setup at SS, routed, sign-off | 1.111 ns | bank +15.9 ps, ingress +3.8 ps, top +34.0 ps | runs/route_bank_4.rst, runs/signoff_ingress_1.rst, runs/route_top_5.rst |
-| Hold, routed, sign-off | 5 ps uncertainty | bank +8.5 ps, ingress +1.1 ps, top +11.4 ps (both modes) | same |
-| Max transition | 160 ps | bank met, ingress 412 pins over (worst 498.5 ps), top 1 pin over (164.1 ps) | same |
-| Clock-pin slew at TT | 60 ps | bank met; ingress 2 root-buffer inputs over (149.4 ps); top met (49.1 ps) | `make check-own`, sign-off clocks check |
-| Routing and DRC | no violation | bank clean; ingress clean; top routing clean, top drc 1,134 M6.W.2 markers on the power grid's via stacks (in 264 of 1,320 windows) | sign-off |
-| Placed setup at SS | within 5% (-55 ps) | bank -4.1 ps, ingress -21.6 ps, top +7.6 ps | runs/route_bank_2.rst, runs/route_ingress_3.rst, runs/route_top_5.rst |
-| Power, sign-off | reported | bank 16.75 mW, ingress 3.10 mW, top 75.13 mW (partitions counted with their own runs) | sign-off power check |
-| IR drop | 2.5% | bank and ingress pass; top VDD 1.32%, VSS 1.28% | sign-off ir check |
-| SLVT share | at most 35% of cells | bank 1.4%, ingress 4.3%, top 0.5% | `make check-slvt` |
-| Hold-buffer area | under 10% of cell area | bank 0.82%, ingress 0.95%, top 1.54% | `make check-hold-area` |
+| Sign-off run, top, both modes | SIGNOFF PASS | run of runs/route_top_6.rst, not ended at this commit: electrical FAIL (9 pins over, worst 239.7 ps); 23 checks passed up to then, among them slack, equiv, routing, clocks, ir, gatesim and rtl; drc, lvs and mutants not yet read. The last ended run: SIGNOFF FAIL on drc (1,134 M6.W.2 markers) and electrical | runs/route_top_6.rst, runs/route_top_5.rst |
+| Setup at SS, routed, sign-off | 1.111 ns | bank +15.9 ps, ingress +3.8 ps, top +62.2 ps | runs/route_bank_4.rst, runs/signoff_ingress_1.rst, runs/route_top_6.rst |
+| Hold, routed, sign-off | 5 ps uncertainty | bank +8.5 ps, ingress +1.1 ps, top +11.6 ps (both modes) | same |
+| Max transition | 160 ps | bank met, ingress 412 pins over (worst 498.5 ps), top 9 pins over (worst 239.7 ps, behind the buffering ECO's new buffers) | same |
+| Clock-pin slew at TT | 60 ps | bank met; ingress 2 root-buffer inputs over (149.4 ps); top met (48.6 ps) | `make check-own`, sign-off clocks check |
+| Routing and DRC | no violation | bank clean; ingress clean; top routing clean (runs/route_top_6.rst), top drc on the capped via stacks not yet read; on the earlier grid 1,134 M6.W.2 markers (runs/route_top_5.rst) | sign-off |
+| Placed setup at SS | within 5% (-55 ps) | bank -4.1 ps, ingress -21.6 ps, top +7.6 ps | runs/route_bank_2.rst, runs/route_ingress_3.rst, runs/route_top_6.rst |
+| Power, sign-off | reported | bank 16.75 mW, ingress 3.10 mW, top 75.13 mW (partitions counted with their own runs) | sign-off power check, top of runs/route_top_5.rst |
+| IR drop | 2.5% | bank and ingress pass; top VDD 1.48%, VSS 1.45% with the capped via stacks (1.32% and 1.28% before) | sign-off ir check, runs/route_top_6.rst |
+| SLVT share | at most 35% of cells | bank 1.4%, ingress 4.3%, top 0.6% | `make check-slvt` |
+| Hold-buffer area | under 10% of cell area | bank 0.82%, ingress 0.95%, top 1.44% | `make check-hold-area` |
 | Scan shift through every chain | every bit after the chain's length | bank 4, ingress 4, top 5 chains passed | `make check-scan` |
-| Skew through the hierarchy | 100 ps | 91.3 ps at SS (means: banks 725 to 750 ps, ingress 740 ps, top 756 ps) | `make hierarchy-skew` |
-| Flat timing, SS and FF, func and shift | no negative slack | met in all four; worst setup +3.8 ps (SS func), worst hold +1.1 ps (FF func) | `make flat-timing` |
-| Standard-cell idle power | 15% of full load | 6.034 mW idle against 271.2 mW sustained, 2.2% | `make idle-power` |
+| Skew through the hierarchy | 100 ps | 89.5 ps at SS (top of runs/route_top_6.rst) | `make hierarchy-skew` |
+| Flat timing, SS and FF, func and shift | no negative slack | top of runs/route_top_6.rst: SS met in both modes (worst setup +3.8 ps func, hold +22.0 ps); FF see runs/route_top_6.rst. Top of runs/route_top_5.rst: met in all four, worst hold +1.1 ps (FF func) | `make flat-timing` |
+| Standard-cell idle power | 15% of full load | 6.034 mW idle against 271.2 mW sustained, 2.2% (top of runs/route_top_5.rst) | `make idle-power` |
 | Channels between partitions | at most 12 um | 6.048 and 6.48 um, and a 6.048 um port channel west of the ingress | top floorplan stage |
 | Top outline | 3:2 | 439.776 x 293.760 um (1.497), 129,189 um2 | top floorplan stage |
 | Cells after synthesis | bank 23,000, ingress 21,000, top's own 9,000 (bars 1.5 times twice that) | bank 55,457, ingress 86,501 at 16 window entries (over its bar), top 13,657 | `make synth` |
@@ -93,31 +90,34 @@ Closed:
   level; flat timing, skew through the hierarchy and idle power on the
   final databases.
 - The bank: SIGNOFF PASS on its GDS (runs/route_bank_4.rst).
-- The top: every check but drc and electrical passes, among them slack
-  in both modes, equivalence, routing, clocks, IR drop, crossings, LVS and
-  gate-level simulation (runs/route_top_5.rst); own checks pass.
+- The top: in its last ended run every check but drc and electrical
+  passed, among them slack in both modes, equivalence, routing, clocks, IR
+  drop, crossings, LVS and gate-level simulation (runs/route_top_5.rst);
+  the run from the capped grid passes the same checks up to IR drop
+  (runs/route_top_6.rst); own checks pass.
+- The buffering ECO stage keeps every unchanged wire: ending incremental
+  global routing had destroyed the wires of every net that the repairs
+  touched (runs/eco_route_2.rst).
 - Flat timing in both modes at SS and FF, and skew through the hierarchy
-  (91.3 ps).
+  (89.5 ps).
 - The project's own checks: scan shift simulation, SLVT share, hold-buffer
   area, clock-pin slew and routing layers (`make check-own`), flat timing,
   skew through the hierarchy and idle power (`make hierarchy-checks`), each
   seen to fail on a bad input.
 
 Open (each with its figure in signoff/pending):
-- Ingress: 412 slow pins. The buffering ECO stage routes the ingress again
-  as if from the start, and its second run held 34 GB at 6 threads in the
-  router's first pass, so it was stopped to leave the machine to the top
-  (runs/route_top_5.rst). The pins need that stage, or a slew margin at
-  global routing and a full detailed routing (3 h 37 min, alone). Two
-  root-buffer inputs over 60 ps at TT on the clk port's 113 um wire. Over
-  its size bar.
-- Top: one pin at 164.1 ps of slew, on a net that its buffering ECO
-  rerouted. DRC: 1,134 markers of M6.W.2 (640 nm maximum) on the M6
-  shapes, 1.57 um long, of the power grid's via stacks from the M5 straps
-  to the 1.6 um M8 straps. The power grid stage now caps those via arrays
-  at eight rows (M6 shapes of 614 nm at most in a trial grid of the same
-  floorplan); the top must run again from its power grid to show it. Once the ingress is routed again, the top's ECO stages, finish
-  and sign-off run must follow on its new views.
+- Ingress: 412 slow pins. Its buffering ECO stage keeps the wires now, but
+  the router's violations around the 93 new buffers fell only from 11,130
+  to 2,278 in nine passes, so the run was stopped (runs/eco_route_2.rst).
+  The buffers need to be spread, or the pins need a slew margin at global
+  routing and a full detailed routing (3 h 37 min, alone). Two root-buffer
+  inputs over 60 ps at TT on the clk port's 113 um wire. Over its size bar.
+- Top: 9 pins over 160 ps (worst 239.7 ps), all behind buffers that the
+  buffering ECO stage added and sized without parasitics (the new nets
+  have no extracted wire, and the platform's Liberty no wire load model),
+  runs/route_top_6.rst. Its drc check on the capped via stacks had not
+  ended at this commit. Once the ingress is routed again, the top's stages
+  from its clock tree and its sign-off run must follow on the new views.
 
 ## Running it
 
