@@ -509,5 +509,10 @@ Known weaknesses
   router's violations there fell only from 11,130 to 2,278 in nine passes
   (2 h 2 min, 36.7 GB at 8 threads) before the run was stopped
   (runs/eco_route_2.rst). The ingress skips the stage.
+- The ``eco-route`` stage's slew repair judges the nets it creates with no
+  wire: they have no extracted parasitics and the platform's Liberty has
+  no wire load model (EST-0027). On the top it put a BUFx2 beside the
+  driver of a 111 um net, which then read 239.7 ps at sign-off
+  (runs/route_top_6.rst).
 - ``flow/libraries.tcl`` reads the SS views when ``CORNERS`` names one
   corner and ``CORNER`` is unset. No stage or check sets only ``CORNERS``.

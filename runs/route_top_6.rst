@@ -131,9 +131,10 @@ runs/route_ingress_3.rst and the bank of runs/route_bank_4.rst)::
     hierarchy skew SS func: PASS clk 89.5 ps over 34972 pins, pclk 39.0 ps over 361 pins, limit 100 ps, clk has 5 gated branches, 5 next to the root, SPEF
     flat timing SS func: PASS setup WNS 3.8 ps TNS 0.0 ps, hold WNS 22.0 ps TNS 0.0 ps, boundary setup 43.7 hold 27.1, SPEF
     flat timing SS shift: PASS setup WNS 463.5 ps TNS 0.0 ps, hold WNS 24.2 ps TNS 0.0 ps, boundary setup 4468.8 hold 47.6, SPEF
+    flat timing FF func: PASS setup WNS 309.4 ps TNS 0.0 ps, hold WNS 1.1 ps TNS 0.0 ps, boundary setup 366.8 hold 13.3, SPEF
+    flat timing FF shift: PASS setup WNS 710.2 ps TNS 0.0 ps, hold WNS 11.6 ps TNS 0.0 ps, boundary setup 4697.3 hold 20.2, SPEF
 
-  The FF sessions had not ended at this commit. Idle power was not run
-  again on this top.
+  Idle power was not run again on this top.
 
 What follows
   The ECO stage must judge the nets it makes on their own wires: route

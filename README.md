@@ -63,7 +63,7 @@ the SRAM's typical-only model is an estimate.
 | Hold-buffer area | under 10% of cell area | bank 0.82%, ingress 0.95%, top 1.44% | `make check-hold-area` |
 | Scan shift through every chain | every bit after the chain's length | bank 4, ingress 4, top 5 chains passed | `make check-scan` |
 | Skew through the hierarchy | 100 ps | 89.5 ps at SS (top of runs/route_top_6.rst) | `make hierarchy-skew` |
-| Flat timing, SS and FF, func and shift | no negative slack | top of runs/route_top_6.rst: SS met in both modes (worst setup +3.8 ps func, hold +22.0 ps); FF see runs/route_top_6.rst. Top of runs/route_top_5.rst: met in all four, worst hold +1.1 ps (FF func) | `make flat-timing` |
+| Flat timing, SS and FF, func and shift | no negative slack | met in all four on the top of runs/route_top_6.rst; worst setup +3.8 ps (SS func), worst hold +1.1 ps (FF func) | `make flat-timing` |
 | Standard-cell idle power | 15% of full load | 6.034 mW idle against 271.2 mW sustained, 2.2% (top of runs/route_top_5.rst) | `make idle-power` |
 | Channels between partitions | at most 12 um | 6.048 and 6.48 um, and a 6.048 um port channel west of the ingress | top floorplan stage |
 | Top outline | 3:2 | 439.776 x 293.760 um (1.497), 129,189 um2 | top floorplan stage |
