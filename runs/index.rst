@@ -299,12 +299,12 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 129,189 die
    * - route_top_6
      - top
-     - GDS from the capped power grid, with the ECO stage that keeps every wire; sign-off run to IR drop
-     - +62.2, sign-off
+     - GDS from the capped power grid, with the ECO stage that keeps every wire; sign-off run, SIGNOFF FAIL on electrical only
+     - +59.2, sign-off
      - 0
      - +11.6 at FF, sign-off, both modes
      - 0
-     - 0 (router and sign-off routing check); sign-off drc not ended
+     - 0 (router, sign-off routing and drc checks)
      - 129,189 die
    * - route_bank_4
      - bank

@@ -17,10 +17,10 @@ PASS, 27 checks). The ingress passes 24 checks and fails on 412 slow pins
 its wires now, but the router did not clear the crowding around the new
 buffers in nine passes (runs/eco_route_2.rst). The top was run again from
 its power grid with capped via stacks and the ECO stage that keeps every
-wire (runs/route_top_6.rst); its sign-off run fails on nine slow pins
-behind the ECO's new buffers, which the stage sized without parasitics.
-Flat timing of the whole hierarchy and skew through it pass on the earlier
-top of runs/route_top_5.rst. RTL freeze is declared (doc/plan.rst). The
+wire (runs/route_top_6.rst); its sign-off run passes drc and 26 other checks and fails
+only on nine slow pins behind the ECO's new buffers, which the stage sized
+without parasitics. Flat timing of the whole hierarchy and skew through it
+(89.5 ps) pass. RTL freeze is declared (doc/plan.rst). The
 passes, their failures and what follows are recorded in runs/.
 
 ## Targets and measured results
@@ -50,14 +50,14 @@ the SRAM's typical-only model is an estimate.
 | Bank latency, port to state write | at most 24 cycles, fixed | 22 | testbench assertion |
 | Sign-off run, bank | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/route_bank_4.rst |
 | Sign-off run, ingress | SIGNOFF PASS | SIGNOFF OPEN: electrical (412 slow pins) and size open, 24 checks pass | runs/signoff_ingress_1.rst |
-| Sign-off run, top, both modes | SIGNOFF PASS | run of runs/route_top_6.rst, not ended at this commit: electrical FAIL (9 pins over, worst 239.7 ps); 23 checks passed up to then, among them slack, equiv, routing, clocks, ir, gatesim and rtl; drc, lvs and mutants not yet read. The last ended run: SIGNOFF FAIL on drc (1,134 M6.W.2 markers) and electrical | runs/route_top_6.rst, runs/route_top_5.rst |
-| Setup at SS, routed, sign-off | 1.111 ns | bank +15.9 ps, ingress +3.8 ps, top +62.2 ps | runs/route_bank_4.rst, runs/signoff_ingress_1.rst, runs/route_top_6.rst |
+| Sign-off run, top, both modes | SIGNOFF PASS | SIGNOFF FAIL: electrical (9 pins over, worst 239.7 ps); 27 checks pass, among them drc (no M6.W.2 marker left), slack, equiv, routing, clocks, ir, lvs, gatesim and mutants | runs/route_top_6.rst |
+| Setup at SS, routed, sign-off | 1.111 ns | bank +15.9 ps, ingress +3.8 ps, top +59.2 ps | runs/route_bank_4.rst, runs/signoff_ingress_1.rst, runs/route_top_6.rst |
 | Hold, routed, sign-off | 5 ps uncertainty | bank +8.5 ps, ingress +1.1 ps, top +11.6 ps (both modes) | same |
 | Max transition | 160 ps | bank met, ingress 412 pins over (worst 498.5 ps), top 9 pins over (worst 239.7 ps, behind the buffering ECO's new buffers) | same |
 | Clock-pin slew at TT | 60 ps | bank met; ingress 2 root-buffer inputs over (149.4 ps); top met (48.6 ps) | `make check-own`, sign-off clocks check |
-| Routing and DRC | no violation | bank clean; ingress clean; top routing clean (runs/route_top_6.rst), top drc on the capped via stacks not yet read; on the earlier grid 1,134 M6.W.2 markers (runs/route_top_5.rst) | sign-off |
+| Routing and DRC | no violation | bank clean; ingress clean; top clean on the capped via stacks (runs/route_top_6.rst; 1,134 M6.W.2 markers on the earlier grid, runs/route_top_5.rst) | sign-off |
 | Placed setup at SS | within 5% (-55 ps) | bank -4.1 ps, ingress -21.6 ps, top +7.6 ps | runs/route_bank_2.rst, runs/route_ingress_3.rst, runs/route_top_6.rst |
-| Power, sign-off | reported | bank 16.75 mW, ingress 3.10 mW, top 75.13 mW (partitions counted with their own runs) | sign-off power check, top of runs/route_top_5.rst |
+| Power, sign-off | reported | bank 16.75 mW, ingress 3.10 mW, top 75.13 mW (partitions counted with their own runs) | sign-off power check |
 | IR drop | 2.5% | bank and ingress pass; top VDD 1.48%, VSS 1.45% with the capped via stacks (1.32% and 1.28% before) | sign-off ir check, runs/route_top_6.rst |
 | SLVT share | at most 35% of cells | bank 1.4%, ingress 4.3%, top 0.6% | `make check-slvt` |
 | Hold-buffer area | under 10% of cell area | bank 0.82%, ingress 0.95%, top 1.44% | `make check-hold-area` |
@@ -90,11 +90,10 @@ Closed:
   level; flat timing, skew through the hierarchy and idle power on the
   final databases.
 - The bank: SIGNOFF PASS on its GDS (runs/route_bank_4.rst).
-- The top: in its last ended run every check but drc and electrical
-  passed, among them slack in both modes, equivalence, routing, clocks, IR
-  drop, crossings, LVS and gate-level simulation (runs/route_top_5.rst);
-  the run from the capped grid passes the same checks up to IR drop
-  (runs/route_top_6.rst); own checks pass.
+- The top: every check but electrical passes, among them drc on the
+  capped via stacks, slack in both modes, equivalence, routing, clocks, IR
+  drop, crossings, LVS and gate-level simulation (runs/route_top_6.rst);
+  own checks pass.
 - The buffering ECO stage keeps every unchanged wire: ending incremental
   global routing had destroyed the wires of every net that the repairs
   touched (runs/eco_route_2.rst).
@@ -115,8 +114,7 @@ Open (each with its figure in signoff/pending):
 - Top: 9 pins over 160 ps (worst 239.7 ps), all behind buffers that the
   buffering ECO stage added and sized without parasitics (the new nets
   have no extracted wire, and the platform's Liberty no wire load model),
-  runs/route_top_6.rst. Its drc check on the capped via stacks had not
-  ended at this commit. Once the ingress is routed again, the top's stages
+  runs/route_top_6.rst. Once the ingress is routed again, the top's stages
   from its clock tree and its sign-off run must follow on the new views.
 
 ## Running it
