@@ -60,7 +60,14 @@ side::
        destroys the wire of every net that it routed again, changed or
        not (runs/eco_route_2.rst); every other net also gets its guides
        and non-default rule back, so its wire stays as the router left
-       it. With no net changed, the database is written as it is. A level
+       it. With no net changed, the database is written as it is. The
+       stage runs in ``ECO_ROUTE_ROUNDS`` rounds (3), ``6_4_eco_N.odb``,
+       each in a session of its own; each round after the first reads the
+       extraction of the round before it (``6_4_eco_N.spef``,
+       ``flow/eco_extract.tcl``), so the nets that a repair created are
+       judged on their routed wires, and it repairs only pins over
+       ``ECO_SLEW_CHECK`` (155 ps). ``6_4_eco.odb`` is the last round's
+       database. A level
        with ``ECO_ROUTE_LEVEL = 0`` skips the stage and finishes from
        ``6_3_eco.odb``; the ingress does, because its router, with the
        wires kept, still had 2,278 violations after nine passes around the
@@ -513,6 +520,8 @@ Known weaknesses
   wire: they have no extracted parasitics and the platform's Liberty has
   no wire load model (EST-0027). On the top it put a BUFx2 beside the
   driver of a 111 um net, which then read 239.7 ps at sign-off
-  (runs/route_top_6.rst).
+  (runs/route_top_6.rst). The stage's later rounds repair those nets on
+  their extracted wires; the nets that the last round creates are still
+  judged with no wire.
 - ``flow/libraries.tcl`` reads the SS views when ``CORNERS`` names one
   corner and ``CORNER`` is unset. No stage or check sets only ``CORNERS``.

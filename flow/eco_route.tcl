@@ -6,12 +6,37 @@
 # whose pins changed or moved, routes those nets globally and in detail, and
 # keeps every other wire as the router left it. Nets named in the router's
 # violation report are routed again too.
+#
+# The stage runs in rounds (ECO_ROUND), each in a session of its own on the
+# database and extraction of the round before it; the first starts from the
+# swap ECO. A net that a round's repair creates has no extracted wire, and
+# the platform's Liberty has no wire load model, so the repair counts no wire
+# on it (EST-0027): on the top a BUFx2 put beside the driver of a 111 um net
+# read 239.7 ps at sign-off (runs record route_top_6). The rounds after the
+# first judge those nets on their routed and extracted wires, and repair only
+# pins over ECO_SLEW_CHECK, the sign-off limit less a margin for the sign-off's
+# own extraction.
 
 set level $::env(LEVEL)
 set build_dir $::env(BUILD)
 set reports $::env(REPORTS)
 set flow_dir [file dirname [file normalize [info script]]]
-read_db $build_dir/6_3_eco.odb
+set round $::env(ECO_ROUND)
+if {$round == 1} {
+    set in_db $build_dir/6_3_eco.odb
+    set in_spef $build_dir/6_3_eco_before.spef
+    set drc_file $reports/6_2_route_drc.rpt
+    set slew_limit $::env(ECO_SLEW_LIMIT)
+} else {
+    set previous [expr {$round - 1}]
+    set in_db $build_dir/6_4_eco_$previous.odb
+    set in_spef $build_dir/6_4_eco_$previous.spef
+    set drc_file $reports/6_4_eco_route_drc_$previous.rpt
+    set slew_limit $::env(ECO_SLEW_CHECK)
+}
+set out_db $build_dir/6_4_eco_$round.odb
+puts "eco_route: round $round from [file tail $in_db], slew limit $slew_limit ps"
+read_db $in_db
 
 set ::env(CORNERS) "SS FF"
 source $flow_dir/libraries.tcl
@@ -22,9 +47,10 @@ source $flow_dir/routing_layers.tcl
 set block [ord::get_db_block]
 
 # Time the routed wires
-# The extraction of eco.tcl holds every routed wire; the swaps kept them.
+# The extraction of eco.tcl holds every routed wire, and the swaps kept them;
+# each later round reads the extraction of eco_extract.tcl.
 foreach corner {SS FF} {
-    read_spef -corner $corner $build_dir/6_3_eco_before.spef
+    read_spef -corner $corner $in_spef
 }
 read_mode shift
 puts "eco_route: before"
@@ -103,7 +129,7 @@ global_route -start_incremental
 # repair margin, which the limit here replaces. Slew is repaired before
 # hold: run after a hold repair, repair_design built its wires from the
 # incremental global routes and stopped on the ingress (RSZ-0074).
-set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+set_max_transition $slew_limit [current_design]
 set test_ports [get_ports -quiet {scan_en test_mode}]
 unset_case_analysis $test_ports
 repair_design
@@ -165,7 +191,6 @@ foreach net [$block getNets] {
         set reroute($name) 1
     }
 }
-set drc_file $reports/6_2_route_drc.rpt
 if {[file exists $drc_file]} {
     set fh [open $drc_file]
     foreach line [split [read $fh] "\n"] {
@@ -212,13 +237,13 @@ proc attach_parked {} {
 # Nothing to route: keep the database as it is
 if {[array size reroute] == 0} {
     attach_parked
-    write_db $build_dir/6_4_eco.odb
-    puts "eco_route: no net changed, $level written"
+    write_db $out_db
+    puts "eco_route: round $round changed no net, $level written"
     exit
 }
 
 # Route the changed nets globally, and give every other net its guides back
-global_route -end_incremental -congestion_report_file $reports/6_4_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/6_4_congestion_$round.rpt
 puts "eco_route: wires of [attach_parked] unchanged nets attached again"
 set restored 0
 foreach net [$block getNets] {
@@ -243,11 +268,11 @@ foreach net [$block getNets] {
 }
 puts "eco_route: guides of $restored unchanged nets restored"
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
-detailed_route -output_drc $reports/6_4_eco_route_drc.rpt -output_maze $build_dir/6_4_maze.log \
+detailed_route -output_drc $reports/6_4_eco_route_drc_$round.rpt -output_maze $build_dir/6_4_maze.log \
     -verbose 1 -drc_report_iter_step 8
-check_antennas -report_file $reports/6_4_antennas.rpt
+check_antennas -report_file $reports/6_4_antennas_$round.rpt
 if {![design_is_routed]} {
     error "eco_route: FAIL nets left unrouted"
 }
-write_db $build_dir/6_4_eco.odb
-puts "eco_route: $level written"
+write_db $out_db
+puts "eco_route: round $round, $level written"

@@ -117,18 +117,40 @@ $(BUILD)/6_3_eco.odb: $(STAMPS)/eco
 	@$(OPENROAD_RUN) flow/eco_apply.tcl >> $(LOGS)/6_3_eco.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/6_3_eco.log; exit 1; }
 	@grep -E "^eco:|^(Design area|worst slack|tns)" $(LOGS)/6_3_eco.log | tail -12
 
-# Buffering and hold ECO with incremental routing
+# Buffering and hold ECO with incremental routing, in rounds
+# Each round after the first repairs on the extraction of the round before it
+# (flow/eco_route.tcl); a round that finds no pin to repair writes its
+# database unchanged.
 eco-route: $(BUILD)/6_4_eco.odb
 
-$(STAMPS)/eco_route: $(BUILD)/6_3_eco.odb FORCE
-	@$(STAMP) $@ flow/eco_route.tcl flow/routing_layers.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) \
-	    -v ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) -v ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	    $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/6_3_eco.odb $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF)
+ECO_ROUND_LIST = $(shell seq 1 $(ECO_ROUTE_ROUNDS))
+eco_round_input = $(if $(filter 1,$(1)),$(BUILD)/6_3_eco.odb,$(BUILD)/6_4_eco_$(shell expr $(1) - 1).odb $(BUILD)/6_4_eco_$(shell expr $(1) - 1).spef)
 
-$(BUILD)/6_4_eco.odb: $(STAMPS)/eco_route
-	@echo "$(LEVEL): buffering and hold ECO with incremental routing, log in $(LOGS)/6_4_eco_route.log"
-	@$(OPENROAD_RUN) flow/eco_route.tcl > $(LOGS)/6_4_eco_route.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/6_4_eco_route.log; exit 1; }
-	@grep -E "^eco_route:|^(Design area|worst slack|tns)|DRT-0199" $(LOGS)/6_4_eco_route.log | tail -12
+define eco_round_rules
+$$(STAMPS)/eco_route_$(1): $(call eco_round_input,$(1)) FORCE
+	@$$(STAMP) $$@ flow/eco_route.tcl flow/routing_layers.tcl flow/modes.tcl flow/libraries.tcl $$(PHYSICAL_SETTINGS) \
+	    -v ECO_SLEW_LIMIT=$$(ECO_SLEW_LIMIT) -v ECO_SLEW_CHECK=$$(ECO_SLEW_CHECK) -v ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) \
+	    $$(SDC_FUNC) $$(SDC_SHIFT) $(call eco_round_input,$(1)) $$(BLOCK_LIBS_SS) $$(BLOCK_LIBS_FF)
+
+$$(BUILD)/6_4_eco_$(1).odb: $$(STAMPS)/eco_route_$(1)
+	@echo "$$(LEVEL): buffering and hold ECO, round $(1), log in $$(LOGS)/6_4_eco_route_$(1).log"
+	@ECO_ROUND=$(1) $$(OPENROAD_RUN) flow/eco_route.tcl > $$(LOGS)/6_4_eco_route_$(1).log 2>&1 || { grep -E "FAIL|Error" $$(LOGS)/6_4_eco_route_$(1).log; exit 1; }
+	@grep -E "^eco_route:|^(Design area|worst slack|tns)|DRT-0199" $$(LOGS)/6_4_eco_route_$(1).log | tail -12
+
+$$(STAMPS)/eco_extract_$(1): $$(BUILD)/6_4_eco_$(1).odb FORCE
+	@$$(STAMP) $$@ flow/eco_extract.tcl flow/modes.tcl flow/libraries.tcl -v ECO_SLEW_CHECK=$$(ECO_SLEW_CHECK) \
+	    $$(SDC_SHIFT) $$(BUILD)/6_4_eco_$(1).odb $$(BLOCK_LIBS_SS)
+
+$$(BUILD)/6_4_eco_$(1).spef: $$(STAMPS)/eco_extract_$(1)
+	@echo "$$(LEVEL): extraction of ECO round $(1), log in $$(LOGS)/6_4_eco_extract_$(1).log"
+	@ECO_ROUND=$(1) $$(OPENROAD_RUN) flow/eco_extract.tcl > $$(LOGS)/6_4_eco_extract_$(1).log 2>&1 || { grep -E "FAIL|Error" $$(LOGS)/6_4_eco_extract_$(1).log; exit 1; }
+	@grep -E "^eco_extract:" $$(LOGS)/6_4_eco_extract_$(1).log
+endef
+$(foreach round,$(ECO_ROUND_LIST),$(eval $(call eco_round_rules,$(round))))
+
+$(BUILD)/6_4_eco.odb: $(BUILD)/6_4_eco_$(ECO_ROUTE_ROUNDS).odb
+	@cp $< $@.new && mv $@.new $@
+	@echo "$(LEVEL): buffering and hold ECO, $(ECO_ROUTE_ROUNDS) rounds, $@ written"
 
 # Fill, netlist, parasitics and GDS
 finish: $(BUILD)/6_final.gds

@@ -127,7 +127,14 @@ export REPAIR_SLEW_MARGIN
 ECO_SLEW_LIMIT_wue_top = 135
 ECO_SLEW_LIMIT = $(or $(ECO_SLEW_LIMIT_$(LEVEL)),150)
 ECO_HOLD_MARGIN = 6
-export ECO_SLEW_LIMIT ECO_HOLD_MARGIN
+# The rounds after the first judge the nets that the repair made on their
+# extracted wires, and repair only pins over 155 ps: 5 ps below the limit
+# for the sign-off's own extraction. The top's first round had put a BUFx2
+# beside the driver of a 111 um net, which read 239.7 ps at sign-off (runs
+# record route_top_6). A round that finds no such pin changes nothing.
+ECO_SLEW_CHECK = 155
+ECO_ROUTE_ROUNDS = 3
+export ECO_SLEW_LIMIT ECO_SLEW_CHECK ECO_HOLD_MARGIN
 # A level may skip the stage with ECO_ROUTE_<level> = 0. The ingress does:
 # with its wires kept, the router's violations fell only from 11,130 to 2,278
 # in nine passes (2 h 2 min), 93% of them in one 40 x 40 um among its 93
