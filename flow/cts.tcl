@@ -41,6 +41,13 @@ clock_tree_synthesis -buf_list $buffers -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
     -balance_levels -dont_use_dummy_load -repair_clock_nets
 
+# Buffer a long wire from the clock port to the tree's root buffer
+# The tree builder's own repair left the ingress's 113 um root wire plain
+# (runs record signoff_ingress_1).
+if {[info exists ::env(CLOCK_ROOT_WIRE)] && $::env(CLOCK_ROOT_WIRE) != ""} {
+    repair_clock_nets -max_wire_length $::env(CLOCK_ROOT_WIRE)
+}
+
 # Balance the partitions at the top
 if {$level == "wue_top"} {
     source $flow_dir/clock_balance.tcl

@@ -114,8 +114,23 @@ export GRT_REPAIR_DESIGN
 # pins stayed over after the ECO (runs record route_top_2), so the top
 # repairs to 25% below the limit.
 REPAIR_SLEW_MARGIN_wue_top = 25
+# The ingress's extracted wires read up to 498.5 ps behind placement
+# repeaters (BUFx4 to BUFx6f, 50 to 65 um to their loads) in its crowded
+# quarter, where the router led the wires round on M2 and M3, and 412 pins
+# stayed over the limit after the swap ECO (runs record route_ingress_3), so
+# the ingress repairs to the same margin.
+REPAIR_SLEW_MARGIN_wue_ingress = 25
 REPAIR_SLEW_MARGIN = $(REPAIR_SLEW_MARGIN_$(LEVEL))
 export REPAIR_SLEW_MARGIN
+
+# Longest clock wire from the port to the tree's root buffer, in um
+# The ingress's clk port on its north edge fed the root buffer 113 um away
+# over one plain wire: 149.4 ps at that buffer's input at TT against the
+# 60 ps of DR-8 (runs record signoff_ingress_1). A level that sets it has
+# that wire buffered after the tree is built (repair_clock_nets).
+CLOCK_ROOT_WIRE_wue_ingress = 40
+CLOCK_ROOT_WIRE = $(CLOCK_ROOT_WIRE_$(LEVEL))
+export CLOCK_ROOT_WIRE
 
 # Buffering and hold ECO on the routed database (flow/eco_route.tcl)
 # Slow edges are buffered to 150 ps, 10 ps inside the 160 ps limit, for the
