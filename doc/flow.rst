@@ -130,9 +130,10 @@ its tree and at global routing (``SETUP_REPAIR=0`` skips the last two), and
 slew and load after global routing (``GRT_REPAIR_DESIGN=0`` skips that).
 The top and the ingress repair slew on their trees and at global routing
 to 25% below the limit (``REPAIR_SLEW_MARGIN``), because extracted wires
-read slower than the estimates did. The ingress buffers its clock port's
-wire to the tree's root buffer every 40 um (``CLOCK_ROOT_WIRE``, by
-``repair_clock_nets``) once its tree is built.
+read slower than the estimates did. Once its tree is built, the ingress
+puts a buffer beside its clock port, driving every load of the port, and a
+chain of buffers every 60 um on the wire to any load farther away
+(``CLOCK_ROOT_WIRE``).
 ``PLACE_PADDING`` keeps free sites to the right of every cell in the
 detailed placements of the placement, tree and global-routing stages. No
 level sets it now. A setting that keeps its usual value is left out of the stamp, so the other

@@ -41,11 +41,75 @@ clock_tree_synthesis -buf_list $buffers -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
     -balance_levels -dont_use_dummy_load -repair_clock_nets
 
-# Buffer a long wire from the clock port to the tree's root buffer
-# The tree builder's own repair left the ingress's 113 um root wire plain
-# (runs record signoff_ingress_1).
+# Buffer the wire from a clock port to the tree's root buffers
+# The ports are driven by a BUFx2, and the ingress's clk port fed its root
+# buffer 113 um away over one plain wire: 149.4 ps at that buffer's input at
+# TT (runs record signoff_ingress_1). The tree builder's -repair_clock_nets
+# left it plain, and repair_clock_nets with a shorter wire buffered the
+# tree's own branches too, unevenly: the estimated skew went from 255 to
+# 556 ps (runs record cts_ingress_2). So one root-buffer-sized buffer goes
+# beside each clock port and drives all its loads, which shifts every
+# branch alike, and a load farther than CLOCK_ROOT_WIRE um from it gets a
+# chain of buffers on the straight line to it.
+proc buffer_clock_port_wires {max_um} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set cell BUFx12_ASAP7_75t_L
+    set count 0
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set port_name [get_full_name $source]
+            set bterm [$block findBTerm $port_name]
+            if {$bterm == "NULL" || [$bterm getNet] == "NULL"} {
+                continue
+            }
+            set net [$bterm getNet]
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            # Start the buffer 2 um inside the core from the port
+            set core [$block getCoreArea]
+            set bx [expr {min(max($px, [$core xMin] / double($dbu) + 2), [$core xMax] / double($dbu) - 2)}]
+            set by [expr {min(max($py, [$core yMin] / double($dbu) + 2), [$core yMax] / double($dbu) - 2)}]
+            set loads [get_pins -of_objects [get_nets -of_objects $source] -filter "direction == input"]
+            set port_buffer clkbuf_port_$port_name
+            insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $loads \
+                -location [list $bx $by] -buffer_name $port_buffer -net_name clknet_port_$port_name
+            incr count
+            set port_net [[[$block findInst $port_buffer] findITerm Y] getNet]
+            foreach load [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction == input"] {
+                set ibox [[sta::sta_to_db_inst [get_cells -of_objects $load]] getBBox]
+                set lx [expr {[$ibox xMin] / double($dbu)}]
+                set ly [expr {[$ibox yMin] / double($dbu)}]
+                set distance [expr {abs($lx - $bx) + abs($ly - $by)}]
+                set stages [expr {int(ceil($distance / $max_um)) - 1}]
+                set drive_net $port_net
+                for {set stage 1} {$stage <= $stages} {incr stage} {
+                    set x [expr {$bx + ($lx - $bx) * $stage / ($stages + 1.0)}]
+                    set y [expr {$by + ($ly - $by) * $stage / ($stages + 1.0)}]
+                    set name clkbuf_port_${port_name}_wire_$count
+                    insert_buffer -buffer_cell $cell -net [get_nets [$drive_net getName]] -load_pins $load \
+                        -location [list $x $y] -buffer_name $name -net_name clknet_port_${port_name}_wire_$count
+                    incr count
+                    set drive_net [[[$block findInst $name] findITerm Y] getNet]
+                }
+                puts [format "cts: %s load %s %.1f um from the port buffer, %d buffers on its wire" \
+                    $port_name [get_full_name $load] $distance $stages]
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_port_* [$inst getName]]} {
+            [[$inst findITerm Y] getNet] setSigType CLOCK
+            set location [$inst getLocation]
+            puts [format "cts: %s at (%.1f, %.1f) um" [$inst getName] \
+                [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+        }
+    }
+    puts "cts: $count buffers on clock port wires"
+}
 if {[info exists ::env(CLOCK_ROOT_WIRE)] && $::env(CLOCK_ROOT_WIRE) != ""} {
-    repair_clock_nets -max_wire_length $::env(CLOCK_ROOT_WIRE)
+    buffer_clock_port_wires $::env(CLOCK_ROOT_WIRE)
 }
 
 # Balance the partitions at the top

@@ -123,12 +123,13 @@ REPAIR_SLEW_MARGIN_wue_ingress = 25
 REPAIR_SLEW_MARGIN = $(REPAIR_SLEW_MARGIN_$(LEVEL))
 export REPAIR_SLEW_MARGIN
 
-# Longest clock wire from the port to the tree's root buffer, in um
+# Longest clock wire from a clock port's buffer to a load, in um
 # The ingress's clk port on its north edge fed the root buffer 113 um away
 # over one plain wire: 149.4 ps at that buffer's input at TT against the
-# 60 ps of DR-8 (runs record signoff_ingress_1). A level that sets it has
-# that wire buffered after the tree is built (repair_clock_nets).
-CLOCK_ROOT_WIRE_wue_ingress = 40
+# 60 ps of DR-8 (runs record signoff_ingress_1). A level that sets it gets
+# a buffer beside each clock port once its tree is built, and a chain of
+# buffers to each load farther than this (flow/cts.tcl).
+CLOCK_ROOT_WIRE_wue_ingress = 60
 CLOCK_ROOT_WIRE = $(CLOCK_ROOT_WIRE_$(LEVEL))
 export CLOCK_ROOT_WIRE
 
