@@ -55,7 +55,7 @@ proc buffer_clock_port_wires {max_um} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set cell BUFx12_ASAP7_75t_L
-    set count 0
+    set buffers {}
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] {
             set port_name [get_full_name $source]
@@ -63,50 +63,51 @@ proc buffer_clock_port_wires {max_um} {
             if {$bterm == "NULL" || [$bterm getNet] == "NULL"} {
                 continue
             }
-            set net [$bterm getNet]
+            set port_net [get_nets [[$bterm getNet] getName]]
             set box [[lindex [$bterm getBPins] 0] getBBox]
+            set core [$block getCoreArea]
+            # Start the buffer 2 um inside the core from the port
             set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
             set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-            # Start the buffer 2 um inside the core from the port
-            set core [$block getCoreArea]
             set bx [expr {min(max($px, [$core xMin] / double($dbu) + 2), [$core xMax] / double($dbu) - 2)}]
             set by [expr {min(max($py, [$core yMin] / double($dbu) + 2), [$core yMax] / double($dbu) - 2)}]
-            set loads [get_pins -of_objects [get_nets -of_objects $source] -filter "direction == input"]
-            set port_buffer clkbuf_port_$port_name
-            insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $loads \
-                -location [list $bx $by] -buffer_name $port_buffer -net_name clknet_port_$port_name
-            incr count
-            set port_net [[[$block findInst $port_buffer] findITerm Y] getNet]
-            foreach load [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction == input"] {
-                set ibox [[sta::sta_to_db_inst [get_cells -of_objects $load]] getBBox]
-                set lx [expr {[$ibox xMin] / double($dbu)}]
-                set ly [expr {[$ibox yMin] / double($dbu)}]
+            set loads [get_pins -of_objects $port_net -filter "direction == input"]
+            if {[llength $loads] == 0} {
+                continue
+            }
+            # insert_buffer takes microns and adds a number to each name
+            insert_buffer -buffer_cell $cell -net $port_net -load_pins $loads \
+                -location [list $bx $by] -buffer_name clkbuf_port_$port_name -net_name clknet_port_$port_name
+            set buffer_net [get_nets -of_objects [lindex $loads 0]]
+            lappend buffers [get_cells -of_objects [get_pins -of_objects $buffer_net -filter "direction == output"]]
+            foreach load $loads {
+                set box [[sta::sta_to_db_inst [get_cells -of_objects $load]] getBBox]
+                set lx [expr {[$box xMin] / double($dbu)}]
+                set ly [expr {[$box yMin] / double($dbu)}]
                 set distance [expr {abs($lx - $bx) + abs($ly - $by)}]
                 set stages [expr {int(ceil($distance / $max_um)) - 1}]
-                set drive_net $port_net
                 for {set stage 1} {$stage <= $stages} {incr stage} {
                     set x [expr {$bx + ($lx - $bx) * $stage / ($stages + 1.0)}]
                     set y [expr {$by + ($ly - $by) * $stage / ($stages + 1.0)}]
-                    set name clkbuf_port_${port_name}_wire_$count
-                    insert_buffer -buffer_cell $cell -net [get_nets [$drive_net getName]] -load_pins $load \
-                        -location [list $x $y] -buffer_name $name -net_name clknet_port_${port_name}_wire_$count
-                    incr count
-                    set drive_net [[[$block findInst $name] findITerm Y] getNet]
+                    insert_buffer -buffer_cell $cell -load_pins [list $load] -location [list $x $y] \
+                        -buffer_name clkbuf_port_${port_name}_wire -net_name clknet_port_${port_name}_wire
+                    lappend buffers [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]]
                 }
-                puts [format "cts: %s load %s %.1f um from the port buffer, %d buffers on its wire" \
-                    $port_name [get_full_name $load] $distance $stages]
+                if {$stages > 0} {
+                    puts [format "cts: %s load %s %.1f um from the port buffer, %d buffers on its wire" \
+                        $port_name [get_full_name $load] $distance $stages]
+                }
             }
         }
     }
-    foreach inst [$block getInsts] {
-        if {[string match clkbuf_port_* [$inst getName]]} {
-            [[$inst findITerm Y] getNet] setSigType CLOCK
-            set location [$inst getLocation]
-            puts [format "cts: %s at (%.1f, %.1f) um" [$inst getName] \
-                [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
-        }
+    foreach buffer $buffers {
+        set inst [sta::sta_to_db_inst $buffer]
+        [[$inst findITerm Y] getNet] setSigType CLOCK
+        set location [$inst getLocation]
+        puts [format "cts: %s at (%.1f, %.1f) um" [$inst getName] \
+            [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
     }
-    puts "cts: $count buffers on clock port wires"
+    puts "cts: [llength $buffers] buffers on clock port wires"
 }
 if {[info exists ::env(CLOCK_ROOT_WIRE)] && $::env(CLOCK_ROOT_WIRE) != ""} {
     buffer_clock_port_wires $::env(CLOCK_ROOT_WIRE)
