@@ -37,9 +37,17 @@ puts "cts: [llength $memory_clocks] row memory clock pins taken off the net"
 # Build the tree from the partition's clock port
 # Leaf clusters of 20 sinks within 40 um gave up to 92 ps of clock-pin slew at TT in the bank.
 set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The tree is built with the test controls at their functional values. With
+# the shift mode's scan_en and test_mode at 1, the ingress's tree skipped the
+# delay that matches its ungated registers to the root gate's branch: 123.7
+# to 730.2 ps of estimated latency, against 194.6 to 450.1 ps with them at 0
+# (runs record cts_ingress_2).
+set test_ports [get_ports -quiet {scan_en test_mode}]
+set_case_analysis 0 $test_ports
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
     -balance_levels -dont_use_dummy_load -repair_clock_nets
+set_case_analysis 1 $test_ports
 
 # Buffer the wire from a clock port to the tree's root buffers
 # The ports are driven by a BUFx2, and the ingress's clk port fed its root

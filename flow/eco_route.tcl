@@ -132,6 +132,91 @@ global_route -start_incremental
 set_max_transition $slew_limit [current_design]
 set test_ports [get_ports -quiet {scan_en test_mode}]
 unset_case_analysis $test_ports
+
+# In the rounds after the first, resize the drivers of slow nets first
+# A resized driver keeps its net and the net's extracted wire, so each size
+# is judged on the real wire; the repair then buffers only what no size
+# mends. On the top the repair's buffers made new nets again in each round:
+# 24 nets in the first, 6 in the second, 1 in the third (runs record
+# route_top_7).
+proc slew_violator_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line match pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+proc worst_slew {pins} {
+    set worst 0
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+proc resize_slow_drivers {limit} {
+    array set seen {}
+    set resized 0
+    foreach pin_name [slew_violator_pins] {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin == ""} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        set cell [get_cells -of_objects $driver]
+        set name [get_full_name $cell]
+        if {[info exists seen($name)]} {
+            continue
+        }
+        set seen($name) 1
+        set master [get_property $cell ref_name]
+        if {![regexp {^(BUF|INV)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master match kind drive fast vt]} {
+            puts "eco_route: $name ($master) is not a buffer or inverter, left to the repair"
+            continue
+        }
+        set sizes {}
+        foreach lib_cell [get_lib_cells -quiet ${kind}x*_ASAP7_75t_$vt] {
+            set size [get_name $lib_cell]
+            if {[regexp "^${kind}x(\[0-9\]+)(f?)_ASAP7_75t_$vt\$" $size match size_drive size_fast] && $size_drive > $drive} {
+                lappend sizes [list $size_drive $size_fast $size]
+            }
+        }
+        set sizes [lsort -unique $sizes]
+        set sizes [lsort -integer -index 0 [lsort -index 1 $sizes]]
+        set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+        set inputs [get_pins -of_objects $cell -filter "direction == input"]
+        set before [worst_slew $loads]
+        set chosen ""
+        foreach size $sizes {
+            replace_cell $cell [lindex $size 2]
+            if {[worst_slew $loads] <= $limit && [worst_slew $inputs] <= $limit} {
+                set chosen [lindex $size 2]
+                break
+            }
+        }
+        if {$chosen == ""} {
+            replace_cell $cell $master
+            puts "eco_route: $name ($master) has no size that mends [format %.1f $before] ps, left to the repair"
+            continue
+        }
+        incr resized
+        puts [format "eco_route: %s %s -> %s, %.1f -> %.1f ps" $name $master $chosen $before [worst_slew $loads]]
+    }
+    puts "eco_route: $resized drivers resized on their extracted wires"
+}
+if {$round > 1} {
+    resize_slow_drivers $slew_limit
+}
 repair_design
 
 # Repair hold at the fast corner, shift mode first
