@@ -34,7 +34,9 @@ side::
    * - ``floorplan``, ``pdn``, ``place``
      - physical checkpoints up to placement (``flow/physical.mk``)
    * - ``cts``
-     - clock tree, setup repair at SS and hold repair at SS and FF in both
+     - clock tree, built with ``scan_en`` and ``test_mode`` held at their
+       functional values (runs/cts_ingress_2.rst), setup repair at SS and
+       hold repair at SS and FF in both
        modes (``5_cts.odb``); at the top, the partitions' clock pins are
        then delayed so that their registers arrive with the top's own
        (``flow/clock_balance.tcl``)
