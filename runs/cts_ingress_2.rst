@@ -80,3 +80,24 @@ Fix
     cts: clkbuf_port_clk39215 at (49.3, 222.6) um
     cts: clkbuf_port_clk_wire39216 at (50.0, 168.1) um
     latency 179.3 to 414.3 ps, 235.0 ps of skew (estimated, first report)
+
+Clock tree and global routing, this run (flow of commit 6f726bd)
+  Stage figures at SS, with the tree of runs/route_ingress_3.rst beside
+  them (same placement)::
+
+                                         route_ingress_3      this run
+    tree: slew buffers (nets)            6 (3)                250 (117)
+    tree: hold buffers, shift + func     248 + 817            233 + 993
+    tree: WNS, hold                      +1.1, +13.4 ps       -4.2, +13.4 ps
+    tree: design area                    12,877 um2, 60%      12,896 um2, 60%
+    global routing: overflow             0                    0
+    global routing: WNS before repair    -111.1 ps            -48.0 ps
+    global routing: slew buffers (nets)  183 (95)             515 (280)
+    global routing: WNS, TNS after       -19.7 ps, -0.05 ns   -16.7 ps, -0.02 ns
+    global routing: hold                 +14.9 ps             +14.9 ps
+    global routing: design area          not recorded         12,998 um2, 61%
+
+  Global routing used M2 at 59.5%, M3 at 62.2%, M4 at 31.7% and M5 at
+  27.0% of their room, as before. With no overflow and setup within
+  17 ps, detailed routing was started at 8 threads (run alone once the
+  top's sign-off run ends).
