@@ -80,9 +80,11 @@ covers it. A run named ``test=NAME`` is a run of the top-level testbench.
      - The tree is built to at most 60 ps at TT, about 90 ps at SS.
      - sign-off clocks check and the project's clock-slew script, at every
        level: the bank (runs/route_bank_4.rst) and the top
-       (runs/route_top_5.rst, 49.1 ps) pass; the ingress's sign-off clocks
+       (runs/route_top_7.rst, 48.6 ps) pass; the ingress's sign-off clocks
        check passes, and two root-buffer inputs at 149.4 ps stay open in
-       the script (runs/signoff_ingress_1.rst)
+       the script (runs/signoff_ingress_1.rst). The clock tree stage now
+       buffers the ingress's clock port wire (runs/cts_ingress_2.rst); that
+       tree is not routed yet
    * - DR-9
      - With clock-to-output, setup, OCV and uncertainty a stage has about
        850 ps of logic, and port registers must lie within 55.6 ps of the
