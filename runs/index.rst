@@ -315,3 +315,21 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 0
      - 0 (sign-off routing and drc passed)
      - 17,465 die
+   * - route_top_7
+     - top
+     - GDS from the buffering ECO in four rounds, each after the first on extracted wires; sign-off run, SIGNOFF OPEN on levels only (the ingress)
+     - +56.0, sign-off
+     - 0
+     - +11.6 at FF, sign-off, both modes
+     - 0
+     - 0 (router, sign-off routing and drc checks)
+     - 129,189 die
+   * - cts_ingress_2
+     - ingress
+     - clock tree with a buffered port wire and the tree built at the functional test-control values, global routing with a 25% slew margin; detailed routing started
+     - -16.7, global routing
+     - -0.02
+     - +14.9
+     - 0
+     - not finished
+     - 12,998 um2 of cells, 61%

@@ -52,3 +52,67 @@ Finish (SS, functional mode, the flow's extraction)::
     worst slack min 28.58
     tns max 0.00
     gds: PASS .../wue_top/6_final.gds, 253 cells
+
+Own checks (``make check-own LEVEL=wue_top`` on the final database)::
+
+    check_scan: PASS wue_top scan shift, 5 chains, database checks and simulation passed (229 s)
+    check_slvt: PASS wue_top, SLVT 0.6% of 17786 standard cells (104), limit 35%
+    check_hold_area: PASS wue_top, 476 hold buffers of 34.7 um2, 1.44% of 2414.9 um2 standard-cell area, limit 10%
+    check_clock_slew: PASS wue_top, worst 48.6 ps at TT, every clock pin within 60 ps in func and shift
+    check_layers: PASS wue_top, 0 of 18638 signal wires above M7
+
+Sign-off run
+  ``signoff run signoff/wue_top.toml --out build/signoff/wue_top_7 -j 8
+  --record``, both modes, the partitions timed by their views (ingress of
+  runs/route_ingress_3.rst, bank of runs/route_bank_4.rst), beside the
+  ingress's clock tree, global and detailed routing
+  (runs/cts_ingress_2.rst). The top's electrical row had been taken out of
+  signoff/pending first. It took 1 h 59 min; its lines, in the order
+  printed::
+
+    PASS  lock         2 of 2     PASS  size         2 of 2     PASS  structure    6 of 6
+    PASS  equiv        6 of 6     PASS  parasitics   3 of 3
+    PASS  electrical  13 of 13 items passed, 83 s
+    PASS  slack       30 of 30    PASS  design      14 of 14    PASS  placement    4 of 4
+    PASS  corners     11 of 11    PASS  grid         7 of 7     PASS  crossings    8 of 8
+    PASS  clocks      16 of 16    PASS  constrained 19 of 19    PASS  exceptions   3 of 3
+    PASS  sdc         23 of 23    PASS  macros      11 of 11    PASS  bench       16 of 16
+    PASS  coverage     3 of 3     PASS  power        4 of 4     PASS  gatesim     24 of 24
+    PASS  rtl          6 of 6     PASS  routing      6 of 6
+    PASS  ir           2 of 2 items passed, 1318 s
+    PASS  mutants      2 of 2 items passed, 2272 s
+    PASS  lvs          7 of 7 items passed, 3217 s
+    PASS  drc          3 of 3 items passed, 7117 s
+            note: the deck ran on 264 of the die's 1320 windows; --seed draws others
+    OPEN  levels       1 of 2 items passed, 0 s
+            fail wue_ingress: build/signoff/wue_ingress_rec/report.json says OPEN [open: listed at the block's level]
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    figures: ... die_area_um2=1.2919e+05 cell_area_um2=2414.9 wire_length_um=2.0654e+05 power_mw=75.133
+             period_ns=1.111 setup_slack_ns=0.055971 hold_slack_ns=0.01161 timed_endpoints=11902
+    SIGNOFF OPEN wue_top (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+  Every check that judges the top itself passes, electrical among them;
+  the verdict stays OPEN only because the ingress's own record is OPEN.
+  Setup +56.0 ps, hold +11.6 ps at FF in both modes; worst slew 144.8 ps
+  at SS (``place6713/A``); IR drop VDD 1.48%, VSS 1.45%; clock pins
+  48.6 ps at TT. The run wrote the top's row in runs/signoff.csv.
+
+Skew and flat timing through the hierarchy (``make hierarchy-checks``,
+this top's final netlist and SPEF with the ingress of
+runs/route_ingress_3.rst and the bank of runs/route_bank_4.rst)::
+
+    flat timing SS func: PASS setup WNS 3.8 ps TNS 0.0 ps, hold WNS 22.0 ps TNS 0.0 ps, boundary setup 40.4 hold 30.6, SPEF
+    flat timing SS shift: PASS setup WNS 463.5 ps TNS 0.0 ps, hold WNS 24.5 ps TNS 0.0 ps, boundary setup 4472.1 hold 51.2, SPEF
+    flat timing FF func: PASS setup WNS 311.6 ps TNS 0.0 ps, hold WNS 1.1 ps TNS 0.0 ps, boundary setup 367.7 hold 14.0, SPEF
+    flat timing FF shift: PASS setup WNS 710.2 ps TNS 0.0 ps, hold WNS 11.6 ps TNS 0.0 ps, boundary setup 4700.0 hold 23.2, SPEF
+    hierarchy skew SS func: PASS clk 85.8 ps over 34972 pins, pclk 39.0 ps over 361 pins, limit 100 ps, clk has 5 gated branches, 5 next to the root, SPEF
+
+  Idle power's gate-level bench was stopped while it compiled, to keep
+  memory for the ingress's detailed routing and this sign-off run; it was
+  started again once the sign-off run had ended.
+
+What follows
+  Once the ingress is routed again (runs/cts_ingress_2.rst), its views
+  change, and the top's stages from its clock tree and its sign-off run
+  follow on them.

@@ -8,20 +8,20 @@ moments of each of the tile's 2,048 rows in four banks (sixteen 128 x 64
 row macros), and returns every updated weight to tile memory. An APB slave
 holds the step parameters and gives indirect access to the rows.
 
-![The top after routing: the ingress on the west behind its port channel, four banks to its east](runs/wue_top_final_6.png)
+![The top after routing: the ingress on the west behind its port channel, four banks to its east](runs/wue_top_final_7.png)
 
 The design is **not signed off**. Every level is routed to GDS and has been
 judged by a `signoff run` in both modes. The bank is signed off (SIGNOFF
-PASS, 27 checks). The ingress passes 24 checks and fails on 412 slow pins
-(electrical), and it is over its size bar; its buffering ECO stage keeps
-its wires now, but the router did not clear the crowding around the new
-buffers in nine passes (runs/eco_route_2.rst). The top was run again from
-its power grid with capped via stacks and the ECO stage that keeps every
-wire (runs/route_top_6.rst); its sign-off run passes drc and 26 other checks and fails
-only on nine slow pins behind the ECO's new buffers, which the stage sized
-without parasitics. Flat timing of the whole hierarchy and skew through it
-(89.5 ps) pass. RTL freeze is declared (doc/plan.rst). The
-passes, their failures and what follows are recorded in runs/.
+PASS, 27 checks). The top passes every check that judges it, 28 in all,
+electrical among them since its buffering ECO now runs in rounds that
+judge new nets on their extracted wires (runs/route_top_7.rst); its
+verdict is SIGNOFF OPEN only because the ingress's is. The ingress passes
+24 checks and fails on 412 slow pins (electrical), and it is over its size
+bar; it is being routed again from its clock tree with a slew margin and
+a buffered clock port wire (runs/cts_ingress_2.rst). Flat timing of the
+whole hierarchy and skew through it (85.8 ps) pass. RTL freeze is declared
+(doc/plan.rst). The passes, their failures and what follows are recorded
+in runs/.
 
 ## Targets and measured results
 
@@ -30,14 +30,16 @@ entries and the cases generated for them); the top's line and branch
 coverage, 98.6% and 98.7%, from `03989e2`. The bank's figures come from
 runs/route_bank_4.rst (flow of commit `6a6de17`), the ingress's from
 runs/signoff_ingress_1.rst (RTL of `777520f`, flow of `93ef1fa`, ECO of
-`e63aca2`), the top's from runs/route_top_6.rst (power grid of `b7e1e84`,
+`e63aca2`), the top's from runs/route_top_7.rst (power grid of `b7e1e84`,
 the rest of the flow to the swap ECO as in runs/route_top_5.rst, the
-buffering ECO stage of `d7eb69d`), and the hierarchy's from the final
-databases named in each row. The partitions' databases were made by the
+buffering ECO's first round of `d7eb69d`, its later rounds of `6be91eb`
+and `6f726bd`), and the hierarchy's from the final databases named in
+each row. The partitions' databases were made by the
 flow of their own commits; the flow has changed since only where the top
 needed it (its floorplan, power grid, stitching and clock balance), in the
-order of the mode reads and in the finish stage's port-name step, so `make`
-would run them again from their placement stage. A figure that rests on
+order of the mode reads, in the finish stage's port-name step, in the
+test-control values that clock trees are built with and in the ECO's
+rounds, so `make` would run them again from their placement stage. A figure that rests on
 the SRAM's typical-only model is an estimate.
 
 | Target | Limit | Measured | Run |
@@ -50,20 +52,20 @@ the SRAM's typical-only model is an estimate.
 | Bank latency, port to state write | at most 24 cycles, fixed | 22 | testbench assertion |
 | Sign-off run, bank | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/route_bank_4.rst |
 | Sign-off run, ingress | SIGNOFF PASS | SIGNOFF OPEN: electrical (412 slow pins) and size open, 24 checks pass | runs/signoff_ingress_1.rst |
-| Sign-off run, top, both modes | SIGNOFF PASS | SIGNOFF FAIL: electrical (9 pins over, worst 239.7 ps); 27 checks pass, among them drc (no M6.W.2 marker left), slack, equiv, routing, clocks, ir, lvs, gatesim and mutants | runs/route_top_6.rst |
-| Setup at SS, routed, sign-off | 1.111 ns | bank +15.9 ps, ingress +3.8 ps, top +59.2 ps | runs/route_bank_4.rst, runs/signoff_ingress_1.rst, runs/route_top_6.rst |
+| Sign-off run, top, both modes | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, among them electrical, drc, slack, equiv, routing, clocks, ir, lvs, gatesim and mutants; levels open on the ingress's record | runs/route_top_7.rst |
+| Setup at SS, routed, sign-off | 1.111 ns | bank +15.9 ps, ingress +3.8 ps, top +56.0 ps | runs/route_bank_4.rst, runs/signoff_ingress_1.rst, runs/route_top_7.rst |
 | Hold, routed, sign-off | 5 ps uncertainty | bank +8.5 ps, ingress +1.1 ps, top +11.6 ps (both modes) | same |
-| Max transition | 160 ps | bank met, ingress 412 pins over (worst 498.5 ps), top 9 pins over (worst 239.7 ps, behind the buffering ECO's new buffers) | same |
-| Clock-pin slew at TT | 60 ps | bank met; ingress 2 root-buffer inputs over (149.4 ps); top met (48.6 ps) | `make check-own`, sign-off clocks check |
-| Routing and DRC | no violation | bank clean; ingress clean; top clean on the capped via stacks (runs/route_top_6.rst; 1,134 M6.W.2 markers on the earlier grid, runs/route_top_5.rst) | sign-off |
-| Placed setup at SS | within 5% (-55 ps) | bank -4.1 ps, ingress -21.6 ps, top +7.6 ps | runs/route_bank_2.rst, runs/route_ingress_3.rst, runs/route_top_6.rst |
-| Power, sign-off | reported | bank 16.75 mW, ingress 3.10 mW, top 75.13 mW (partitions counted with their own runs) | sign-off power check |
-| IR drop | 2.5% | bank and ingress pass; top VDD 1.48%, VSS 1.45% with the capped via stacks (1.32% and 1.28% before) | sign-off ir check, runs/route_top_6.rst |
+| Max transition | 160 ps | bank met, ingress 412 pins over (worst 498.5 ps), top met | same |
+| Clock-pin slew at TT | 60 ps | bank met; ingress 2 root-buffer inputs over (149.4 ps); top met (48.6 ps, runs/route_top_7.rst) | `make check-own`, sign-off clocks check |
+| Routing and DRC | no violation | bank clean; ingress clean; top clean on the capped via stacks (runs/route_top_7.rst; 1,134 M6.W.2 markers on the earlier grid, runs/route_top_5.rst) | sign-off |
+| Placed setup at SS | within 5% (-55 ps) | bank -4.1 ps, ingress -21.6 ps, top +7.6 ps | runs/route_bank_2.rst, runs/route_ingress_3.rst, runs/route_top_6.rst (same placement as runs/route_top_7.rst) |
+| Power, sign-off | reported | bank 16.75 mW, ingress 3.10 mW, top 75.13 mW (partitions counted with their own runs, runs/route_top_7.rst) | sign-off power check |
+| IR drop | 2.5% | bank and ingress pass; top VDD 1.48%, VSS 1.45% on the capped via stacks (1.32% and 1.28% before) | sign-off ir check, runs/route_top_7.rst |
 | SLVT share | at most 35% of cells | bank 1.4%, ingress 4.3%, top 0.6% | `make check-slvt` |
 | Hold-buffer area | under 10% of cell area | bank 0.82%, ingress 0.95%, top 1.44% | `make check-hold-area` |
 | Scan shift through every chain | every bit after the chain's length | bank 4, ingress 4, top 5 chains passed | `make check-scan` |
-| Skew through the hierarchy | 100 ps | 89.5 ps at SS (top of runs/route_top_6.rst) | `make hierarchy-skew` |
-| Flat timing, SS and FF, func and shift | no negative slack | met in all four on the top of runs/route_top_6.rst; worst setup +3.8 ps (SS func), worst hold +1.1 ps (FF func) | `make flat-timing` |
+| Skew through the hierarchy | 100 ps | 85.8 ps at SS (top of runs/route_top_7.rst) | `make hierarchy-skew` |
+| Flat timing, SS and FF, func and shift | no negative slack | met in all four on the top of runs/route_top_7.rst; worst setup +3.8 ps (SS func), worst hold +1.1 ps (FF func) | `make flat-timing` |
 | Standard-cell idle power | 15% of full load | 6.034 mW idle against 271.2 mW sustained, 2.2% (top of runs/route_top_5.rst) | `make idle-power` |
 | Channels between partitions | at most 12 um | 6.048 and 6.48 um, and a 6.048 um port channel west of the ingress | top floorplan stage |
 | Top outline | 3:2 | 439.776 x 293.760 um (1.497), 129,189 um2 | top floorplan stage |
@@ -83,39 +85,43 @@ Closed:
 - Constraints for both modes at every level, and the early checks of
   `signoff run --early`.
 - The flow from synthesis to GDS (clock tree, global and detailed routing,
-  swap ECO, buffering and hold ECO with incremental routing, fill,
-  extraction, GDS, views).
+  swap ECO, buffering and hold ECO with incremental routing in rounds,
+  fill, extraction, GDS, views).
 - Every level routed to GDS and judged by one `signoff run` in both
   modes, each with its row in runs/signoff.csv; the own checks at every
   level; flat timing, skew through the hierarchy and idle power on the
   final databases.
 - The bank: SIGNOFF PASS on its GDS (runs/route_bank_4.rst).
-- The top: every check but electrical passes, among them drc on the
-  capped via stacks, slack in both modes, equivalence, routing, clocks, IR
-  drop, crossings, LVS and gate-level simulation (runs/route_top_6.rst);
-  own checks pass.
+- The top: every check that judges it passes, 28 in all, among them
+  electrical, drc on the capped via stacks, slack in both modes,
+  equivalence, routing, clocks, IR drop, crossings, LVS and gate-level
+  simulation (runs/route_top_7.rst); own checks pass. The buffering ECO
+  judges in each round after the first the nets that the round before it
+  made, on their extracted wires.
 - The buffering ECO stage keeps every unchanged wire: ending incremental
   global routing had destroyed the wires of every net that the repairs
   touched (runs/eco_route_2.rst).
 - Flat timing in both modes at SS and FF, and skew through the hierarchy
-  (89.5 ps).
+  (85.8 ps).
 - The project's own checks: scan shift simulation, SLVT share, hold-buffer
   area, clock-pin slew and routing layers (`make check-own`), flat timing,
   skew through the hierarchy and idle power (`make hierarchy-checks`), each
   seen to fail on a bad input.
 
 Open (each with its figure in signoff/pending):
-- Ingress: 412 slow pins. Its buffering ECO stage keeps the wires now, but
-  the router's violations around the 93 new buffers fell only from 11,130
-  to 2,278 in nine passes, so the run was stopped (runs/eco_route_2.rst).
-  The buffers need to be spread, or the pins need a slew margin at global
-  routing and a full detailed routing (3 h 37 min, alone). Two root-buffer
-  inputs over 60 ps at TT on the clk port's 113 um wire. Over its size bar.
-- Top: 9 pins over 160 ps (worst 239.7 ps), all behind buffers that the
-  buffering ECO stage added and sized without parasitics (the new nets
-  have no extracted wire, and the platform's Liberty no wire load model),
-  runs/route_top_6.rst. Once the ingress is routed again, the top's stages
-  from its clock tree and its sign-off run must follow on the new views.
+- Ingress: 412 slow pins on placement repeaters' nets that the router led
+  round its crowded quarter, and two root-buffer inputs over 60 ps at TT
+  on the clk port's 113 um wire. The ingress is being routed again from
+  its clock tree, with the slew repair 25% below the limit, its clock port
+  wire buffered, and its tree built at the functional test-control values
+  (runs/cts_ingress_2.rst: no overflow, setup -16.7 ps at global
+  routing); its detailed routing had not ended when these figures were
+  taken. Over its size bar.
+- Top: its verdict follows the ingress's. Once the ingress is routed
+  again, its views change, and the top's stages from its clock tree and
+  its sign-off run must follow on them. Idle power was started again on
+  this top's netlist after its sign-off run; the 2.2% figure is from
+  runs/route_top_5.rst.
 
 ## Running it
 
