@@ -68,8 +68,10 @@ side::
        extraction of the round before it (``6_4_eco_N.spef``,
        ``flow/eco_extract.tcl``), so the nets that a repair created are
        judged on their routed wires, and it repairs only pins over
-       ``ECO_SLEW_CHECK`` (155 ps). ``6_4_eco.odb`` is the last round's
-       database. A level
+       ``ECO_SLEW_CHECK`` (155 ps). Every round first resizes the buffer
+       or inverter that drives a slow net, trying each larger size on the
+       net's extracted wire, and buffers only what no size mends.
+       ``6_4_eco.odb`` is the last round's database. A level
        with ``ECO_ROUTE_LEVEL = 0`` skips the stage and finishes from
        ``6_3_eco.odb``; the ingress does, because its router, with the
        wires kept, still had 2,278 violations after nine passes around the

@@ -133,12 +133,12 @@ set_max_transition $slew_limit [current_design]
 set test_ports [get_ports -quiet {scan_en test_mode}]
 unset_case_analysis $test_ports
 
-# In the rounds after the first, resize the drivers of slow nets first
+# Resize the drivers of slow nets first
 # A resized driver keeps its net and the net's extracted wire, so each size
 # is judged on the real wire; the repair then buffers only what no size
-# mends. On the top the repair's buffers made new nets again in each round:
-# 24 nets in the first, 6 in the second, 1 in the third (runs record
-# route_top_7).
+# mends. Every round reads an extraction of every net it starts with. On
+# the top the repair's buffers made new nets again in each round: 24 nets
+# in the first, 6 in the second, 1 in the third (runs record route_top_7).
 proc slew_violator_pins {} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators
@@ -214,9 +214,7 @@ proc resize_slow_drivers {limit} {
     }
     puts "eco_route: $resized drivers resized on their extracted wires"
 }
-if {$round > 1} {
-    resize_slow_drivers $slew_limit
-}
+resize_slow_drivers $slew_limit
 repair_design
 
 # Repair hold at the fast corner, shift mode first

@@ -148,8 +148,8 @@ ECO_HOLD_MARGIN = 6
 # for the sign-off's own extraction. The top's first round had put a BUFx2
 # beside the driver of a 111 um net, which read 239.7 ps at sign-off (runs
 # record route_top_6). A round that finds no such pin changes nothing.
-# Those rounds resize a slow net's driver first, judged on the net's own
-# extracted wire, and buffer only what no size mends: on the top each
+# Every round resizes a slow net's driver first, judged on the net's own
+# extracted wire, and buffers only what no size mends: on the top each
 # round's buffers had made new nets again, 24, then 6, then 1 (runs record
 # route_top_7).
 ECO_SLEW_CHECK = 155
