@@ -533,5 +533,8 @@ Known weaknesses
   (runs/route_top_6.rst). The stage's later rounds repair those nets on
   their extracted wires; the nets that the last round creates are still
   judged with no wire.
+- The ``eco-route`` stage's resizing of slow drivers has not yet run on a
+  database with a slow net: on the top its only run, in the fourth
+  round, found none (runs/route_top_7.rst).
 - ``flow/libraries.tcl`` reads the SS views when ``CORNERS`` names one
   corner and ``CORNER`` is unset. No stage or check sets only ``CORNERS``.
