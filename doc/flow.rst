@@ -533,8 +533,10 @@ Known weaknesses
   (runs/route_top_6.rst). The stage's later rounds repair those nets on
   their extracted wires; the nets that the last round creates are still
   judged with no wire.
-- The ``eco-route`` stage's resizing of slow drivers has not yet run on a
-  database with a slow net: on the top its only run, in the fourth
-  round, found none (runs/route_top_7.rst).
+- The ``eco-route`` stage's resizing of slow drivers has run in the stage
+  only where it found no slow net (the top's fourth round); a probe of it
+  on the top's first-round database resized the six drivers of all nine
+  slow pins and left none over 155 ps, but wrote no database, so no
+  routed result of it exists yet (runs/route_top_7.rst).
 - ``flow/libraries.tcl`` reads the SS views when ``CORNERS`` names one
   corner and ``CORNER`` is unset. No stage or check sets only ``CORNERS``.

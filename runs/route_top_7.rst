@@ -45,6 +45,25 @@ Rounds
   net's own extracted wire, had nothing left to do, so it is not yet seen
   to work on this database.
 
+Probe of the resizing step (commit of the resizing in every round)
+  The stage's resizing procedure, run alone on the first round's database
+  and extraction (SS and FF, shift mode with the test controls freed, the
+  limit at 155 ps), in a session that wrote no database::
+
+    eco_route: wire9749 BUFx2_ASAP7_75t_L -> BUFx5_ASAP7_75t_L, 239.7 -> 146.7 ps
+    eco_route: wire9750 BUFx2_ASAP7_75t_L -> BUFx5_ASAP7_75t_L, 235.2 -> 143.9 ps
+    eco_route: wire9740 BUFx2_ASAP7_75t_L -> BUFx3_ASAP7_75t_L, 181.3 -> 139.0 ps
+    eco_route: wire9736 BUFx2_ASAP7_75t_L -> BUFx3_ASAP7_75t_L, 164.4 -> 125.2 ps
+    eco_route: wire9751 BUFx2_ASAP7_75t_L -> BUFx3_ASAP7_75t_L, 163.0 -> 123.8 ps
+    eco_route: wire9737 BUFx2_ASAP7_75t_L -> BUFx3_ASAP7_75t_L, 160.2 -> 121.3 ps
+    eco_route: 6 drivers resized on their extracted wires
+
+  and no pin was left over 155 ps. The nine slow pins of the first round
+  sat on the nets of six BUFx2 that its repair had added; a second round
+  with this step would have resized them in place instead of adding the
+  ten buffers that made a third round necessary. The step now runs in
+  every round. The resized cells' placement and routing were not run.
+
 Finish (SS, functional mode, the flow's extraction)::
 
     Design area 95228 um^2 76% utilization.
