@@ -45,7 +45,7 @@ Rounds
   net's own extracted wire, had nothing left to do, so it is not yet seen
   to work on this database.
 
-Probe of the resizing step (commit of the resizing in every round)
+Probe of the resizing step (flow of commit 23e64a8)
   The stage's resizing procedure, run alone on the first round's database
   and extraction (SS and FF, shift mode with the test controls freed, the
   limit at 155 ps), in a session that wrote no database::
