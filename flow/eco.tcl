@@ -36,18 +36,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Swap the drivers of slow edges to the fastest flavour
 # A flavour has the footprint and pins of its twin, so the wires stay as they are.
-proc slew_violators {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators
-    set text [sta::redirect_string_end]
-    set pins {}
-    foreach line [split $text "\n"] {
-        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line match pin]} {
-            lappend pins $pin
-        }
-    }
-    return $pins
-}
+source $flow_dir/slew.tcl
 # Swap from 150 ps on, to leave margin below the 160 ps limit
 set db [ord::get_db]
 set swapped 0

@@ -139,18 +139,7 @@ unset_case_analysis $test_ports
 # mends. Every round reads an extraction of every net it starts with. On
 # the top the repair's buffers made new nets again in each round: 24 nets
 # in the first, 6 in the second, 1 in the third (runs record route_top_7).
-proc slew_violator_pins {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators
-    set text [sta::redirect_string_end]
-    set pins {}
-    foreach line [split $text "\n"] {
-        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line match pin]} {
-            lappend pins $pin
-        }
-    }
-    return $pins
-}
+source $flow_dir/slew.tcl
 proc worst_slew {pins} {
     set worst 0
     foreach pin $pins {
@@ -164,7 +153,7 @@ proc worst_slew {pins} {
 proc resize_slow_drivers {limit} {
     array set seen {}
     set resized 0
-    foreach pin_name [slew_violator_pins] {
+    foreach pin_name [slew_violators] {
         set pin [get_pins -quiet $pin_name]
         if {$pin == ""} {
             continue

@@ -109,7 +109,7 @@ $(BUILD)/6_2_route.odb: $(STAMPS)/route
 eco: $(BUILD)/6_3_eco.odb
 
 $(STAMPS)/eco: $(BUILD)/6_2_route.odb FORCE
-	@$(STAMP) $@ flow/eco.tcl flow/eco_apply.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) \
+	@$(STAMP) $@ flow/eco.tcl flow/eco_apply.tcl flow/slew.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) \
 	    $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/6_2_route.odb $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF)
 
 $(BUILD)/6_3_eco.odb: $(STAMPS)/eco
@@ -129,7 +129,7 @@ eco_round_input = $(if $(filter 1,$(1)),$(BUILD)/6_3_eco.odb,$(BUILD)/6_4_eco_$(
 
 define eco_round_rules
 $$(STAMPS)/eco_route_$(1): $(call eco_round_input,$(1)) FORCE
-	@$$(STAMP) $$@ flow/eco_route.tcl flow/routing_layers.tcl flow/modes.tcl flow/libraries.tcl $$(PHYSICAL_SETTINGS) \
+	@$$(STAMP) $$@ flow/eco_route.tcl flow/slew.tcl flow/routing_layers.tcl flow/modes.tcl flow/libraries.tcl $$(PHYSICAL_SETTINGS) \
 	    -v ECO_SLEW_LIMIT=$$(ECO_SLEW_LIMIT) -v ECO_SLEW_CHECK=$$(ECO_SLEW_CHECK) -v ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) \
 	    $$(SDC_FUNC) $$(SDC_SHIFT) $(call eco_round_input,$(1)) $$(BLOCK_LIBS_SS) $$(BLOCK_LIBS_FF)
 
