@@ -128,8 +128,12 @@ runs/route_ingress_3.rst and the bank of runs/route_bank_4.rst)::
     hierarchy skew SS func: PASS clk 85.8 ps over 34972 pins, pclk 39.0 ps over 361 pins, limit 100 ps, clk has 5 gated branches, 5 next to the root, SPEF
 
   Idle power's gate-level bench was stopped while it compiled, to keep
-  memory for the ingress's detailed routing and this sign-off run; it was
-  started again once the sign-off run had ended.
+  memory for the ingress's detailed routing and this sign-off run, and
+  run again once the sign-off run had ended (``make idle-power``)::
+
+    idle power idle: standard cells 6.034388e-03 W, row memories 2.062399e-03 W, SPEF
+    idle power busy: standard cells 2.712135e-01 W, row memories 7.891826e-02 W, SPEF
+    idle power: PASS idle 6.034 mW is 2.2% of sustained 271.214 mW (limit 15%), standard cells at TT, SPEF
 
 What follows
   Once the ingress is routed again (runs/cts_ingress_2.rst), its views

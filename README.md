@@ -66,7 +66,7 @@ the SRAM's typical-only model is an estimate.
 | Scan shift through every chain | every bit after the chain's length | bank 4, ingress 4, top 5 chains passed | `make check-scan` |
 | Skew through the hierarchy | 100 ps | 85.8 ps at SS (top of runs/route_top_7.rst) | `make hierarchy-skew` |
 | Flat timing, SS and FF, func and shift | no negative slack | met in all four on the top of runs/route_top_7.rst; worst setup +3.8 ps (SS func), worst hold +1.1 ps (FF func) | `make flat-timing` |
-| Standard-cell idle power | 15% of full load | 6.034 mW idle against 271.2 mW sustained, 2.2% (top of runs/route_top_5.rst) | `make idle-power` |
+| Standard-cell idle power | 15% of full load | 6.034 mW idle against 271.2 mW sustained, 2.2% (top of runs/route_top_7.rst) | `make idle-power` |
 | Channels between partitions | at most 12 um | 6.048 and 6.48 um, and a 6.048 um port channel west of the ingress | top floorplan stage |
 | Top outline | 3:2 | 439.776 x 293.760 um (1.497), 129,189 um2 | top floorplan stage |
 | Cells after synthesis | bank 23,000, ingress 21,000, top's own 9,000 (bars 1.5 times twice that) | bank 55,457, ingress 86,501 at 16 window entries (over its bar), top 13,657 | `make synth` |
@@ -119,9 +119,7 @@ Open (each with its figure in signoff/pending):
   taken. Over its size bar.
 - Top: its verdict follows the ingress's. Once the ingress is routed
   again, its views change, and the top's stages from its clock tree and
-  its sign-off run must follow on them. Idle power was started again on
-  this top's netlist after its sign-off run; the 2.2% figure is from
-  runs/route_top_5.rst.
+  its sign-off run must follow on them.
 
 ## Running it
 
