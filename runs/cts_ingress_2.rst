@@ -13,6 +13,12 @@ below the limit (``REPAIR_SLEW_MARGIN_wue_ingress = 25``), and a buffered
 clock port wire. Clock tree stage at 6 threads, beside the top's ECO
 rounds (runs/route_top_7.rst).
 
+.. image:: wue_ingress_final.png
+   :width: 240
+
+The picture is the GDS of runs/route_ingress_3.rst, whose placement this
+run starts from; this run has not reached GDS.
+
 The slow data pins
   A probe of the final database of runs/route_ingress_3.rst, at SS in
   functional mode with its SPEF, listed the driver of each pin over the
