@@ -107,3 +107,15 @@ Clock tree and global routing, this run (flow of commit 6f726bd)
   27.0% of their room, as before. With no overflow and setup within
   17 ps, detailed routing was started at 8 threads (run alone once the
   top's sign-off run ends).
+
+Detailed routing, in progress when this record was written
+  Violations after each pass, with those of runs/route_ingress_3.rst on
+  the same placement::
+
+    pass               1       2       3       4      5     6     7
+    this run           52,751  20,830  20,768  3,823  1,492  792  411
+    route_ingress_3    51,875  19,837  21,139  4,468  1,812  927  485
+
+  Peak memory 29.4 GB at 8 threads, the first pass 35 min 48 s. The
+  swap ECO, finish and views follow in the same script; none of them had
+  run, and no figure of the routed wires exists yet.

@@ -115,8 +115,8 @@ Open (each with its figure in signoff/pending):
   its clock tree, with the slew repair 25% below the limit, its clock port
   wire buffered, and its tree built at the functional test-control values
   (runs/cts_ingress_2.rst: no overflow, setup -16.7 ps at global
-  routing); its detailed routing had not ended when these figures were
-  taken. Over its size bar.
+  routing); its detailed routing was at 411 violations after seven passes
+  and had not ended when these figures were taken. Over its size bar.
 - Top: its verdict follows the ingress's. Once the ingress is routed
   again, its views change, and the top's stages from its clock tree and
   its sign-off run must follow on them.
