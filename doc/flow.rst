@@ -137,7 +137,17 @@ to 25% below the limit (``REPAIR_SLEW_MARGIN``), because extracted wires
 read slower than the estimates did. Once its tree is built, the ingress
 puts a buffer beside its clock port, driving every load of the port, and a
 chain of buffers every 60 um on the wire to any load farther away
-(``CLOCK_ROOT_WIRE``).
+(``CLOCK_ROOT_WIRE``). Once the functional constraints are read on its
+tree, the ingress takes the register at the far end of each port's worst
+path as a port register, and puts a BUFx2 in front of the clock pin of
+each one that the placement estimate at SS puts more than
+``PORT_REGISTER_WINDOW`` ps (40) before the mean of all register clock
+pins, one more a round for up to four rounds (DR-9). At global routing,
+and in the buffering ECO's incremental global routing, the ingress keeps
+more of M2 and M3 back in one crowded area (``GRT_CROWDED_REGION``, in um,
+and ``GRT_CROWDED_ROOM``, layer and share pairs), where detailed routing
+had led wires several times their pins' distance; placement does not use
+it.
 ``PLACE_PADDING`` keeps free sites to the right of every cell in the
 detailed placements of the placement, tree and global-routing stages. No
 level sets it now. A setting that keeps its usual value is left out of the stamp, so the other

@@ -44,6 +44,7 @@ source $flow_dir/modes.tcl
 set_dont_use $::env(DONT_USE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $flow_dir/routing_layers.tcl
+keep_crowded_region_back
 set block [ord::get_db_block]
 
 # Time the routed wires

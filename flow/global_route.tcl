@@ -14,6 +14,7 @@ set_dont_use $::env(DONT_USE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 source $flow_dir/routing_layers.tcl
+keep_crowded_region_back
 
 # Route globally
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_1_congestion.rpt -verbose

@@ -10,7 +10,9 @@ PLACE_ROUTABILITY_STAMP = $(if $(filter 1,$(PLACE_ROUTABILITY)),-v "PLACE_ROUTAB
 GRT_REPAIR_DESIGN_STAMP = $(if $(filter 0,$(GRT_REPAIR_DESIGN)),-v "GRT_REPAIR_DESIGN=0")
 UPPER_LAYER_ROOM_STAMP = $(if $(UPPER_LAYER_ROOM),-v "UPPER_LAYER_ROOM=$(UPPER_LAYER_ROOM)")
 REPAIR_SLEW_MARGIN_STAMP = $(if $(REPAIR_SLEW_MARGIN),-v "REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN)")
+GRT_CROWDED_STAMP = $(if $(GRT_CROWDED_REGION),-v "GRT_CROWDED_REGION=$(GRT_CROWDED_REGION)" -v "GRT_CROWDED_ROOM=$(GRT_CROWDED_ROOM)")
 CLOCK_ROOT_WIRE_STAMP = $(if $(CLOCK_ROOT_WIRE),-v "CLOCK_ROOT_WIRE=$(CLOCK_ROOT_WIRE)")
+PORT_REGISTER_WINDOW_STAMP = $(if $(PORT_REGISTER_WINDOW),-v "PORT_REGISTER_WINDOW=$(PORT_REGISTER_WINDOW)")
 PLACE_PADDING_STAMP = $(if $(filter-out 0,$(PLACE_PADDING)),-v "PLACE_PADDING=$(PLACE_PADDING)")
 PHYSICAL_SETTINGS = -v "VT_LIST=$(VT_LIST)" -v "DONT_USE=$(DONT_USE)" -v "TOP_LAYER=$(TOP_LAYER)" \
     -v "UTILIZATION=$(UTILIZATION)" -v "DIE_AREA=$(DIE_AREA)" -v "PLACE_DENSITY=$(PLACE_DENSITY)" \
@@ -74,7 +76,7 @@ $(BUILD)/4_place.odb: $(STAMPS)/place
 cts: $(BUILD)/5_cts.odb
 
 $(STAMPS)/cts: $(BUILD)/4_place.odb FORCE
-	@$(STAMP) $@ $(SETUP_REPAIR_STAMP) $(REPAIR_SLEW_MARGIN_STAMP) $(CLOCK_ROOT_WIRE_STAMP) $(PLACE_PADDING_STAMP) flow/cts.tcl flow/clock_balance.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
+	@$(STAMP) $@ $(SETUP_REPAIR_STAMP) $(REPAIR_SLEW_MARGIN_STAMP) $(CLOCK_ROOT_WIRE_STAMP) $(PORT_REGISTER_WINDOW_STAMP) $(PLACE_PADDING_STAMP) flow/cts.tcl flow/clock_balance.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
 	    $(BUILD)/4_place.odb $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF)
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts
@@ -86,7 +88,7 @@ $(BUILD)/5_cts.odb: $(STAMPS)/cts
 global-route: $(BUILD)/6_1_grt.odb
 
 $(STAMPS)/global_route: $(BUILD)/5_cts.odb FORCE
-	@$(STAMP) $@ $(SETUP_REPAIR_STAMP) $(GRT_REPAIR_DESIGN_STAMP) $(UPPER_LAYER_ROOM_STAMP) $(REPAIR_SLEW_MARGIN_STAMP) $(PLACE_PADDING_STAMP) flow/global_route.tcl flow/routing_layers.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
+	@$(STAMP) $@ $(SETUP_REPAIR_STAMP) $(GRT_REPAIR_DESIGN_STAMP) $(UPPER_LAYER_ROOM_STAMP) $(GRT_CROWDED_STAMP) $(REPAIR_SLEW_MARGIN_STAMP) $(PLACE_PADDING_STAMP) flow/global_route.tcl flow/routing_layers.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
 	    $(BUILD)/5_cts.odb $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF)
 
 $(BUILD)/6_1_grt.odb: $(STAMPS)/global_route
@@ -129,7 +131,7 @@ eco_round_input = $(if $(filter 1,$(1)),$(BUILD)/6_3_eco.odb,$(BUILD)/6_4_eco_$(
 
 define eco_round_rules
 $$(STAMPS)/eco_route_$(1): $(call eco_round_input,$(1)) FORCE
-	@$$(STAMP) $$@ flow/eco_route.tcl flow/slew.tcl flow/routing_layers.tcl flow/modes.tcl flow/libraries.tcl $$(PHYSICAL_SETTINGS) \
+	@$$(STAMP) $$@ flow/eco_route.tcl flow/slew.tcl flow/routing_layers.tcl flow/modes.tcl flow/libraries.tcl $$(PHYSICAL_SETTINGS) $$(GRT_CROWDED_STAMP) \
 	    -v ECO_SLEW_LIMIT=$$(ECO_SLEW_LIMIT) -v ECO_SLEW_CHECK=$$(ECO_SLEW_CHECK) -v ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) \
 	    $$(SDC_FUNC) $$(SDC_SHIFT) $(call eco_round_input,$(1)) $$(BLOCK_LIBS_SS) $$(BLOCK_LIBS_FF)
 

@@ -83,6 +83,22 @@ UPPER_LAYER_ROOM_wue_ingress = 0.15
 UPPER_LAYER_ROOM = $(UPPER_LAYER_ROOM_$(LEVEL))
 export UPPER_LAYER_ROOM
 
+# Lower layers kept back in a crowded region, at global routing only
+# The ingress's detailed routing left its last violations in x 40 to 80 um,
+# y 160 to 200 um, and led the wires of placement repeaters there 2.5 to 4
+# times their pins' distance on M2 and M3 (247 um for a 65 um two-pin net),
+# which global routing had taken as short: 29 ps at global routing against
+# 868 ps at sign-off (runs record route_ingress_4). Keeping more of M2 and
+# M3 back there makes global routing take the detour or a higher layer, and
+# the slew repair then judges that wire. Half of M2 and 45% of M3 left
+# overflow after 50 extra rounds (runs record cts_ingress_3), so each keeps
+# 10 points more than elsewhere.
+GRT_CROWDED_REGION_wue_ingress = 40 150 80 205
+GRT_CROWDED_ROOM_wue_ingress = M2 0.45 M3 0.35
+GRT_CROWDED_REGION = $(GRT_CROWDED_REGION_$(LEVEL))
+GRT_CROWDED_ROOM = $(GRT_CROWDED_ROOM_$(LEVEL))
+export GRT_CROWDED_REGION GRT_CROWDED_ROOM
+
 # Free sites to the right of every cell in detailed placement
 # No level uses it now. The 16-entry ingress's detailed routing rose to
 # 21,139 violations in its third pass and was given a padded placement,
@@ -132,6 +148,18 @@ export REPAIR_SLEW_MARGIN
 CLOCK_ROOT_WIRE_wue_ingress = 60
 CLOCK_ROOT_WIRE = $(CLOCK_ROOT_WIRE_$(LEVEL))
 export CLOCK_ROOT_WIRE
+
+# Port registers further than this many ps before the level's mean clock
+# arrival, on the clock tree stage's estimate at SS, get a delay buffer in
+# front of their clock pin (flow/cts.tcl). DR-9 allows 5% of the period,
+# 55.6 ps, at sign-off; the ingress's tree of runs record cts_ingress_2 left
+# 14 of its 332 port registers up to 58.4 ps early there (runs record
+# route_ingress_4), where the tree stage's estimate had read 60.1 ps. A
+# window of 30 ps took 233 buffers on that tree, so the window keeps
+# 15 ps for the estimate instead. A level without it gets no such buffer.
+PORT_REGISTER_WINDOW_wue_ingress = 40
+PORT_REGISTER_WINDOW = $(PORT_REGISTER_WINDOW_$(LEVEL))
+export PORT_REGISTER_WINDOW
 
 # Buffering and hold ECO on the routed database (flow/eco_route.tcl)
 # Slow edges are buffered to 150 ps, 10 ps inside the 160 ps limit, for the
