@@ -119,3 +119,7 @@ Detailed routing, in progress when this record was written
   Peak memory 29.4 GB at 8 threads, the first pass 35 min 48 s. The
   swap ECO, finish and views follow in the same script; none of them had
   run, and no figure of the routed wires exists yet.
+
+  That run ended with its session after its eighth pass. The routing was
+  run again from the same global routes and taken to GDS and a sign-off
+  run in runs/route_ingress_4.rst.

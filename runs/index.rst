@@ -326,10 +326,19 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 129,189 die
    * - cts_ingress_2
      - ingress
-     - clock tree with a buffered port wire and the tree built at the functional test-control values, global routing with a 25% slew margin; detailed routing started
+     - clock tree with a buffered port wire and the tree built at the functional test-control values, global routing with a 25% slew margin; routed on in route_ingress_4
      - -16.7, global routing
      - -0.02
      - +14.9
      - 0
-     - not finished
+     - see route_ingress_4
      - 12,998 um2 of cells, 61%
+   * - route_ingress_4
+     - ingress
+     - GDS after the swap ECO, views, sign-off run: SIGNOFF FAIL on clocks (DR-9, 14 port registers 58.4 ps early), open on electrical (236 slow pins, worst 867.9 ps) and size
+     - +5.7, sign-off
+     - 0
+     - +4.8, sign-off
+     - 0
+     - 0 (router, 17 passes; sign-off routing and drc passed)
+     - 22,731 die
