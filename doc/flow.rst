@@ -142,12 +142,16 @@ tree, the ingress takes the register at the far end of each port's worst
 path as a port register, and puts a BUFx2 in front of the clock pin of
 each one that the placement estimate at SS puts more than
 ``PORT_REGISTER_WINDOW`` ps (40) before the mean of all register clock
-pins, one more a round for up to four rounds (DR-9). At global routing,
-and in the buffering ECO's incremental global routing, the ingress keeps
-more of M2 and M3 back in one crowded area (``GRT_CROWDED_REGION``, in um,
-and ``GRT_CROWDED_ROOM``, layer and share pairs), where detailed routing
-had led wires several times their pins' distance; placement does not use
-it.
+pins, one more a round for up to four rounds (DR-9). The ingress names
+one crowded area (``GRT_CROWDED_REGION``, in um), where detailed routing
+had led wires several times their pins' distance. Global routing, and the
+buffering ECO's incremental global routing, can keep more of the lower
+layers back there (``GRT_CROWDED_ROOM``, layer and share pairs), and
+global placement can place it at a lower density
+(``PLACE_CROWDED_DENSITY``, percent, through a partial blockage that is
+dropped before legalization). No level sets either now: the first left
+global routing with overflow, and the second has been tried to placement
+only (runs/cts_ingress_3.rst).
 ``PLACE_PADDING`` keeps free sites to the right of every cell in the
 detailed placements of the placement, tree and global-routing stages. No
 level sets it now. A setting that keeps its usual value is left out of the stamp, so the other

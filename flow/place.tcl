@@ -34,6 +34,15 @@ if {[info exists ::env(PLACE_ROUTABILITY)] && $::env(PLACE_ROUTABILITY)} {
     source $flow_dir/routing_layers.tcl
     set routability -routability_driven
 }
+# Place the crowded area at a lower density, with a partial blockage that
+# only global placement reads (dropped before legalizing, below)
+if {[info exists ::env(PLACE_CROWDED_DENSITY)] && $::env(PLACE_CROWDED_DENSITY) != ""} {
+    lassign $::env(GRT_CROWDED_REGION) x1 y1 x2 y2
+    set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+    $blockage setMaxDensity $::env(PLACE_CROWDED_DENSITY)
+    puts "place: at most $::env(PLACE_CROWDED_DENSITY)% of {$::env(GRT_CROWDED_REGION)} um placed globally"
+}
 global_placement -timing_driven {*}$routability -density $density -pad_left 1 -pad_right 1
 
 source $flow_dir/scan_stitch.tcl

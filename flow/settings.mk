@@ -90,14 +90,21 @@ export UPPER_LAYER_ROOM
 # which global routing had taken as short: 29 ps at global routing against
 # 868 ps at sign-off (runs record route_ingress_4). Keeping more of M2 and
 # M3 back there makes global routing take the detour or a higher layer, and
-# the slew repair then judges that wire. Half of M2 and 45% of M3 left
-# overflow after 50 extra rounds (runs record cts_ingress_3), so each keeps
-# 10 points more than elsewhere.
+# the slew repair then judges that wire. But half of M2 and 45% of M3 left
+# overflow after 50 extra rounds, and so did 45% and 35% (runs record
+# cts_ingress_3): the cells placed there need more of those layers than
+# that leaves, so no level keeps the region back now, and the region names
+# where placement is to be spread instead (PLACE_CROWDED_DENSITY below).
 GRT_CROWDED_REGION_wue_ingress = 40 150 80 205
-GRT_CROWDED_ROOM_wue_ingress = M2 0.45 M3 0.35
+GRT_CROWDED_ROOM_wue_ingress =
 GRT_CROWDED_REGION = $(GRT_CROWDED_REGION_$(LEVEL))
 GRT_CROWDED_ROOM = $(GRT_CROWDED_ROOM_$(LEVEL))
 export GRT_CROWDED_REGION GRT_CROWDED_ROOM
+# Global placement's density limit in that region, in percent, when set.
+# A trial at 45% on the ingress is in runs record cts_ingress_3; no level
+# sets it yet.
+PLACE_CROWDED_DENSITY = $(PLACE_CROWDED_DENSITY_$(LEVEL))
+export PLACE_CROWDED_DENSITY
 
 # Free sites to the right of every cell in detailed placement
 # No level uses it now. The 16-entry ingress's detailed routing rose to
