@@ -69,4 +69,50 @@ Global routing with the crowded area kept back
   overflow in 14 extra rounds. The run was stopped after 69 minutes;
   the cells there need more of M2 and M3 than that leaves.
 
-  Then 45% of M2 and 35% of M3, 10 points over the rest of the layer.
+  Then 45% of M2 and 35% of M3, 10 points over the rest of the layer,
+  both as a probe of global routing alone on the same tree and as the
+  global routing stage on this run's tree: the probe ended its 50 extra
+  rounds with the same warning on the same clock net and began 50 more;
+  the stage was at its 42nd round after 44 minutes. Both were stopped.
+
+  Diagnosis: the cells placed in that area need more of M2 and M3 than a
+  capacity that matches what detailed routing finds there leaves. Global
+  routing cannot take the detours for them; the area has to hold fewer
+  cells or fewer pins. No level keeps the region back now
+  (``GRT_CROWDED_ROOM_wue_ingress`` is empty); the region names where
+  placement is to be spread instead.
+
+Placement trial with the area at 45%
+  ``flow/place.tcl`` now puts a partial blockage over
+  ``GRT_CROWDED_REGION`` before global placement when
+  ``PLACE_CROWDED_DENSITY`` is set, and drops it before legalizing, as it
+  does the bank's hold-room blockages. A trial with
+  ``PLACE_CROWDED_DENSITY_wue_ingress=45`` given on the command line (not
+  in the settings), from the power-grid database of
+  runs/route_ingress_4.rst, at 8 threads. The placer's estimate of routing
+  overflow at its last iterations::
+
+    without the limit (runs/route_ingress_4.rst)   68.3
+    45% over x 40 to 80 um, y 150 to 205 um         38.2
+
+  and the stage's end, against the placement of runs/route_ingress_3.rst
+  that runs/route_ingress_4.rst routed::
+
+                            without the limit     45% in the area
+    WNS at SS               -21.57 ps             -14.62 ps
+    TNS at SS               -0.187 ns             -0.357 ns
+    design area             12,605 um2, 59%       12,652 um2, 59%
+
+  The stage took 35 minutes beside other runs. The limit halved the
+  placer's overflow estimate and cost no worst slack. Its clock tree
+  stage (with ``PORT_REGISTER_WINDOW``) and global routing (without the
+  region kept back) were started on it and had not ended when this record
+  was written; no figure of them exists.
+
+What follows
+  The placement with the area at 45%, its tree with delayed port
+  registers, global routing, then detailed routing, judged by whether the
+  router's violations and its wires in that area fall: the first pass of
+  runs/route_ingress_4.rst had 52,751 violations and its last markers lay
+  there. If they do, ``PLACE_CROWDED_DENSITY_wue_ingress = 45`` goes into
+  the settings.

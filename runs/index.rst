@@ -342,3 +342,12 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 0
      - 0 (router, 17 passes; sign-off routing and drc passed)
      - 22,731 die
+   * - cts_ingress_3
+     - ingress
+     - clock tree with early port registers delayed (138 buffers); global routing with the crowded area kept back stopped with overflow at two settings; a placement with that area at 45% density
+     - +1.06, tree; -14.62, the 45% placement
+     - 0, tree; -0.36, the 45% placement
+     - +13.35, tree
+     - not cleared after 50 extra rounds, both settings
+     - not run
+     - 12,912 um2 of cells, 61% (tree)

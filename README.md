@@ -121,10 +121,10 @@ Open (each with its figure in signoff/pending):
   repeaters' nets that the detailed router led 3.8 to 4.2 times their
   pins' distance through a crowded area (x 40 to 80 um, y 150 to 205 um),
   where global routing had taken them as short wires, so no repair saw
-  them (runs/route_ingress_4.rst). Global routing now keeps more of M2
-  and M3 back there; with half of M2 it kept overflow, and a milder
-  setting was in global routing when these figures were taken
-  (runs/cts_ingress_3.rst). No routed result of it exists.
+  them (runs/route_ingress_4.rst). Keeping more of M2 and M3 back there
+  at global routing, at two settings, left overflow after 50 extra
+  rounds; the area is to be placed at a lower density instead, which has
+  been tried to placement only (runs/cts_ingress_3.rst).
 - Ingress, DR-9: 14 of 332 port registers up to 58.4 ps before the mean
   clock arrival, against 55.6 ps (sign-off clocks check fails). The clock
   tree stage now delays early port registers: 138 buffers, all 326 port
@@ -135,9 +135,11 @@ Open (each with its figure in signoff/pending):
   earlier views; once the ingress is routed from its new tree, the top's
   stages from its floorplan and its sign-off run must follow on the new
   views, and so must flat timing, skew and idle power.
-- The bank's final database comes from the flow of `6a6de17`; a rebuild
-  from the committed flow was in detailed routing when these figures were
-  taken (placed -4.12 ps, tree -67.04 ps, as before).
+- The bank's final database comes from the flow of `6a6de17`. A rebuild
+  from the committed flow (placed -4.12 ps, tree -67.04 ps, as before)
+  ended detailed routing with one short against a row macro on M4, and
+  its buffering ECO's first round, which routes that net again, had not
+  ended when these figures were taken; it has no run record.
 
 ## Running it
 
