@@ -101,8 +101,10 @@ GRT_CROWDED_REGION = $(GRT_CROWDED_REGION_$(LEVEL))
 GRT_CROWDED_ROOM = $(GRT_CROWDED_ROOM_$(LEVEL))
 export GRT_CROWDED_REGION GRT_CROWDED_ROOM
 # Global placement's density limit in that region, in percent, when set.
-# A trial at 45% on the ingress is in runs record cts_ingress_3; no level
-# sets it yet.
+# On the ingress, 45% there lowered the placer's overflow estimate from 68.3
+# to 38.2 and left WNS at -14.6 ps against -21.6 ps (runs record
+# cts_ingress_3), so the ingress places that region at 45%.
+PLACE_CROWDED_DENSITY_wue_ingress = 45
 PLACE_CROWDED_DENSITY = $(PLACE_CROWDED_DENSITY_$(LEVEL))
 export PLACE_CROWDED_DENSITY
 
