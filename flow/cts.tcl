@@ -210,114 +210,6 @@ foreach inst $memories {
 }
 global_connect
 
-# Bring early port registers to the level's mean clock arrival
-# DR-9 holds each port register within 5% of the period of the level's mean
-# arrival, since the top budgets a partition's ports from a register at the
-# mean. The ingress's tree of runs record cts_ingress_2 left 14 of its 332
-# port registers up to 58.4 ps early at SS at sign-off (runs record
-# route_ingress_4). A port register is the register at the far end of the
-# port's worst path, at the SS corner in functional mode. Each one that the
-# placement estimate puts more than PORT_REGISTER_WINDOW ps before the mean
-# gets a buffer in front of its clock pin, one more a round, for at most
-# four rounds. A late one is reported, not repaired. Called once the
-# functional constraints are read.
-proc register_clock_pin {cell} {
-    foreach pin [get_pins -of_objects $cell] {
-        if {[get_property $pin lib_pin_name] == "CLK"} {
-            return $pin
-        }
-    }
-    return ""
-}
-proc port_register_clock_pins {} {
-    set skip {scan_en test_mode}
-    foreach clock [all_clocks] {
-        foreach source [get_property $clock sources] {
-            lappend skip [get_full_name $source]
-        }
-    }
-    array set found {}
-    foreach port [concat [all_inputs] [all_outputs]] {
-        if {[get_full_name $port] in $skip} {
-            continue
-        }
-        if {[get_property $port direction] == "input"} {
-            set path [find_timing_paths -from $port -path_delay max -group_path_count 1]
-            set end endpoint
-        } else {
-            set path [find_timing_paths -to $port -path_delay max -group_path_count 1]
-            set end startpoint
-        }
-        if {[llength $path] == 0} {
-            continue
-        }
-        set pin [get_property [lindex $path 0] $end]
-        if {[get_property $pin is_port]} {
-            continue
-        }
-        set clock_pin [register_clock_pin [get_cells -of_objects $pin]]
-        if {$clock_pin != ""} {
-            set found([get_full_name $clock_pin]) $clock_pin
-        }
-    }
-    set pins {}
-    foreach name [lsort [array names found]] {
-        lappend pins $found($name)
-    }
-    return $pins
-}
-proc mean_register_arrival {} {
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        set arrival [get_property $pin arrival_max_rise]
-        # A pin that no clock reaches reads infinite
-        if {abs($arrival) > 1e6} {
-            continue
-        }
-        set sum [expr {$sum + $arrival}]
-        incr count
-    }
-    return [expr {$sum / $count}]
-}
-proc balance_port_registers {window} {
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set port_pins [port_register_clock_pins]
-    set added 0
-    for {set round 1} {$round <= 5} {incr round} {
-        estimate_parasitics -placement
-        set mean [mean_register_arrival]
-        set early {}
-        set late 0
-        set low 1e9
-        set high -1e9
-        foreach pin $port_pins {
-            set arrival [get_property $pin arrival_max_rise]
-            set low [expr {min($low, $arrival)}]
-            set high [expr {max($high, $arrival)}]
-            if {$arrival < $mean - $window} {
-                lappend early $pin
-            } elseif {$arrival > $mean + $window} {
-                incr late
-            }
-        }
-        puts [format "cts: port registers, round %d: %d, %.1f to %.1f ps against a mean of %.1f ps, %d early and %d late by more than %s ps" \
-            $round [llength $port_pins] $low $high $mean [llength $early] $late $window]
-        if {[llength $early] == 0 || $round == 5} {
-            break
-        }
-        foreach pin $early {
-            set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
-                -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
-                -buffer_name clkbuf_port_register -net_name clknet_port_register
-            [sta::sta_to_db_net [get_nets -of_objects $pin]] setSigType CLOCK
-            incr added
-        }
-    }
-    puts "cts: $added buffers in front of port registers' clock pins"
-}
-
 # Keep a site free beside each cell where pins crowd
 if {$::env(PLACE_PADDING) > 0} {
     set_placement_padding -global -right $::env(PLACE_PADDING)
@@ -333,9 +225,11 @@ repair_hold_mode shift 15
 
 # Repair on the built tree, setup at SS and hold at SS and FF
 read_mode func
-# Early port registers, on the functional constraints
+# Early port registers, on the functional constraints and the placement
+# estimate, the worst path of each port (flow/port_registers.tcl)
 if {[info exists ::env(PORT_REGISTER_WINDOW)] && $::env(PORT_REGISTER_WINDOW) != ""} {
-    balance_port_registers $::env(PORT_REGISTER_WINDOW)
+    source $flow_dir/port_registers.tcl
+    balance_port_registers $::env(PORT_REGISTER_WINDOW) worst placement cts
 }
 estimate_parasitics -placement
 report_clock_skew

@@ -207,12 +207,22 @@ proc resize_slow_drivers {limit} {
 resize_slow_drivers $slew_limit
 repair_design
 
-# Repair hold at the fast corner, shift mode first
+# Repair hold at the fast corner, shift mode first, and bring early port
+# registers to the mean clock arrival on the extracted wires before the
+# functional hold repair (flow/port_registers.tcl)
 if {$::env(ECO_HOLD_MARGIN) != ""} {
     repair_hold_mode shift $::env(ECO_HOLD_MARGIN)
-    repair_hold_mode func $::env(ECO_HOLD_MARGIN)
 } else {
     read_mode shift
+}
+if {[info exists ::env(PORT_REGISTER_WINDOW)] && $::env(PORT_REGISTER_WINDOW) != ""} {
+    read_mode func
+    source $flow_dir/port_registers.tcl
+    balance_port_registers $::env(PORT_REGISTER_WINDOW) cone extracted eco_route
+}
+if {$::env(ECO_HOLD_MARGIN) != ""} {
+    repair_hold_mode func $::env(ECO_HOLD_MARGIN)
+} else {
     read_mode func
 }
 puts "eco_route: after repair, functional mode"
@@ -238,10 +248,12 @@ check_placement -verbose
 # Nets to route again: new pins, moved or resized cells, router violations
 array set reroute {}
 set added 0
+set changed_boxes {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![info exists old_master($name)]} {
         incr added
+        lappend changed_boxes [$inst getBBox]
         continue
     }
     set master [[$inst getMaster] getName]
@@ -250,6 +262,7 @@ foreach inst [$block getInsts] {
     regsub {_(R|L|SL)$} $old_master($name) "" old_base
     set twin [expr {$base eq $old_base}]
     if {$old_place($name) != [$inst getLocation] || ($master != $old_master($name) && !$twin)} {
+        lappend changed_boxes [$inst getBBox]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net != "NULL"} {
@@ -258,6 +271,45 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The nets of each unchanged cell beside a new, moved or resized one, in
+# its row and up to 0.3 um from it
+# A new neighbour can take a pin's access point: on the ingress the router
+# stopped with DRT-1231 on the scan enable pin of an unchanged register
+# beside one of the delay buffers of the port registers (runs record
+# route_ingress_5). Such a pin's net is routed again from new access points.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set reach [expr {int(0.3 * $dbu)}]
+set neighbour_boxes {}
+foreach box $changed_boxes {
+    lappend neighbour_boxes [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
+}
+set neighbours 0
+if {[llength $neighbour_boxes] > 0} {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isCore]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        foreach near $neighbour_boxes {
+            lassign $near nx0 ny0 nx1 ny1
+            if {$x0 < $nx1 && $x1 > $nx0 && $y0 < $ny1 && $y1 > $ny0} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net != "NULL" && ![info exists reroute([$net getName])]} {
+                        set reroute([$net getName]) 1
+                        incr neighbours
+                    }
+                }
+                break
+            }
+        }
+    }
+}
+puts "eco_route: $neighbours nets of cells beside changed ones to route again"
 foreach net [$block getNets] {
     set name [$net getName]
     if {![info exists old_pins($name)] || $old_pins($name) != [net_pins $net]} {

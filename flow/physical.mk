@@ -77,7 +77,7 @@ $(BUILD)/4_place.odb: $(STAMPS)/place
 cts: $(BUILD)/5_cts.odb
 
 $(STAMPS)/cts: $(BUILD)/4_place.odb FORCE
-	@$(STAMP) $@ $(SETUP_REPAIR_STAMP) $(REPAIR_SLEW_MARGIN_STAMP) $(CLOCK_ROOT_WIRE_STAMP) $(PORT_REGISTER_WINDOW_STAMP) $(PLACE_PADDING_STAMP) flow/cts.tcl flow/clock_balance.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
+	@$(STAMP) $@ $(SETUP_REPAIR_STAMP) $(REPAIR_SLEW_MARGIN_STAMP) $(CLOCK_ROOT_WIRE_STAMP) $(PORT_REGISTER_WINDOW_STAMP) $(PLACE_PADDING_STAMP) flow/cts.tcl flow/port_registers.tcl flow/clock_balance.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
 	    $(BUILD)/4_place.odb $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF)
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts
@@ -132,7 +132,7 @@ eco_round_input = $(if $(filter 1,$(1)),$(BUILD)/6_3_eco.odb,$(BUILD)/6_4_eco_$(
 
 define eco_round_rules
 $$(STAMPS)/eco_route_$(1): $(call eco_round_input,$(1)) FORCE
-	@$$(STAMP) $$@ flow/eco_route.tcl flow/slew.tcl flow/routing_layers.tcl flow/modes.tcl flow/libraries.tcl $$(PHYSICAL_SETTINGS) $$(GRT_CROWDED_STAMP) \
+	@$$(STAMP) $$@ flow/eco_route.tcl $$(if $$(PORT_REGISTER_WINDOW),flow/port_registers.tcl) $$(PORT_REGISTER_WINDOW_STAMP) flow/slew.tcl flow/routing_layers.tcl flow/modes.tcl flow/libraries.tcl $$(PHYSICAL_SETTINGS) $$(GRT_CROWDED_STAMP) \
 	    -v ECO_SLEW_LIMIT=$$(ECO_SLEW_LIMIT) -v ECO_SLEW_CHECK=$$(ECO_SLEW_CHECK) -v ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) \
 	    $$(SDC_FUNC) $$(SDC_SHIFT) $(call eco_round_input,$(1)) $$(BLOCK_LIBS_SS) $$(BLOCK_LIBS_FF)
 

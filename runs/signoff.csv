@@ -29,18 +29,18 @@ wue_ingress,bench_idle_start_ns,20774.6
 wue_ingress,bench_isolated_latency_cycles,39
 wue_ingress,bench_pairs_per_kcycle,4000
 wue_ingress,bench_random_pairs_per_kcycle,3210
-wue_ingress,cell_area_um2,12914.3
+wue_ingress,cell_area_um2,12963.3
 wue_ingress,core_area_um2,21336.7
 wue_ingress,die_area_um2,22730.8
 wue_ingress,excepted_endpoints,0
 wue_ingress,exceptions,4
-wue_ingress,hold_slack_ns,0.004823
+wue_ingress,hold_slack_ns,0.008115
 wue_ingress,period_ns,1.111
-wue_ingress,power_mw,3.10597
-wue_ingress,setup_slack_ns,0.005732
+wue_ingress,power_mw,3.35948
+wue_ingress,setup_slack_ns,0.006435
 wue_ingress,synth_cells,86501
 wue_ingress,timed_endpoints,38908
-wue_ingress,wire_length_um,695256
+wue_ingress,wire_length_um,720784
 wue_top,bench_busy_end_ns,26382.4
 wue_top,bench_busy_start_ns,24108.1
 wue_top,bench_cycles,26108
