@@ -83,7 +83,8 @@ covers it. A run named ``test=NAME`` is a run of the top-level testbench.
        (runs/route_top_7.rst, 48.6 ps) pass; the ingress's sign-off clocks
        check passes; the ingress with its clock port wire buffered passes
        both (runs/route_ingress_4.rst: 45.4 ps at TT, against 149.4 ps at a
-       root-buffer input in runs/signoff_ingress_1.rst)
+       root-buffer input in runs/signoff_ingress_1.rst; runs/route_ingress_5.rst:
+       40.6 ps)
    * - DR-9
      - With clock-to-output, setup, OCV and uncertainty a stage has about
        850 ps of logic, and port registers must lie within 55.6 ps of the
@@ -92,11 +93,12 @@ covers it. A run named ``test=NAME`` is a run of the top-level testbench.
      - Stages are sized for 850 ps, and port registers are budgeted within
        50 ps of the mean at SS and FF.
      - placed timing at SS of every level; sign-off clocks check: the
-       bank and the top pass; the ingress routed in runs/route_ingress_4.rst
-       fails, 14 of 332 port registers 58.4 ps early. The clock tree stage
-       now delays early port registers towards the mean
-       (``PORT_REGISTER_WINDOW``, runs/cts_ingress_3.rst); that tree is not
-       routed yet
+       bank and the top pass; the ingress fails, 14 of 332 port registers
+       58.4 ps early in runs/route_ingress_4.rst, and with the tree stage's
+       delayed port registers (``PORT_REGISTER_WINDOW``) 1 of 329, 56.4 ps
+       early, in runs/route_ingress_5.rst, a register that the tree stage
+       does not count as a port register. The buffering ECO counts every
+       register of a port's cone (flow/port_registers.tcl); not yet met
    * - DR-10
      - A 2% top and 1% partition IR split dropped 2.7% at 1.6 W/mm2 with
        single feed points.

@@ -57,13 +57,20 @@ side::
        placed with every other cell locked, the wires of each net whose pins
        changed or moved, and of each net in the router's violation report,
        are removed, and only those nets are routed again, globally and in
-       detail. Every wire is detached before incremental global routing
+       detail, with the nets of every unchanged cell in the same row up to
+       0.3 um beside a new, moved or resized one, whose pins' access points
+       the new neighbour can take (DRT-1231 on the ingress,
+       runs/route_ingress_5.rst). Where ``PORT_REGISTER_WINDOW`` is set,
+       every register in a port's combinational cone, forward from an
+       input or backward to an output, that reads more than the window
+       before the mean clock arrival on the extracted wires gets a BUFx2
+       in front of its clock pin, before the functional hold repair. Every wire is detached before incremental global routing
        starts and attached again once it has ended, since ending it
        destroys the wire of every net that it routed again, changed or
        not (runs/eco_route_2.rst); every other net also gets its guides
        and non-default rule back, so its wire stays as the router left
        it. With no net changed, the database is written as it is. The
-       stage runs in ``ECO_ROUTE_ROUNDS`` rounds (3), ``6_4_eco_N.odb``,
+       stage runs in ``ECO_ROUTE_ROUNDS`` rounds (4), ``6_4_eco_N.odb``,
        each in a session of its own; each round after the first reads the
        extraction of the round before it (``6_4_eco_N.spef``,
        ``flow/eco_extract.tcl``), so the nets that a repair created are
@@ -139,7 +146,7 @@ puts a buffer beside its clock port, driving every load of the port, and a
 chain of buffers every 60 um on the wire to any load farther away
 (``CLOCK_ROOT_WIRE``). Once the functional constraints are read on its
 tree, the ingress takes the register at the far end of each port's worst
-path as a port register, and puts a BUFx2 in front of the clock pin of
+path as a port register (``flow/port_registers.tcl``), and puts a BUFx2 in front of the clock pin of
 each one that the placement estimate at SS puts more than
 ``PORT_REGISTER_WINDOW`` ps (40) before the mean of all register clock
 pins, one more a round for up to four rounds (DR-9). The ingress names
@@ -149,9 +156,10 @@ buffering ECO's incremental global routing, can keep more of the lower
 layers back there (``GRT_CROWDED_ROOM``, layer and share pairs), and
 global placement can place it at a lower density
 (``PLACE_CROWDED_DENSITY``, percent, through a partial blockage that is
-dropped before legalization). No level sets either now: the first left
-global routing with overflow, and the second has been tried to placement
-only (runs/cts_ingress_3.rst).
+dropped before legalization). No level keeps the area back at global
+routing, which left overflow (runs/cts_ingress_3.rst); the ingress places
+it at 45%, which took its detailed routing from 2 h 23 min to 58 min and
+its slow pins at sign-off from 236 to 34 (runs/route_ingress_5.rst).
 ``PLACE_PADDING`` keeps free sites to the right of every cell in the
 detailed placements of the placement, tree and global-routing stages. No
 level sets it now. A setting that keeps its usual value is left out of the stamp, so the other

@@ -393,8 +393,41 @@ foreach net [$block getNets] {
 }
 puts "eco_route: guides of $restored unchanged nets restored"
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
-detailed_route -output_drc $reports/6_4_eco_route_drc_$round.rpt -output_maze $build_dir/6_4_maze.log \
-    -verbose 1 -drc_report_iter_step 8
+# The router can stop with DRT-1231 on a pin of a net that the round did not
+# touch, as it did on the ingress (runs record route_ingress_5). The wire of
+# each such pin's net is removed and the router started again, up to three
+# times; the pins are read from this stage's log.
+set log_file $::env(LOGS)/6_4_eco_route_$round.log
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $reports/6_4_eco_route_drc_$round.rpt \
+            -output_maze $build_dir/6_4_maze.log -verbose 1 -drc_report_iter_step 8} message]} {
+        break
+    }
+    if {![string match *DRT-1231* $message] || $attempt > 3} {
+        error "eco_route: FAIL detailed routing stopped: $message"
+    }
+    flush stdout
+    set fh [open $log_file]
+    set text [read $fh]
+    close $fh
+    set cleared 0
+    foreach {match pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        set cut [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
+        if {$inst == "NULL"} {
+            error "eco_route: FAIL no instance for DRT-1231 pin $pin_name"
+        }
+        set net [[$inst findITerm [string range $pin_name [expr {$cut + 1}] end]] getNet]
+        if {$net != "NULL" && [$net getWire] != "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+            puts "eco_route: wire of [$net getName] removed for $pin_name (DRT-1231)"
+        }
+    }
+    if {$cleared == 0} {
+        error "eco_route: FAIL DRT-1231 again with no wire left to remove: $message"
+    }
+}
 check_antennas -report_file $reports/6_4_antennas_$round.rpt
 if {![design_is_routed]} {
     error "eco_route: FAIL nets left unrouted"

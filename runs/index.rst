@@ -351,3 +351,12 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - not cleared after 50 extra rounds, both settings
      - not run
      - 12,912 um2 of cells, 61% (tree)
+   * - route_ingress_5
+     - ingress
+     - from synthesis in an empty build folder, the crowded area placed at 45%, to GDS after the swap ECO, views, sign-off run: SIGNOFF FAIL on clocks (DR-9, 1 of 329 port registers 56.4 ps early), open on electrical (34 slow pins, worst 369.9 ps) and size
+     - +6.4, sign-off
+     - 0
+     - +8.1, sign-off
+     - 0
+     - 0 (router, 17 passes in 58 min; sign-off routing and drc passed)
+     - 22,731 die

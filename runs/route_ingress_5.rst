@@ -130,8 +130,15 @@ The port register
   early.
 
 Own checks
-  See the section added below once ``make check-own`` has run on this
-  database.
+  ``make check-own LEVEL=wue_ingress`` on this run's final database::
+
+    check_scan: PASS wue_ingress scan shift, 4 chains, database checks and simulation passed (410 s)
+    check_slvt: PASS wue_ingress, SLVT 4.8% of 100566 standard cells (4804), limit 35%
+    check_hold_area: PASS wue_ingress, 1440 hold buffers of 105.0 um2, 0.81% of 12963.3 um2 standard-cell area, limit 10%
+    check_clock_slew: PASS wue_ingress, worst 40.6 ps at TT, every clock pin within 60 ps in func and shift
+    check_clock_slew: INFO wue_ingress SS func, worst 48.8 ps at clkbuf_leaf_508_g_channel[0].u_channel.clk/A over 11751 clock pins
+    check_layers: PASS wue_ingress, 0 of 100710 signal wires above M5
+    check-own: PASS wue_ingress, all five checks passed
 
 What follows
   - The port-register step moves to a file of its own

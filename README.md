@@ -14,12 +14,11 @@ The design is **not signed off**. Every level is routed to GDS and has been
 judged by a `signoff run` in both modes. The bank is signed off (SIGNOFF
 PASS, 27 checks). The top passes every check that judges it, 28 in all
 (runs/route_top_7.rst); its verdict is SIGNOFF OPEN only because the
-ingress's is. The ingress, routed again from a new clock tree
-(runs/route_ingress_4.rst), passes 23 checks and its own checks, clock-pin
-slew among them; its sign-off run fails on 14 port registers 58.4 ps
-before the mean clock arrival (DR-9) and is open on 236 slow pins and on
-its size bar. Its next clock tree delays early port registers
-(runs/cts_ingress_3.rst). Flat timing of the whole hierarchy and skew
+ingress's is. The ingress, rebuilt from synthesis with its crowded area
+placed at 45% (runs/route_ingress_5.rst), passes 23 checks and its own
+checks; its sign-off run fails on one port register 56.4 ps before the
+mean clock arrival (DR-9, 55.6 ps) and is open on 34 slow pins (236
+before) and on its size bar. Flat timing of the whole hierarchy and skew
 through it (85.8 ps) pass on the top of runs/route_top_7.rst, which was
 built on the ingress's earlier views. RTL freeze is declared
 (doc/plan.rst). The passes, their failures and what follows are recorded
@@ -31,20 +30,23 @@ The testbench and mutant figures come from commit `274d656` (16 window
 entries and the cases generated for them); the top's line and branch
 coverage, 98.6% and 98.7%, from `03989e2`. The bank's figures come from
 runs/route_bank_4.rst (flow of commit `6a6de17`), the ingress's from
-runs/route_ingress_4.rst (RTL of `777520f`, placement of the flow of
-`64d7bea`, the later stages of `5633390`), the top's from runs/route_top_7.rst (power grid of `b7e1e84`,
+runs/route_ingress_5.rst (RTL of `777520f`, flow of `f1a26cf`, from
+synthesis in an empty build folder), the top's from runs/route_top_7.rst (power grid of `b7e1e84`,
 the rest of the flow to the swap ECO as in runs/route_top_5.rst, the
 buffering ECO's first round of `d7eb69d`, its later rounds of `6be91eb`
 and `6f726bd`), and the hierarchy's from the final databases named in
 each row. The top of runs/route_top_7.rst was built on the views of the
 ingress of runs/route_ingress_3.rst, not on those of
-runs/route_ingress_4.rst. The databases were made by the flow of their
-own commits; the flow has changed since in the order of the mode reads,
-the finish stage's port-name step, the test-control values that clock
-trees are built with, the ECO's rounds, and, for the ingress only, the
-delayed port registers and the crowded area kept back at global routing,
-so `make` would run them again from their placement stage. A figure that rests on
-the SRAM's typical-only model is an estimate.
+runs/route_ingress_5.rst. The databases were made by the flow of their
+own commits. For the bank and the top the flow has changed since in the
+order of the mode reads, the finish stage's port-name step, the
+test-control values that clock trees are built with and the ECO's
+rounds, so `make` would run them again from their placement stage; a
+rebuild of the bank from the committed flow repeated its placement, tree
+and global-routing figures to the picosecond. For the ingress, the
+port-register step has since moved to a file of its own, unchanged in
+what it does, so `make` would run it again from its tree stage. A figure
+that rests on the SRAM's typical-only model is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -55,19 +57,19 @@ the SRAM's typical-only model is an estimate.
 | Line and branch coverage | 90% | above 98% at every level | `signoff run --only coverage` |
 | Bank latency, port to state write | at most 24 cycles, fixed | 22 | testbench assertion |
 | Sign-off run, bank | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/route_bank_4.rst |
-| Sign-off run, ingress | SIGNOFF PASS | SIGNOFF FAIL: clocks (DR-9, 14 port registers up to 58.4 ps early) fails, electrical (236 slow pins) and size open, 23 checks pass | runs/route_ingress_4.rst |
+| Sign-off run, ingress | SIGNOFF PASS | SIGNOFF FAIL: clocks (DR-9, 1 of 329 port registers 56.4 ps early) fails, electrical (34 slow pins) and size open, 23 checks pass | runs/route_ingress_5.rst |
 | Sign-off run, top, both modes | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, among them electrical, drc, slack, equiv, routing, clocks, ir, lvs, gatesim and mutants; levels open on the ingress's record | runs/route_top_7.rst |
-| Setup at SS, routed, sign-off | 1.111 ns | bank +15.9 ps, ingress +5.7 ps, top +56.0 ps | runs/route_bank_4.rst, runs/route_ingress_4.rst, runs/route_top_7.rst |
-| Hold, routed, sign-off | 5 ps uncertainty | bank +8.5 ps, ingress +4.8 ps, top +11.6 ps (both modes) | same |
-| Max transition | 160 ps | bank met, ingress 236 pins over at SS (worst 867.9 ps), top met | same |
-| Port registers to the mean clock arrival (DR-9) | 55.6 ps | bank and top met; ingress 14 of 332 over, 58.4 ps at worst | sign-off clocks check, same runs |
-| Clock-pin slew at TT | 60 ps | bank met; ingress met (45.4 ps, runs/route_ingress_4.rst); top met (48.6 ps, runs/route_top_7.rst) | `make check-own`, sign-off clocks check |
+| Setup at SS, routed, sign-off | 1.111 ns | bank +15.9 ps, ingress +6.4 ps, top +56.0 ps | runs/route_bank_4.rst, runs/route_ingress_5.rst, runs/route_top_7.rst |
+| Hold, routed, sign-off | 5 ps uncertainty | bank +8.5 ps, ingress +8.1 ps, top +11.6 ps (both modes) | same |
+| Max transition | 160 ps | bank met, ingress 34 pins over at SS (worst 369.9 ps), top met | same |
+| Port registers to the mean clock arrival (DR-9) | 55.6 ps | bank and top met; ingress 1 of 329 over, 56.4 ps | sign-off clocks check, same runs |
+| Clock-pin slew at TT | 60 ps | bank met; ingress met (40.6 ps, runs/route_ingress_5.rst); top met (48.6 ps, runs/route_top_7.rst) | `make check-own`, sign-off clocks check |
 | Routing and DRC | no violation | bank clean; ingress clean; top clean on the capped via stacks (runs/route_top_7.rst; 1,134 M6.W.2 markers on the earlier grid, runs/route_top_5.rst) | sign-off |
-| Placed setup at SS | within 5% (-55 ps) | bank -4.1 ps, ingress -21.6 ps, top +7.6 ps | runs/route_bank_2.rst, runs/route_ingress_3.rst (same placement as runs/route_ingress_4.rst), runs/route_top_6.rst (same placement as runs/route_top_7.rst) |
-| Power, sign-off | reported | bank 16.75 mW, ingress 3.11 mW, top 75.13 mW (partitions counted with their own runs, runs/route_top_7.rst) | sign-off power check |
+| Placed setup at SS | within 5% (-55 ps) | bank -4.1 ps, ingress -14.6 ps, top +7.6 ps | runs/route_bank_2.rst, runs/route_ingress_5.rst, runs/route_top_6.rst (same placement as runs/route_top_7.rst) |
+| Power, sign-off | reported | bank 16.75 mW, ingress 3.36 mW (runs/route_ingress_5.rst), top 75.13 mW (partitions counted with their own runs, runs/route_top_7.rst) | sign-off power check |
 | IR drop | 2.5% | bank and ingress pass; top VDD 1.48%, VSS 1.45% on the capped via stacks (1.32% and 1.28% before) | sign-off ir check, runs/route_top_7.rst |
-| SLVT share | at most 35% of cells | bank 1.4%, ingress 4.2%, top 0.6% | `make check-slvt` |
-| Hold-buffer area | under 10% of cell area | bank 0.82%, ingress 0.79%, top 1.44% | `make check-hold-area` |
+| SLVT share | at most 35% of cells | bank 1.4%, ingress 4.8%, top 0.6% | `make check-slvt` |
+| Hold-buffer area | under 10% of cell area | bank 0.82%, ingress 0.81%, top 1.44% | `make check-hold-area` |
 | Scan shift through every chain | every bit after the chain's length | bank 4, ingress 4, top 5 chains passed | `make check-scan` |
 | Skew through the hierarchy | 100 ps | 85.8 ps at SS (top of runs/route_top_7.rst, ingress of runs/route_ingress_3.rst) | `make hierarchy-skew` |
 | Flat timing, SS and FF, func and shift | no negative slack | met in all four on the top of runs/route_top_7.rst with the ingress of runs/route_ingress_3.rst; worst setup +3.8 ps (SS func), worst hold +1.1 ps (FF func) | `make flat-timing` |
@@ -109,37 +111,43 @@ Closed:
 - Flat timing in both modes at SS and FF, and skew through the hierarchy
   (85.8 ps), on the top of runs/route_top_7.rst.
 - Clock-pin slew at every level (DR-8): the clock tree stage buffers a
-  partition's clock port wire; the ingress reads 45.4 ps at TT at worst
-  (runs/route_ingress_4.rst, 149.4 ps before).
+  partition's clock port wire; the ingress reads 40.6 ps at TT at worst
+  (runs/route_ingress_5.rst; 149.4 ps before that wire was buffered).
 - The project's own checks: scan shift simulation, SLVT share, hold-buffer
   area, clock-pin slew and routing layers (`make check-own`), flat timing,
   skew through the hierarchy and idle power (`make hierarchy-checks`), each
   seen to fail on a bad input.
 
 Open (each with its figure in signoff/pending):
-- Ingress, slew: 236 pins over 160 ps at SS (worst 867.9 ps) on placement
-  repeaters' nets that the detailed router led 3.8 to 4.2 times their
-  pins' distance through a crowded area (x 40 to 80 um, y 150 to 205 um),
-  where global routing had taken them as short wires, so no repair saw
-  them (runs/route_ingress_4.rst). Keeping more of M2 and M3 back there
-  at global routing, at two settings, left overflow after 50 extra
-  rounds; the area is to be placed at a lower density instead, which has
-  been tried to placement only (runs/cts_ingress_3.rst).
-- Ingress, DR-9: 14 of 332 port registers up to 58.4 ps before the mean
-  clock arrival, against 55.6 ps (sign-off clocks check fails). The clock
-  tree stage now delays early port registers: 138 buffers, all 326 port
-  registers it finds within 40 ps of the mean on its estimate
-  (runs/cts_ingress_3.rst); that tree is not routed yet.
+- Ingress, slew: 34 pins over 160 ps at SS (worst 369.9 ps), on
+  placement repeaters' nets with one or few loads 45 to 75 um away in and
+  beside its crowded area (runs/route_ingress_5.rst; 236 pins and
+  867.9 ps before the area was placed at 45%). The swap ECO has already
+  made their drivers SLVT; a larger driver or a repeater needs the
+  buffering ECO with incremental routing, which the ingress skips. A
+  trial of that stage on this database had not ended when these figures
+  were taken: its router had stopped on a pin without an access point
+  (DRT-1231) on a net that the round had not touched, and the stage now
+  removes such a net's wire and starts the router again.
+- Ingress, DR-9: 1 of 329 port registers 56.4 ps before the mean clock
+  arrival, against 55.6 ps (sign-off clocks check fails). The clock tree
+  stage takes one register a port, the far end of its worst path, and
+  this register (u_link.input_first) is not one of them; the buffering
+  ECO takes every register of each port's cone, which gives the
+  sign-off's 329.
 - Ingress: over its size bar.
-- Top: its verdict follows the ingress's. It was built on the ingress's
-  earlier views; once the ingress is routed from its new tree, the top's
-  stages from its floorplan and its sign-off run must follow on the new
-  views, and so must flat timing, skew and idle power.
+- Top: its verdict follows the ingress's. It was built on the views of
+  runs/route_ingress_3.rst; its stages from its floorplan and its sign-off
+  run must follow on the ingress's next views, and so must flat timing,
+  skew and idle power.
 - The bank's final database comes from the flow of `6a6de17`. A rebuild
-  from the committed flow (placed -4.12 ps, tree -67.04 ps, as before)
-  ended detailed routing with one short against a row macro on M4, and
-  its buffering ECO's first round, which routes that net again, had not
-  ended when these figures were taken; it has no run record.
+  from the committed flow repeated its placement (-4.12 ps), tree
+  (-67.04 ps), global routing (-22.80 ps) and detailed routing (one short
+  against row memory 1 on M4) to the figure; its buffering ECO's first
+  round routed that net again for 50 passes and ended with the short in
+  place, as did a second round, whose database the stage deleted when its
+  script was edited while it ran;
+  the rebuild has no run record.
 
 ## Running it
 
