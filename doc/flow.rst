@@ -60,7 +60,11 @@ side::
        detail, with the nets of every unchanged cell in the same row up to
        0.3 um beside a new, moved or resized one, whose pins' access points
        the new neighbour can take (DRT-1231 on the ingress,
-       runs/route_ingress_5.rst). Where ``PORT_REGISTER_WINDOW`` is set,
+       runs/route_ingress_5.rst), and with every net that reads over the
+       limit on its extracted wire, since the repair times a net on its own
+       estimate and not on the routed detour (runs/eco_route_3.rst). Should
+       the router still stop with DRT-1231, the wire of that pin's net is
+       removed and the router started again, up to three times. Where ``PORT_REGISTER_WINDOW`` is set,
        every register in a port's combinational cone, forward from an
        input or backward to an output, that reads more than the window
        before the mean clock arrival on the extracted wires gets a BUFx2

@@ -204,6 +204,21 @@ proc resize_slow_drivers {limit} {
     }
     puts "eco_route: $resized drivers resized on their extracted wires"
 }
+# The nets over the limit on their extracted wires, routed again below
+# The repair times a net on its own estimate of the wire, not on the routed
+# one: on the ingress it found 12 slow nets where the extraction read 36 pins
+# over, on wires that the router had led round its crowded area, and the
+# same pins read as slow after the round (runs record route_ingress_5).
+# Routing such a net again gives the router the chance of a shorter wire;
+# the next round judges it on its extraction.
+set slow_nets {}
+foreach pin_name [slew_violators] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin != ""} {
+        lappend slow_nets [get_full_name [get_nets -of_objects $pin]]
+    }
+}
+set slow_nets [lsort -unique $slow_nets]
 resize_slow_drivers $slew_limit
 repair_design
 
@@ -310,6 +325,14 @@ if {[llength $neighbour_boxes] > 0} {
     }
 }
 puts "eco_route: $neighbours nets of cells beside changed ones to route again"
+set slow_rerouted 0
+foreach name $slow_nets {
+    if {[$block findNet $name] != "NULL" && ![info exists reroute($name)]} {
+        set reroute($name) 1
+        incr slow_rerouted
+    }
+}
+puts "eco_route: [llength $slow_nets] nets over the limit on their extracted wires, $slow_rerouted more to route again"
 foreach net [$block getNets] {
     set name [$net getName]
     if {![info exists old_pins($name)] || $old_pins($name) != [net_pins $net]} {

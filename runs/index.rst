@@ -360,3 +360,12 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 0
      - 0 (router, 17 passes in 58 min; sign-off routing and drc passed)
      - 22,731 die
+   * - eco_route_3
+     - ingress
+     - buffering ECO trial on the database of route_ingress_5: round 1 routed clean after a restart past DRT-1231, port registers within 38.9 ps of the mean, slow pins unchanged (36 over 155 ps); later rounds not ended
+     - +4.6, probe of round 1's extraction
+     - not read
+     - not read
+     - not run
+     - 0 after round 1 (router, 10 passes)
+     - not read

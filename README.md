@@ -125,10 +125,13 @@ Open (each with its figure in signoff/pending):
   867.9 ps before the area was placed at 45%). The swap ECO has already
   made their drivers SLVT; a larger driver or a repeater needs the
   buffering ECO with incremental routing, which the ingress skips. A
-  trial of that stage on this database had not ended when these figures
-  were taken: its router had stopped on a pin without an access point
-  (DRT-1231) on a net that the round had not touched, and the stage now
-  removes such a net's wire and starts the router again.
+  trial of that stage on this database (runs/eco_route_3.rst) routed its
+  first round clean after starting the router again past a pin without
+  an access point (DRT-1231), and put every port register within 38.9 ps
+  of the mean on its extraction; its repair did not see the slow wires
+  (36 pins over 155 ps after the round), so the stage now routes such
+  nets again. Its later rounds had not ended when these figures were
+  taken.
 - Ingress, DR-9: 1 of 329 port registers 56.4 ps before the mean clock
   arrival, against 55.6 ps (sign-off clocks check fails). The clock tree
   stage takes one register a port, the far end of its worst path, and
