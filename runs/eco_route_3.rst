@@ -11,6 +11,11 @@ violations around 93 new slew buffers. The stage now also delays the early
 registers of every port cone (``PORT_REGISTER_WINDOW``, 40 ps, on the
 extracted wires).
 
+.. image:: wue_ingress_final_4.png
+   :width: 240
+
+The picture is the trial's GDS after two rounds.
+
 Round 1 (eco_route.tcl of commit 223051d, then 345a860)
   The first start stopped in the router's first pass::
 
@@ -47,7 +52,7 @@ Round 1 (eco_route.tcl of commit 223051d, then 345a860)
   not time a net on its routed wire, and the router had led these wires
   round the crowded area.
 
-Round 2 (eco_route.tcl of this record's commit)
+Round 2 (eco_route.tcl of commit 752f490)
   The nets over the limit on their extracted wires are now routed again
   too, so that the router can find a shorter wire::
 
@@ -55,7 +60,63 @@ Round 2 (eco_route.tcl of this record's commit)
     eco_route: port registers, round 1: 329, 354.9 to 413.1 ps against a mean of 393.8 ps, 0 early and 0 late by more than 40 ps
     eco_route: 13 nets over the limit on their extracted wires, 10 more to route again
     eco_route: 7 cells added, 82 nets to route, 73 wires removed
-    violations after the first pass: 942
+    violations after each pass: 942  114  88  40  40  0
+    eco_extract: round 2, 20 pins over 155 ps at SS
 
-  The round had not ended when this record was written; rounds 3 and 4,
-  finish, views and a sign-off run follow.
+  Routing the slow nets again brought the pins over 155 ps from 36 to 20,
+  but not the worst: ``_100600_/A2`` read 327.8 ps (332.5 before). Its net
+  (net31648, a BUFx3 to one load 68 um away) holds 34.9 fF and 6.75 kOhm
+  in the final SPEF, about two and a half times what a straight wire of
+  that length holds: the router led it round again. Round 3 had started
+  with the same script and was stopped, and the trial was finished after
+  two rounds (``ECO_ROUTE_ROUNDS=2`` on the command line, ``-o`` on round
+  1's database and extraction)::
+
+    worst slack max 3.03   worst slack min 22.93   tns max 0.00       (finish, SS)
+    gds: PASS .../ingress_eco/wue_ingress/6_final.gds, 219 cells
+
+Sign-off run
+  ``signoff run signoff/wue_ingress.toml --out build/signoff/wue_ingress_4
+  -j 4 --record``, with build/wue_ingress linked to the trial's folder and
+  the pending row for the clocks check taken out::
+
+    OPEN  electrical   7 of 13
+            fail slew/func/SS: 17 pins over; worst _100600_/A2 0.3278 ns (at most 0.16), _125171_/A2 0.3113 ns
+            fail slew/func/TT: 16 pins over; worst _100600_/A2 0.3064 ns
+            fail slew/func/FF: 16 pins over; worst _100600_/A2 0.2957 ns, place39491/A 0.2799 ns
+            (the same three lines for shift mode)
+    FAIL  clocks       8 of 10
+            fail slew/func/TT: 84.585 ps (at most 60), linger[0]$_SDFFE_PP0P_/CLK; 4 of 9633 pins over
+            fail slew/shift/TT: 84.585 ps (at most 60), linger[0]$_SDFFE_PP0P_/CLK; 4 of 9633 pins over
+    SIGNOFF FAIL wue_ingress (not signed off): 23 passed; failed: clocks; open: size, electrical
+
+  Setup +3.0 ps, hold +7.4 ps, 3.387 mW, cell area 12,967 um2. The
+  clocks check's port-register item (DR-9) passes: the one register 56.4
+  ps early in runs/route_ingress_5.rst is within the bar. Slow pins at SS
+  are 17 (34 before the ECO). The clock-pin slew item, which passed
+  before the ECO (40.6 ps at TT), now fails on four registers.
+  The ``--record`` line was written to runs/signoff.csv by the run and
+  taken back: the trial's settings are not the committed ones, so the
+  file keeps the ingress's row of runs/route_ingress_5.rst.
+
+The clock-pin slew
+  A probe of the trial's final database at TT: linger[0] to linger[2]
+  read 87.2 to 87.4 ps at their clock pins, on clknet_4_15_0_clk_regs,
+  a net of the tree's upper levels (a BUFx12 at (15.4, 177.1) um driving 7
+  loads, the linger registers 70 um away at (40, 223) um). That wire read
+  40.6 ps before the ECO, so the ECO routed it again: either its pins
+  changed or one of its cells stands beside a changed one; the probe did
+  not tell which, nor whether the new wire left the clock layers (M4 and
+  M5) or its non-default rule. The stage takes no care that a net it
+  routes again belongs to the clock tree, and its rounds judge data pins'
+  slew only.
+
+What follows
+  - A net of the clock tree that the ECO routes again must keep the clock
+    layers and its rule, or the delay buffer must hang off a leaf net
+    only; the clock slew at TT must be judged in the ECO's rounds.
+  - The slow wires need a repeater that the repair does not see: for a
+    net that no size mends on its extracted wire, a buffer halfway along
+    splits it into two nets routed afresh.
+  - Until then the settings keep ``ECO_ROUTE_wue_ingress = 0`` and the
+    ingress's figures stay those of runs/route_ingress_5.rst.

@@ -362,10 +362,10 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 22,731 die
    * - eco_route_3
      - ingress
-     - buffering ECO trial on the database of route_ingress_5: round 1 routed clean after a restart past DRT-1231, port registers within 38.9 ps of the mean, slow pins unchanged (36 over 155 ps); later rounds not ended
-     - +4.6, probe of round 1's extraction
-     - not read
-     - not read
-     - not run
-     - 0 after round 1 (router, 10 passes)
-     - not read
+     - buffering ECO trial on the database of route_ingress_5, two rounds, GDS, views, sign-off run: SIGNOFF FAIL on clocks (clock-pin slew 84.6 ps at TT on 4 registers after a tree net was routed again; DR-9 met), open on electrical (17 slow pins, worst 327.8 ps) and size
+     - +3.0, sign-off
+     - 0
+     - +7.4, sign-off
+     - 0
+     - 0 (router, both rounds; sign-off routing and drc passed)
+     - 22,731 die

@@ -125,19 +125,19 @@ Open (each with its figure in signoff/pending):
   867.9 ps before the area was placed at 45%). The swap ECO has already
   made their drivers SLVT; a larger driver or a repeater needs the
   buffering ECO with incremental routing, which the ingress skips. A
-  trial of that stage on this database (runs/eco_route_3.rst) routed its
-  first round clean after starting the router again past a pin without
-  an access point (DRT-1231), and put every port register within 38.9 ps
-  of the mean on its extraction; its repair did not see the slow wires
-  (36 pins over 155 ps after the round), so the stage now routes such
-  nets again. Its later rounds had not ended when these figures were
-  taken.
+  trial of that stage on this database, with two rounds and its own
+  sign-off run (runs/eco_route_3.rst), met DR-9 and took the slow pins to
+  17 (worst 327.8 ps), but broke clock-pin slew on four registers
+  (84.6 ps at TT) where it routed a net of the clock tree again; the
+  settings keep the ingress off that stage until it keeps tree nets as
+  they were, and until a slow wire that no size mends gets a repeater
+  halfway along.
 - Ingress, DR-9: 1 of 329 port registers 56.4 ps before the mean clock
   arrival, against 55.6 ps (sign-off clocks check fails). The clock tree
   stage takes one register a port, the far end of its worst path, and
   this register (u_link.input_first) is not one of them; the buffering
   ECO takes every register of each port's cone, which gives the
-  sign-off's 329.
+  sign-off's 329, and met DR-9 in the trial above.
 - Ingress: over its size bar.
 - Top: its verdict follows the ingress's. It was built on the views of
   runs/route_ingress_3.rst; its stages from its floorplan and its sign-off
