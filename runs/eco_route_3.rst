@@ -104,17 +104,21 @@ The clock-pin slew
   read 87.2 to 87.4 ps at their clock pins, on clknet_4_15_0_clk_regs,
   a net of the tree's upper levels (a BUFx12 at (15.4, 177.1) um driving 7
   loads, the linger registers 70 um away at (40, 223) um). That wire read
-  40.6 ps before the ECO, so the ECO routed it again: either its pins
-  changed or one of its cells stands beside a changed one; the probe did
-  not tell which, nor whether the new wire left the clock layers (M4 and
-  M5) or its non-default rule. The stage takes no care that a net it
+  40.6 ps before the ECO. The two final SPEFs give the net the same seven
+  connections, with 1.88 kOhm and 11.0 fF before the ECO and 3.90 kOhm
+  and 13.8 fF after it: its pins did not change, so the ECO routed it
+  again because one of its cells stands beside a changed one, or because
+  the router's violation report named it, and the new wire is twice as
+  resistive. The SPEF does not tell whether it left the clock layers (M4
+  and M5) or its non-default rule. The stage takes no care that a net it
   routes again belongs to the clock tree, and its rounds judge data pins'
   slew only.
 
 What follows
-  - A net of the clock tree that the ECO routes again must keep the clock
-    layers and its rule, or the delay buffer must hang off a leaf net
-    only; the clock slew at TT must be judged in the ECO's rounds.
+  - The rule for nets beside changed cells is to leave out the nets of
+    the clock tree, and a tree net that the ECO must route again must
+    keep the clock layers and its rule; the clock-pin slew at TT is to
+    be judged in the ECO's rounds.
   - The slow wires need a repeater that the repair does not see: for a
     net that no size mends on its extracted wire, a buffer halfway along
     splits it into two nets routed afresh.
