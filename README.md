@@ -146,11 +146,12 @@ Open (each with its figure in signoff/pending):
 - The bank's final database comes from the flow of `6a6de17`. A rebuild
   from the committed flow repeated its placement (-4.12 ps), tree
   (-67.04 ps), global routing (-22.80 ps) and detailed routing (one short
-  against row memory 1 on M4) to the figure; its buffering ECO's first
-  round routed that net again for 50 passes and ended with the short in
-  place, as did a second round, whose database the stage deleted when its
-  script was edited while it ran;
-  the rebuild has no run record.
+  against row memory 1 on M4) to the figure; each of its buffering ECO's
+  four rounds routed that net again for 50 passes and ended with the
+  short in place (one start of the second round was lost when its script
+  was edited while it ran). Its final database, GDS and views were
+  written (setup +15.35 ps, hold +33.71 ps at SS at finish); the rebuild
+  has no sign-off run and no run record.
 
 ## Running it
 
