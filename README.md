@@ -150,8 +150,13 @@ Open (each with its figure in signoff/pending):
   four rounds routed that net again for 50 passes and ended with the
   short in place (one start of the second round was lost when its script
   was edited while it ran). Its final database, GDS and views were
-  written (setup +15.35 ps, hold +33.71 ps at SS at finish); the rebuild
-  has no sign-off run and no run record.
+  written, and a sign-off run on it without ``--record``
+  (build/signoff/wue_bank_6) gave SIGNOFF FAIL with 27 checks passed and
+  routing failed on that one short alone ("fail rules/Short/M4: 1 ...
+  inst:g_macro[1].u_sram.u_macro and net11177 at 10.364 83.916 um");
+  setup +13.7 ps, hold +8.3 ps, 16.75 mW. The bank's signed-off
+  database stays that of runs/route_bank_4.rst; the rebuild has no run
+  record of its own.
 
 ## Running it
 
