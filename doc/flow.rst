@@ -81,7 +81,19 @@ side::
        judged on their routed wires, and it repairs only pins over
        ``ECO_SLEW_CHECK`` (155 ps). Every round first resizes the buffer
        or inverter that drives a slow net, trying each larger size on the
-       net's extracted wire, and buffers only what no size mends.
+       net's extracted wire, and buffers only what no size mends. A slow
+       net that no size mends, with a load at least
+       ``ECO_SPLIT_DISTANCE`` (30 um) from its driver, then gets a BUFx4f
+       halfway between the driver and its far loads, so that both halves
+       are routed fresh (runs/eco_route_3.rst: routing such nets again
+       left 20 of 36 pins slow). Clock nets are never split and never
+       routed again as a neighbour's or a slow net's: routed again beside
+       a delay buffer, a net of the ingress's tree doubled its wire's
+       resistance (runs/eco_route_3.rst); a clock net is routed again only
+       when its pins change. Each violation that the router left in the
+       round before is routed again with every signal net whose guides
+       come within ``ECO_DRC_REACH`` (2 um) of it, not with the nets that
+       it names alone (the bank's M4 short at its row macro's pin column).
        ``6_4_eco.odb`` is the last round's database. A level
        with ``ECO_ROUTE_LEVEL = 0`` skips the stage and finishes from
        ``6_3_eco.odb``; the ingress does, because its router, with the

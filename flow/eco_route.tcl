@@ -220,6 +220,88 @@ foreach pin_name [slew_violators] {
 }
 set slow_nets [lsort -unique $slow_nets]
 resize_slow_drivers $slew_limit
+
+# Split the slow nets that no size mends with a buffer halfway along them
+# On the ingress the slow nets that no driver size mended were placement
+# repeaters' nets to one or a few loads 45 to 75 um away, which the router
+# had led round its crowded area at 2.5 times their pins' distance: net31648,
+# a BUFx3 to one load 68 um away, read 34.9 fF and 6.75 kOhm (runs record
+# eco_route_3). The repair below counts no such detour, and routing the net
+# again left 20 of 36 pins over the limit. A buffer halfway between the
+# driver and its far loads halves the wire that each stage drives, and both
+# halves are routed fresh. Loads within half that distance of the driver stay
+# on its net. Clock nets are the tree's and are never split here.
+proc pin_centre {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc split_slow_nets {limit round} {
+    global block
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set least [expr {$::env(ECO_SPLIT_DISTANCE) * $dbu}]
+    array set seen {}
+    set split 0
+    foreach pin_name [slew_violators] {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin == ""} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        set net_name [get_full_name $net]
+        if {[info exists seen($net_name)]} {
+            continue
+        }
+        set seen($net_name) 1
+        set db_net [$block findNet $net_name]
+        if {$db_net == "NULL" || [$db_net getSigType] != "SIGNAL" || [llength [$db_net getBTerms]] > 0} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        lassign [pin_centre $driver] dx dy
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        set far 0
+        foreach load $loads {
+            lassign [pin_centre $load] lx ly
+            set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+            set reach([get_full_name $load]) $distance
+            if {$distance > $far} {
+                set far $distance
+            }
+        }
+        if {$far < $least} {
+            puts [format "eco_route: %s over the limit with its loads within %.1f um, not split" $net_name [expr {double($far) / $dbu}]]
+            continue
+        }
+        set moved {}
+        set sx 0
+        set sy 0
+        foreach load $loads {
+            if {$reach([get_full_name $load]) * 2 > $far} {
+                lappend moved $load
+                lassign [pin_centre $load] lx ly
+                set sx [expr {$sx + $lx}]
+                set sy [expr {$sy + $ly}]
+            }
+        }
+        set count [llength $moved]
+        set mx [expr {($dx + $sx / $count) / 2.0 / $dbu}]
+        set my [expr {($dy + $sy / $count) / 2.0 / $dbu}]
+        set vt SL
+        regexp {_ASAP7_75t_(R|L|SL)$} [get_property [get_cells -of_objects $driver] ref_name] match vt
+        set buffer_name eco_split_${round}_$split
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$vt -net $net -load_pins $moved \
+            -location [list $mx $my] -buffer_name $buffer_name -net_name ${buffer_name}_net
+        incr split
+        puts [format "eco_route: %s split at (%.1f, %.1f) um, %d of %d loads up to %.1f um from the driver behind %s" \
+            $net_name $mx $my $count [llength $loads] [expr {double($far) / $dbu}] $buffer_name]
+    }
+    puts "eco_route: $split slow nets split"
+}
+split_slow_nets $slew_limit $round
 repair_design
 
 # Repair hold at the fast corner, shift mode first, and bring early port
@@ -292,6 +374,10 @@ foreach inst [$block getInsts] {
 # stopped with DRT-1231 on the scan enable pin of an unchanged register
 # beside one of the delay buffers of the port registers (runs record
 # route_ingress_5). Such a pin's net is routed again from new access points.
+# Clock nets are left alone: routed again as a neighbour's net, a net of the
+# ingress's tree kept its pins and doubled its wire's resistance, and four
+# registers behind it read 84.6 ps of clock slew at TT (runs record
+# eco_route_3). A clock net is routed again only when its pins change.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set reach [expr {int(0.3 * $dbu)}]
 set neighbour_boxes {}
@@ -314,7 +400,7 @@ if {[llength $neighbour_boxes] > 0} {
             if {$x0 < $nx1 && $x1 > $nx0 && $y0 < $ny1 && $y1 > $ny0} {
                 foreach iterm [$inst getITerms] {
                     set net [$iterm getNet]
-                    if {$net != "NULL" && ![info exists reroute([$net getName])]} {
+                    if {$net != "NULL" && [$net getSigType] == "SIGNAL" && ![info exists reroute([$net getName])]} {
                         set reroute([$net getName]) 1
                         incr neighbours
                     }
@@ -327,7 +413,8 @@ if {[llength $neighbour_boxes] > 0} {
 puts "eco_route: $neighbours nets of cells beside changed ones to route again"
 set slow_rerouted 0
 foreach name $slow_nets {
-    if {[$block findNet $name] != "NULL" && ![info exists reroute($name)]} {
+    set net [$block findNet $name]
+    if {$net != "NULL" && [$net getSigType] == "SIGNAL" && ![info exists reroute($name)]} {
         set reroute($name) 1
         incr slow_rerouted
     }
@@ -339,15 +426,55 @@ foreach net [$block getNets] {
         set reroute($name) 1
     }
 }
+# The nets that a violation names, and every signal net whose route guides
+# come within ECO_DRC_REACH um of it
+# On the bank the router ended with one M4 short against a row macro's
+# obstruction, where net11177 came down from M5 over the macro to reach its
+# pin in the crowded pin column, and routing that net alone again kept the
+# short through four rounds of 50 passes (runs record route_bank_5). Its
+# neighbours' wires are removed too, so that the router can lay the column
+# out anew.
+set drc_boxes {}
 if {[file exists $drc_file]} {
     set fh [open $drc_file]
     foreach line [split [read $fh] "\n"] {
         foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
             set reroute([string map {\\ ""} $name]) 1
         }
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line match x0 y0 x1 y1]} {
+            set near [expr {$::env(ECO_DRC_REACH) * $dbu}]
+            lappend drc_boxes [list [expr {round($x0 * $dbu - $near)}] [expr {round($y0 * $dbu - $near)}] \
+                [expr {round($x1 * $dbu + $near)}] [expr {round($y1 * $dbu + $near)}]]
+        }
     }
     close $fh
 }
+set drc_neighbours 0
+if {[llength $drc_boxes] > 0} {
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net getSigType] != "SIGNAL" || [info exists reroute($name)] || ![info exists old_guides($name)]} {
+            continue
+        }
+        foreach guide $old_guides($name) {
+            lassign $guide layer via_layer gx0 gy0 gx1 gy1
+            set hit 0
+            foreach box $drc_boxes {
+                lassign $box bx0 by0 bx1 by1
+                if {$gx0 < $bx1 && $gx1 > $bx0 && $gy0 < $by1 && $gy1 > $by0} {
+                    set hit 1
+                    break
+                }
+            }
+            if {$hit} {
+                set reroute($name) 1
+                incr drc_neighbours
+                break
+            }
+        }
+    }
+}
+puts "eco_route: [llength $drc_boxes] violations left by the router before, $drc_neighbours nets beside them to route again"
 set destroyed 0
 foreach name [array names reroute] {
     set net [$block findNet $name]

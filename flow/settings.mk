@@ -191,7 +191,15 @@ ECO_HOLD_MARGIN = 6
 # route_top_7).
 ECO_SLEW_CHECK = 155
 ECO_ROUTE_ROUNDS = 4
-export ECO_SLEW_LIMIT ECO_SLEW_CHECK ECO_HOLD_MARGIN
+# A slow net that no driver size mends, with a load at least this far (um,
+# Manhattan) from its driver, gets a buffer halfway along: the ingress's
+# slow repeater nets reach loads 45 to 75 um away (runs record eco_route_3).
+ECO_SPLIT_DISTANCE = 30
+# Every signal net whose route guides come within this many um of a
+# violation that the router left is routed again with the nets that the
+# violation names (runs record route_bank_5).
+ECO_DRC_REACH = 2
+export ECO_SLEW_LIMIT ECO_SLEW_CHECK ECO_HOLD_MARGIN ECO_SPLIT_DISTANCE ECO_DRC_REACH
 # A level may skip the stage with ECO_ROUTE_<level> = 0. The ingress does:
 # with its wires kept, the router's violations fell only from 11,130 to 2,278
 # in nine passes (2 h 2 min), 93% of them in one 40 x 40 um among its 93
