@@ -138,6 +138,11 @@ $$(STAMPS)/eco_route_$(1): $(call eco_round_input,$(1)) FORCE
 
 $$(BUILD)/6_4_eco_$(1).odb: $$(STAMPS)/eco_route_$(1)
 	@echo "$$(LEVEL): buffering and hold ECO, round $(1), log in $$(LOGS)/6_4_eco_route_$(1).log"
+	@# A round that routes nothing writes no violation report, and the next
+	@# round reads this round's: a report left by an earlier run must not stand
+	@# in for it (on the bank, round 4 routed 59 nets again round a short that
+	@# an earlier run's round 3 had reported, runs record route_bank_5).
+	@rm -f $$(REPORTS)/6_4_eco_route_drc_$(1).rpt $$(REPORTS)/6_4_eco_route_drc_$(1).rpt-*.rpt
 	@ECO_ROUND=$(1) $$(OPENROAD_RUN) flow/eco_route.tcl > $$(LOGS)/6_4_eco_route_$(1).log 2>&1 || { grep -E "FAIL|Error" $$(LOGS)/6_4_eco_route_$(1).log; exit 1; }
 	@grep -E "^eco_route:|^(Design area|worst slack|tns)|DRT-0199" $$(LOGS)/6_4_eco_route_$(1).log | tail -12
 

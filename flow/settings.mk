@@ -200,12 +200,12 @@ ECO_SPLIT_DISTANCE = 30
 # violation names (runs record route_bank_5).
 ECO_DRC_REACH = 2
 export ECO_SLEW_LIMIT ECO_SLEW_CHECK ECO_HOLD_MARGIN ECO_SPLIT_DISTANCE ECO_DRC_REACH
-# A level may skip the stage with ECO_ROUTE_<level> = 0. The ingress does:
-# with its wires kept, the router's violations fell only from 11,130 to 2,278
-# in nine passes (2 h 2 min), 93% of them in one 40 x 40 um among its 93
-# slew buffers (runs record eco_route_2), so its final database
-# stays that of the swap ECO.
-ECO_ROUTE_wue_ingress = 0
+# A level may skip the stage with ECO_ROUTE_<level> = 0. No level does now:
+# the ingress had skipped it while its router's violations fell only from
+# 11,130 to 2,278 in nine passes around 93 slew buffers (runs record
+# eco_route_2); with slow nets split and its crowded area placed at 45%,
+# its rounds end clean (runs record eco_route_4).
+ECO_ROUTE_wue_ingress = 1
 ECO_ROUTE = $(or $(ECO_ROUTE_$(LEVEL)),1)
 
 # Routing
