@@ -94,11 +94,12 @@ side::
        round before is routed again with every signal net whose guides
        come within ``ECO_DRC_REACH`` (2 um) of it, not with the nets that
        it names alone (the bank's M4 short at its row macro's pin column).
+       Each round removes its own violation report before it runs, so a
+       round that routes nothing leaves none for the next to read.
        ``6_4_eco.odb`` is the last round's database. A level
        with ``ECO_ROUTE_LEVEL = 0`` skips the stage and finishes from
-       ``6_3_eco.odb``; the ingress does, because its router, with the
-       wires kept, still had 2,278 violations after nine passes around the
-       new slew buffers (runs/eco_route_2.rst).
+       ``6_3_eco.odb``; no level does now (the ingress did until its slow
+       nets were split, runs/eco_route_4.rst).
    * - ``finish``
      - fill, final database, netlist, SPEF and GDS (``6_final.*``) and the
        layout picture
@@ -559,11 +560,16 @@ segment's.
 Known weaknesses
 ----------------
 
-- On the ingress the ``eco-route`` stage keeps every wire now, but the 93
-  slew buffers it adds go into the partition's most crowded area, and the
-  router's violations there fell only from 11,130 to 2,278 in nine passes
-  (2 h 2 min, 36.7 GB at 8 threads) before the run was stopped
-  (runs/eco_route_2.rst). The ingress skips the stage.
+- A clock net whose pins the ``eco-route`` stage changes, as when it hangs
+  a delay buffer of an early port register on a net of the tree's upper
+  levels, is routed again by incremental global routing on guides of M1
+  to M3 only. On the ingress such a net's wire doubled its resistance and
+  four registers behind it read 84.6 ps of clock slew at TT
+  (runs/eco_route_4.rst). The stage's rounds judge data pins' slew, not
+  clock pins'.
+- The ``eco-route`` stage on the ingress needs 37 to 42 GB at 14 threads
+  and about 80 min for its first round (runs/eco_route_4.rst); nothing
+  else that large can run beside it on this machine.
 - The ``eco-route`` stage's slew repair judges the nets it creates with no
   wire: they have no extracted parasitics and the platform's Liberty has
   no wire load model (EST-0027). On the top it put a BUFx2 beside the

@@ -369,3 +369,21 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 0
      - 0 (router, both rounds; sign-off routing and drc passed)
      - 22,731 die
+   * - route_bank_5
+     - bank
+     - rebuilt from synthesis with the committed flow: the router's M4 short at row memory 1 survived four ECO rounds of its net alone (sign-off run without record: SIGNOFF FAIL on routing only); with the violation's neighbours routed again, round 2 ended clean; GDS, views, SIGNOFF PASS
+     - +14.0, sign-off
+     - 0
+     - +8.3, sign-off
+     - 0
+     - 0 (router after ECO round 2; sign-off routing and drc passed)
+     - 17,465 die
+   * - eco_route_4
+     - ingress
+     - buffering ECO in four rounds on the database of route_ingress_5, slow nets split halfway; GDS, views, sign-off run: SIGNOFF OPEN on clocks (clock-pin slew 84.6 ps at TT on 4 registers behind a tree net routed again for its new delay buffers) and size; electrical and DR-9 met
+     - +2.2, sign-off
+     - 0
+     - +6.3, sign-off
+     - 0
+     - 0 (router, rounds 1 and 2; sign-off routing and drc passed)
+     - 22,731 die

@@ -13,13 +13,13 @@ wue_bank,core_area_um2,16323.1
 wue_bank,die_area_um2,17465.2
 wue_bank,excepted_endpoints,0
 wue_bank,exceptions,4
-wue_bank,hold_slack_ns,0.008476
+wue_bank,hold_slack_ns,0.008251
 wue_bank,period_ns,1.111
-wue_bank,power_mw,16.7544
-wue_bank,setup_slack_ns,0.015907
+wue_bank,power_mw,16.7543
+wue_bank,setup_slack_ns,0.013979
 wue_bank,synth_cells,55457
 wue_bank,timed_endpoints,24016
-wue_bank,wire_length_um,271884
+wue_bank,wire_length_um,271922
 wue_ingress,bench_busy_end_ns,26382.4
 wue_ingress,bench_busy_start_ns,24108.1
 wue_ingress,bench_cycles,26108
@@ -29,18 +29,18 @@ wue_ingress,bench_idle_start_ns,20774.6
 wue_ingress,bench_isolated_latency_cycles,39
 wue_ingress,bench_pairs_per_kcycle,4000
 wue_ingress,bench_random_pairs_per_kcycle,3210
-wue_ingress,cell_area_um2,12963.3
+wue_ingress,cell_area_um2,12968.2
 wue_ingress,core_area_um2,21336.7
 wue_ingress,die_area_um2,22730.8
 wue_ingress,excepted_endpoints,0
 wue_ingress,exceptions,4
-wue_ingress,hold_slack_ns,0.008115
+wue_ingress,hold_slack_ns,0.006308
 wue_ingress,period_ns,1.111
-wue_ingress,power_mw,3.35948
-wue_ingress,setup_slack_ns,0.006435
+wue_ingress,power_mw,3.38633
+wue_ingress,setup_slack_ns,0.002248
 wue_ingress,synth_cells,86501
 wue_ingress,timed_endpoints,38908
-wue_ingress,wire_length_um,720784
+wue_ingress,wire_length_um,719472
 wue_top,bench_busy_end_ns,26382.4
 wue_top,bench_busy_start_ns,24108.1
 wue_top,bench_cycles,26108
