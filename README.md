@@ -17,11 +17,12 @@ empty build folder (runs/route_bank_5.rst). The ingress, through the
 buffering ECO with its slow nets split (runs/eco_route_4.rst), is SIGNOFF
 OPEN with 24 checks passing, electrical and DR-9 among them; it is open
 on clock-pin slew at four registers (84.6 ps at TT against 60 ps) and on
-its size bar. The top passed every check that judges it, 28 in all
-(runs/route_top_7.rst), but that top was built on earlier views of both
-partitions; it is being built again on the current ones. Flat timing of
-the whole hierarchy and skew through it (85.8 ps) passed on that same
-earlier top. RTL freeze is declared (doc/plan.rst). The passes, their
+its size bar. The top was built again on the current views of both
+partitions (runs/route_top_8.rst): flat timing of the whole hierarchy
+passes at SS and FF in both modes, and skew through it reads 82.1 ps.
+Its sign-off run had not ended when this landed; the last complete one
+(runs/route_top_7.rst, a top on earlier views) passed every check that
+judges the top, 28 in all. RTL freeze is declared (doc/plan.rst). The passes, their
 failures and what follows are recorded in runs/.
 
 ## Targets and measured results
@@ -38,10 +39,10 @@ the rest of the flow to the swap ECO as in runs/route_top_5.rst, the
 buffering ECO's first round of `d7eb69d`, its later rounds of `6be91eb`
 and `6f726bd`), and the hierarchy's from the final databases named in
 each row. The top of runs/route_top_7.rst was built on the views of the
-ingress of runs/route_ingress_3.rst and the bank of runs/route_bank_4.rst,
-not on the current ones, by the flow of its own commits, which has
-changed since; the top's rebuild on the current views had not ended when
-these figures landed. The bank's and the ingress's databases are those
+ingress of runs/route_ingress_3.rst and the bank of runs/route_bank_4.rst
+by the flow of its own commits; the top of runs/route_top_8.rst, on the
+current views by the flow of `a580c17`, gives the flat timing and skew
+figures. The bank's, the ingress's and that top's databases are those
 that the committed flow builds. A figure that rests on the SRAM's
 typical-only model is an estimate.
 
@@ -68,8 +69,8 @@ typical-only model is an estimate.
 | SLVT share | at most 35% of cells | bank 1.4%, ingress 4.8%, top 0.6% | `make check-slvt` |
 | Hold-buffer area | under 10% of cell area | bank 0.82%, ingress 0.81%, top 1.44% | `make check-hold-area` |
 | Scan shift through every chain | every bit after the chain's length | bank 4, ingress 4, top 5 chains passed | `make check-scan` |
-| Skew through the hierarchy | 100 ps | 85.8 ps at SS (top of runs/route_top_7.rst, ingress of runs/route_ingress_3.rst) | `make hierarchy-skew` |
-| Flat timing, SS and FF, func and shift | no negative slack | met in all four on the top of runs/route_top_7.rst with the ingress of runs/route_ingress_3.rst; worst setup +3.8 ps (SS func), worst hold +1.1 ps (FF func) | `make flat-timing` |
+| Skew through the hierarchy | 100 ps | 82.1 ps at SS (runs/route_top_8.rst) | `make hierarchy-skew` |
+| Flat timing, SS and FF, func and shift | no negative slack | met in all four (runs/route_top_8.rst); worst setup +2.2 ps (SS func, inside the ingress), worst hold +6.3 ps (FF func) | `make flat-timing` |
 | Standard-cell idle power | 15% of full load | 6.034 mW idle against 271.2 mW sustained, 2.2% (top of runs/route_top_7.rst, ingress of runs/route_ingress_3.rst) | `make idle-power` |
 | Channels between partitions | at most 12 um | 6.048 and 6.48 um, and a 6.048 um port channel west of the ingress | top floorplan stage |
 | Top outline | 3:2 | 439.776 x 293.760 um (1.497), 129,189 um2 | top floorplan stage |
@@ -114,7 +115,7 @@ Closed:
   global routing had destroyed the wires of every net that the repairs
   touched (runs/eco_route_2.rst).
 - Flat timing in both modes at SS and FF, and skew through the hierarchy
-  (85.8 ps), on the top of runs/route_top_7.rst.
+  (82.1 ps), on the top built on the current views (runs/route_top_8.rst).
 - Clock-pin slew (DR-8) at the bank and the top: the clock tree stage
   buffers a partition's clock port wire (the ingress read 149.4 ps before
   that wire was buffered and 40.6 ps after, runs/route_ingress_5.rst).
@@ -134,11 +135,11 @@ Open (each with its figure in signoff/pending):
   pins the ECO changes must keep its clock layers or a non-default rule,
   or the delay buffers must hang off leaf nets only.
 - Ingress: over its size bar.
-- Top: its verdict follows the ingress's. Its last sign-off run judged a
-  top built on the views of runs/route_ingress_3.rst and
-  runs/route_bank_4.rst; its stages from the floorplan were started on
-  the current views and had reached detailed routing when this landed.
-  Its sign-off run, flat timing, skew and idle power follow.
+- Top: its verdict follows the ingress's. It was built again on the
+  current views (runs/route_top_8.rst); its sign-off run and idle power
+  on that top had not ended when this landed. The last complete sign-off
+  run judged a top on the views of runs/route_ingress_3.rst and
+  runs/route_bank_4.rst.
 
 ## Running it
 
