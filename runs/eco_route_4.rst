@@ -127,8 +127,14 @@ Why the clock pins are slow
 
 What follows
   - A clock net whose pins the ECO changes must keep a wire as good as
-    its old one: its guides on the clock layers, or a non-default rule,
-    or delay buffers hung off leaf nets only. The clock-pin slew at TT is
-    to be judged in the ECO's rounds.
+    its old one. Unchanged nets of the same tree level also run on M2
+    and M3 (12 and 13 segments on ``clknet_4_14_0_clk_regs``), and the
+    tree's non-default rules (``CTS_NDR_0``, ``CTS_NDR_1``) double the
+    spacing but keep the width, so a rule would not lower the wire's
+    resistance. The next step: the clock tree stage delays every port
+    cone register (``cone`` instead of ``worst``) before routing, and the
+    ECO hangs its delay buffers off leaf nets only, reporting any early
+    register it leaves. The clock-pin slew at TT is to be judged in the
+    ECO's rounds.
   - The ingress's figures in the README and runs/signoff.csv are this
     run's.

@@ -389,10 +389,10 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 22,731 die
    * - route_top_8
      - top
-     - from the floorplan to GDS on the views of route_bank_5 and eco_route_4; flat timing met in all four sessions, skew 82.1 ps; sign-off run not ended at first landing
-     - +26.57, finish (flow's extraction)
+     - from the floorplan to GDS on the views of route_bank_5 and eco_route_4; flat timing met in all four sessions, skew 82.1 ps, idle power 2.3%; sign-off run: SIGNOFF OPEN on levels only (the ingress)
+     - +26.6, sign-off
      - 0
-     - +33.17, finish; flat +6.3 at FF
+     - +10.2, sign-off; flat +6.3 at FF
      - 0
      - 0 (router, 4 passes; ECO round 1 clean)
      - 129,189 die

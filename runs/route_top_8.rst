@@ -50,9 +50,10 @@ Flat timing, skew and idle power (``make hierarchy-checks``)::
     flat timing FF func: PASS setup WNS 329.0 ps TNS 0.0 ps, hold WNS 6.3 ps TNS 0.0 ps, boundary setup 363.9 hold 15.5, SPEF
     flat timing FF shift: PASS setup WNS 685.7 ps TNS 0.0 ps, hold WNS 8.9 ps TNS 0.0 ps, boundary setup 4696.1 hold 19.7, SPEF
     hierarchy skew SS func: PASS clk 82.1 ps over 34972 pins, pclk 59.0 ps over 361 pins, limit 100 ps, clk has 5 gated branches, 5 next to the root, SPEF
+    idle power: PASS idle 6.230 mW is 2.3% of sustained 271.652 mW (limit 15%), standard cells at TT, SPEF
+    hierarchy checks: PASS flat timing, skew within 100 ps and idle power within 15%
 
-  Idle power (``make idle-power``) was still simulating when this record
-  first landed.
+  Idle power's gate-level simulation of the whole hierarchy took 33 min.
 
   The worst setup path in flat timing, +2.2 ps at SS in functional mode,
   lies inside the ingress, from ``u_ingress/reset_n`` to its root clock
@@ -61,7 +62,31 @@ Flat timing, skew and idle power (``make hierarchy-checks``)::
 
 Sign-off run
   ``signoff run signoff/wue_top.toml --out build/signoff/wue_top_8 -j 8
-  --record`` had passed 24 checks, among them electrical, slack, clocks,
-  equiv, routing, ir, gatesim, crossings and mutants, and was still
-  running its drc check when this record first landed; it has no verdict
-  line yet.
+  --record``, beside flat timing and idle power::
+
+    PASS  size         2 of 2     PASS  structure    6 of 6    PASS  parasitics   3 of 3
+    PASS  electrical  13 of 13    PASS  slack       30 of 30   PASS  placement    4 of 4
+    PASS  crossings    8 of 8     PASS  corners     11 of 11   PASS  design      14 of 14
+    PASS  grid         7 of 7     PASS  equiv        6 of 6    PASS  constrained 19 of 19
+    PASS  clocks      16 of 16    PASS  exceptions   3 of 3    PASS  sdc         23 of 23
+    PASS  bench       16 of 16    PASS  power        4 of 4    PASS  macros      11 of 11
+    PASS  rtl          6 of 6     PASS  coverage     3 of 3    PASS  gatesim     24 of 24
+    PASS  routing      6 of 6     PASS  ir           2 of 2    PASS  mutants      2 of 2
+    PASS  lvs          7 of 7     PASS  drc          3 of 3    PASS  goals        1 of 1
+    OPEN  levels       1 of 2
+            fail wue_ingress: build/signoff/wue_ingress_5/report.json says OPEN [open: listed at the block's level]
+    SIGNOFF OPEN wue_top (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+  Every check that judges the top passes; levels stays open on the
+  ingress's verdict. Setup +26.6 ps at SS, hold +10.2 ps, 75.34 mW
+  (partitions counted with their own runs), IR drop 1.48%, cell area
+  2,418 um2, 207,876 um of wire; runs/signoff.csv holds the top's row
+  from this run. The drc check took 63 min at 8 jobs.
+
+Own checks (``make check-own``)::
+
+    check_scan: PASS wue_top scan shift, 5 chains, database checks and simulation passed (219 s)
+    check_slvt: PASS wue_top, SLVT 0.6% of 17859 standard cells (114), limit 35%
+    check_hold_area: PASS wue_top, 561 hold buffers of 41.0 um2, 1.69% of 2418.0 um2 standard-cell area, limit 10%
+    check_clock_slew: PASS wue_top, worst 59.2 ps at TT, every clock pin within 60 ps in func and shift
+    check_layers: PASS wue_top, 0 of 18717 signal wires above M7

@@ -17,12 +17,12 @@ empty build folder (runs/route_bank_5.rst). The ingress, through the
 buffering ECO with its slow nets split (runs/eco_route_4.rst), is SIGNOFF
 OPEN with 24 checks passing, electrical and DR-9 among them; it is open
 on clock-pin slew at four registers (84.6 ps at TT against 60 ps) and on
-its size bar. The top was built again on the current views of both
-partitions (runs/route_top_8.rst): flat timing of the whole hierarchy
-passes at SS and FF in both modes, and skew through it reads 82.1 ps.
-Its sign-off run had not ended when this landed; the last complete one
-(runs/route_top_7.rst, a top on earlier views) passed every check that
-judges the top, 28 in all. RTL freeze is declared (doc/plan.rst). The passes, their
+its size bar. The top, built again on the current views of both
+partitions (runs/route_top_8.rst), passes every check that judges it,
+28 in all; its verdict is SIGNOFF OPEN only because the ingress's is.
+Flat timing of the whole hierarchy passes at SS and FF in both modes,
+skew through it reads 82.1 ps and idle power 2.3% of the sustained
+load. RTL freeze is declared (doc/plan.rst). The passes, their
 failures and what follows are recorded in runs/.
 
 ## Targets and measured results
@@ -34,16 +34,11 @@ runs/route_bank_5.rst (RTL of `777520f`, flow of `a580c17`, from
 synthesis in an empty build folder), the ingress's from
 runs/eco_route_4.rst (RTL of `777520f`, flow of `a580c17`: synthesis to
 the swap ECO from an empty build folder as in runs/route_ingress_5.rst,
-then the buffering ECO of `ca842af`), the top's from runs/route_top_7.rst (power grid of `b7e1e84`,
-the rest of the flow to the swap ECO as in runs/route_top_5.rst, the
-buffering ECO's first round of `d7eb69d`, its later rounds of `6be91eb`
-and `6f726bd`), and the hierarchy's from the final databases named in
-each row. The top of runs/route_top_7.rst was built on the views of the
-ingress of runs/route_ingress_3.rst and the bank of runs/route_bank_4.rst
-by the flow of its own commits; the top of runs/route_top_8.rst, on the
-current views by the flow of `a580c17`, gives the flat timing and skew
-figures. The bank's, the ingress's and that top's databases are those
-that the committed flow builds. A figure that rests on the SRAM's
+then the buffering ECO of `ca842af`), the top's from runs/route_top_8.rst (flow of `a580c17`, from its
+floorplan on the views of those two runs; its synthesis, unchanged in
+its inputs, from the build before), and the hierarchy's from the final
+databases of those three runs. The databases of all three levels are
+those that the committed flow builds. A figure that rests on the SRAM's
 typical-only model is an estimate.
 
 | Target | Limit | Measured | Run |
@@ -56,22 +51,22 @@ typical-only model is an estimate.
 | Bank latency, port to state write | at most 24 cycles, fixed | 22 | testbench assertion |
 | Sign-off run, bank | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/route_bank_5.rst |
 | Sign-off run, ingress | SIGNOFF PASS | SIGNOFF OPEN: clocks (clock-pin slew 84.6 ps at TT on 4 registers) and size open, 24 checks pass, electrical among them | runs/eco_route_4.rst |
-| Sign-off run, top, both modes | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, among them electrical, drc, slack, equiv, routing, clocks, ir, lvs, gatesim and mutants; levels open on the ingress's record (on earlier partition views) | runs/route_top_7.rst |
-| Setup at SS, routed, sign-off | 1.111 ns | bank +14.0 ps, ingress +2.2 ps, top +56.0 ps | runs/route_bank_5.rst, runs/eco_route_4.rst, runs/route_top_7.rst |
-| Hold, routed, sign-off | 5 ps uncertainty | bank +8.3 ps, ingress +6.3 ps, top +11.6 ps (both modes) | same |
+| Sign-off run, top, both modes | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, among them electrical, drc, slack, equiv, routing, clocks, ir, lvs, gatesim and mutants; levels open on the ingress's record | runs/route_top_8.rst |
+| Setup at SS, routed, sign-off | 1.111 ns | bank +14.0 ps, ingress +2.2 ps, top +26.6 ps | runs/route_bank_5.rst, runs/eco_route_4.rst, runs/route_top_8.rst |
+| Hold, routed, sign-off | 5 ps uncertainty | bank +8.3 ps, ingress +6.3 ps, top +10.2 ps (both modes) | same |
 | Max transition | 160 ps | bank, ingress and top met (ingress: 34 pins over at SS before the buffering ECO, runs/route_ingress_5.rst) | same |
 | Port registers to the mean clock arrival (DR-9) | 55.6 ps | met at every level (ingress: 1 of 329 over, 56.4 ps, before the buffering ECO) | sign-off clocks check, same runs |
-| Clock-pin slew at TT | 60 ps | bank met (60.0 ps); ingress 6 of 11,791 pins over, worst 84.6 ps (40.6 ps before the buffering ECO); top met (48.6 ps, runs/route_top_7.rst) | `make check-own`, sign-off clocks check |
-| Routing and DRC | no violation | bank clean (runs/route_bank_5.rst); ingress clean; top clean on the capped via stacks (runs/route_top_7.rst; 1,134 M6.W.2 markers on the earlier grid, runs/route_top_5.rst) | sign-off |
-| Placed setup at SS | within 5% (-55 ps) | bank -4.1 ps, ingress -14.6 ps, top +7.6 ps | runs/route_bank_2.rst, runs/route_ingress_5.rst, runs/route_top_6.rst (same placement as runs/route_top_7.rst) |
-| Power, sign-off | reported | bank 16.75 mW, ingress 3.39 mW (runs/eco_route_4.rst), top 75.13 mW (partitions counted with their own runs, runs/route_top_7.rst) | sign-off power check |
-| IR drop | 2.5% | bank and ingress pass; top VDD 1.48%, VSS 1.45% on the capped via stacks (1.32% and 1.28% before) | sign-off ir check, runs/route_top_7.rst |
+| Clock-pin slew at TT | 60 ps | bank met (60.0 ps); ingress 6 of 11,791 pins over, worst 84.6 ps (40.6 ps before the buffering ECO); top met (59.2 ps, runs/route_top_8.rst) | `make check-own`, sign-off clocks check |
+| Routing and DRC | no violation | bank clean (runs/route_bank_5.rst); ingress clean; top clean on the capped via stacks (runs/route_top_8.rst; 1,134 M6.W.2 markers on the earlier grid, runs/route_top_5.rst) | sign-off |
+| Placed setup at SS | within 5% (-55 ps) | bank -4.1 ps, ingress -14.6 ps, top +8.9 ps | runs/route_bank_2.rst (repeated in runs/route_bank_5.rst), runs/route_ingress_5.rst, runs/route_top_8.rst |
+| Power, sign-off | reported | bank 16.75 mW, ingress 3.39 mW (runs/eco_route_4.rst), top 75.34 mW (partitions counted with their own runs, runs/route_top_8.rst) | sign-off power check |
+| IR drop | 2.5% | bank and ingress pass; top 1.48% (runs/route_top_8.rst; VDD 1.48% and VSS 1.45% on the same grid in runs/route_top_7.rst) | sign-off ir check |
 | SLVT share | at most 35% of cells | bank 1.4%, ingress 4.8%, top 0.6% | `make check-slvt` |
-| Hold-buffer area | under 10% of cell area | bank 0.82%, ingress 0.81%, top 1.44% | `make check-hold-area` |
+| Hold-buffer area | under 10% of cell area | bank 0.82%, ingress 0.81%, top 1.69% | `make check-hold-area` |
 | Scan shift through every chain | every bit after the chain's length | bank 4, ingress 4, top 5 chains passed | `make check-scan` |
 | Skew through the hierarchy | 100 ps | 82.1 ps at SS (runs/route_top_8.rst) | `make hierarchy-skew` |
 | Flat timing, SS and FF, func and shift | no negative slack | met in all four (runs/route_top_8.rst); worst setup +2.2 ps (SS func, inside the ingress), worst hold +6.3 ps (FF func) | `make flat-timing` |
-| Standard-cell idle power | 15% of full load | 6.034 mW idle against 271.2 mW sustained, 2.2% (top of runs/route_top_7.rst, ingress of runs/route_ingress_3.rst) | `make idle-power` |
+| Standard-cell idle power | 15% of full load | 6.230 mW idle against 271.7 mW sustained, 2.3% (runs/route_top_8.rst) | `make idle-power` |
 | Channels between partitions | at most 12 um | 6.048 and 6.48 um, and a 6.048 um port channel west of the ingress | top floorplan stage |
 | Top outline | 3:2 | 439.776 x 293.760 um (1.497), 129,189 um2 | top floorplan stage |
 | Cells after synthesis | bank 23,000, ingress 21,000, top's own 9,000 (bars 1.5 times twice that) | bank 55,457, ingress 86,501 at 16 window entries (over its bar), top 13,657 | `make synth` |
@@ -105,17 +100,18 @@ Closed:
   ECO now splits a slow net that no size mends with a buffer halfway,
   and the ingress takes the stage again. No pin is over 160 ps (34
   before) and every port register is within the DR-9 bar.
-- The top: every check that judges it passes, 28 in all, among them
-  electrical, drc on the capped via stacks, slack in both modes,
-  equivalence, routing, clocks, IR drop, crossings, LVS and gate-level
-  simulation (runs/route_top_7.rst); own checks pass. The buffering ECO
+- The top, built on the current partition views: every check that
+  judges it passes, 28 in all, among them electrical, drc, slack in both
+  modes, equivalence, routing, clocks, IR drop, crossings, LVS and
+  gate-level simulation (runs/route_top_8.rst); own checks pass. The buffering ECO
   judges in each round after the first the nets that the round before it
   made, on their extracted wires.
 - The buffering ECO stage keeps every unchanged wire: ending incremental
   global routing had destroyed the wires of every net that the repairs
   touched (runs/eco_route_2.rst).
-- Flat timing in both modes at SS and FF, and skew through the hierarchy
-  (82.1 ps), on the top built on the current views (runs/route_top_8.rst).
+- Flat timing in both modes at SS and FF, skew through the hierarchy
+  (82.1 ps) and idle power (2.3%), on the final databases of all three
+  levels (runs/route_top_8.rst).
 - Clock-pin slew (DR-8) at the bank and the top: the clock tree stage
   buffers a partition's clock port wire (the ingress read 149.4 ps before
   that wire was buffered and 40.6 ps after, runs/route_ingress_5.rst).
@@ -129,17 +125,17 @@ Open (each with its figure in signoff/pending):
   TT (6 of 11,791 clock pins over 60 ps in `make check-own`). The
   buffering ECO hung two delay buffers of early port registers on the
   tree net that drives them, a BUFx12 net 70 um long; the net was routed
-  again with guides on M1 to M3 only and its wire's resistance doubled
-  (runs/eco_route_4.rst; the trial of runs/eco_route_3.rst had the same
-  cause, not a neighbour's reroute as first thought). A tree net whose
-  pins the ECO changes must keep its clock layers or a non-default rule,
-  or the delay buffers must hang off leaf nets only.
+  again, with guides on M1 to M3 only and 84 wire segments on each of M2
+  and M3 (12 and 13 on an unchanged net of the same level), and in the
+  trial's extraction its resistance doubled (runs/eco_route_4.rst; the
+  trial of runs/eco_route_3.rst had the same cause, not a neighbour's
+  reroute as first thought). The tree's non-default rules widen spacing,
+  not width, so they would not mend it. Next: the clock tree stage
+  delays every port cone register before routing, and the ECO hangs its
+  delay buffers off leaf nets only.
 - Ingress: over its size bar.
-- Top: its verdict follows the ingress's. It was built again on the
-  current views (runs/route_top_8.rst); its sign-off run and idle power
-  on that top had not ended when this landed. The last complete sign-off
-  run judged a top on the views of runs/route_ingress_3.rst and
-  runs/route_bank_4.rst.
+- Top: its verdict (SIGNOFF OPEN, levels) follows the ingress's
+  (runs/route_top_8.rst).
 
 ## Running it
 
