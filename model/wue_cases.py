@@ -1603,6 +1603,43 @@ def resets_run():
     clean_segment()
     for row in rows[::3]:
         run.row_check(row)
+
+    # Leave both counts nonzero with three one-beat steps, two dropped pairs in each
+    run.halt_and_drain()
+    run.commit_ahead()
+    run.resume()
+    run.sync()
+    run.commit_step(run.engine.commits, wait=False)
+    for step in range(3):
+        step_rows = run.random.sample(rows, 4)
+        run.beat([pair(step_rows[0], run.gradient()), pair(step_rows[1], run.gradient(), reserved=1 + step),
+                  pair(step_rows[2], run.gradient()), pair(step_rows[3], run.gradient(), reserved=8)], last=True)
+    run.wait_commit()
+    run.sync()
+    run.halt_and_drain()
+    run.check_steps()
+    run.poll(ERROR_COUNT, run.engine.errors, 0xFFFF)
+    assert run.engine.steps_done >= 3 and run.engine.errors == 6
+
+    # Hold the core in reset for 800 clk cycles (89 pclk cycles), past the last read below
+    run.core_reset(length=800)
+    run.wait(18)
+    for _ in range(4):
+        run.read(STATUS, 0, HALTED | DRAINED | COMMIT_PENDING | ROW_BUSY | CORE_READY)
+        run.read(STEP_COUNT, 0, 0xFFFF)
+        run.read(ERROR_COUNT, 0, 0xFFFF)
+        run.wait(6)
+
+    # Read them again as the core leaves reset, before any step
+    run.wait_resets()
+    run.model_core_reset()
+    run.read(STEP_COUNT, 0, 0xFFFF)
+    run.read(ERROR_COUNT, 0, 0xFFFF)
+    run.poll(STATUS, CORE_READY, CORE_READY | COMMIT_PENDING | ROW_BUSY)
+    run.read(STEP_COUNT, 0, 0xFFFF)
+    run.read(ERROR_COUNT, 0, 0xFFFF)
+    run.write(IRQ_STATUS, 0x7)
+    clean_segment()
     run.write_files()
 
 
@@ -1792,7 +1829,115 @@ def protocol_run():
     settle()
     for row in [1, 2, 3, 8, 22] + rows[::7]:
         run.row_check(row)
+    row_access_with_commit(run, one_beat_step, settle)
     run.write_files()
+
+
+def row_access_with_commit(run, one_beat_step, settle):
+    loaded_rows = range(128)
+
+    def access_and_commit(command, spacing, commit_first):
+        # Each commit carries the next step's parameters, so that step's egress shows the loaded set
+        step_rows = run.random.sample(loaded_rows, 4)
+        row = step_rows[0]
+        value = run.random_row_value()
+        run.row_write(row, value)
+        params = step_params(run.engine.commits)
+        for address, word in zip(PARAMS, params):
+            run.write(address, word)
+
+        # Fill the row registers with words that a read must replace
+        if command == 1:
+            run.write(ROW_WEIGHT, 0x11111111)
+            run.write(ROW_MOMENTS, 0x22222222)
+        else:
+            value = run.random_row_value()
+            run.write(ROW_WEIGHT, value >> 32)
+            run.write(ROW_MOMENTS, value & 0xFFFFFFFF)
+        run.write(ROW_INDEX, row)
+
+        # Send both requests with the given number of idle pclk cycles between them
+        first, second = ((COMMIT, 1), (ROW_CMD, command)) if commit_first else ((ROW_CMD, command), (COMMIT, 1))
+        run.write(*first)
+        if spacing:
+            run.wait(spacing)
+        run.write(*second)
+        run.engine.commit(params)
+        if command == 2:
+            run.engine.row_write(row, value)
+
+        # Check the row registers, then the commit through the next step
+        run.poll(STATUS, 0, ROW_BUSY, tries=20)
+        run.read(STATUS, 0, ROW_ERROR)
+        run.read(ROW_WEIGHT, value >> 32)
+        run.read(ROW_MOMENTS, value & 0xFFFFFFFF)
+        run.wait_commit()
+        run.resume()
+        run.sync()
+        one_beat_step(step_rows)
+        settle()
+        run.row_check(row)
+
+    # Use up the loaded sets, so that every commit below is loaded at once
+    run.resume()
+    run.sync()
+    while run.engine.commits > run.engine.step:
+        run.beat([no_pair()] * 4, last=True)
+    settle()
+
+    # Commit in every pclk cycle of a row read or write, up to the longest access
+    for command in (1, 2):
+        for spacing in range(9):
+            access_and_commit(command, spacing, commit_first=False)
+
+    # Repeat the first cycles of a read at other clock phases. Each pclk cycle moves the clk edges
+    # against pclk by 1 ps, so a wait of up to 1,111 pclk cycles reaches any phase.
+    for _ in range(7):
+        run.wait(run.random.randrange(1111))
+        for spacing in range(4):
+            access_and_commit(1, spacing, commit_first=False)
+
+    # Row command in the cycles after a commit that is loaded at once
+    for command in (1, 2):
+        for spacing in range(4):
+            access_and_commit(command, spacing, commit_first=True)
+
+    # Row read and write while a commit stays pending for a step that has not run
+    run.commit_ahead()
+    params = step_params(run.engine.commits)
+    for address, word in zip(PARAMS, params):
+        run.write(address, word)
+    run.write(COMMIT, 1)
+    run.engine.commit(params)
+    run.read(STATUS, COMMIT_PENDING, COMMIT_PENDING)
+    read_row, written_row = run.random.sample(loaded_rows, 2)
+    value = run.engine.row_read(read_row)
+    run.write(ROW_INDEX, read_row)
+    run.write(ROW_CMD, 1)
+    run.poll(STATUS, 0, ROW_BUSY, tries=20)
+    run.read(STATUS, COMMIT_PENDING, COMMIT_PENDING | ROW_ERROR)
+    run.read(ROW_WEIGHT, value >> 32)
+    run.read(ROW_MOMENTS, value & 0xFFFFFFFF)
+    value = run.random_row_value()
+    run.write(ROW_INDEX, written_row)
+    run.write(ROW_WEIGHT, value >> 32)
+    run.write(ROW_MOMENTS, value & 0xFFFFFFFF)
+    run.write(ROW_CMD, 2)
+    run.engine.row_write(written_row, value)
+    run.poll(STATUS, 0, ROW_BUSY, tries=20)
+    run.read(STATUS, COMMIT_PENDING, COMMIT_PENDING | ROW_ERROR)
+    run.row_check(written_row)
+
+    # Run three steps over both rows, the last on the pending commit
+    run.resume()
+    run.sync()
+    other_rows = [row for row in loaded_rows if row not in (read_row, written_row)]
+    for _ in range(3):
+        one_beat_step([read_row, written_row] + run.random.sample(other_rows, 2))
+    run.wait_commit()
+    settle()
+    run.row_check(read_row)
+    run.row_check(written_row)
 
 
 def interrupts_run():

@@ -107,13 +107,22 @@ module wue_top_apb (
 
     always @(posedge pclk) begin
         if (!rst_n) begin
-            snap_ack     <= 1'b0;
+            snap_ack <= 1'b0;
+        end else if (snap_capture) begin
+            snap_ack <= snap_sync;
+        end
+    end
+
+    // Clear the captured values while the core is in reset, because the
+    // core side holds its snapshot through the reset and a capture then
+    // returns the counts and flags from before it.
+    always @(posedge pclk) begin
+        if (!rst_n || !core_ready_sync) begin
             snap_halted  <= 1'b0;
             snap_drained <= 1'b0;
             step_count   <= 16'd0;
             error_count  <= 16'd0;
         end else if (snap_capture) begin
-            snap_ack     <= snap_sync;
             snap_halted  <= snap_data[2];
             snap_drained <= snap_data[3];
             step_count   <= snap_data[19:4];
@@ -132,8 +141,8 @@ module wue_top_apb (
 
     assign core_reset_event = core_ready_q && !core_ready_sync;
 
-    // Hide the snapshot flags while the core is in reset, because they
-    // still hold the state from before it.
+    // Hide the snapshot flags in the cycle in which the core reset is seen,
+    // because their clear above takes effect a cycle later.
     assign halted  = snap_halted && core_ready_sync;
     assign drained = snap_drained && core_ready_sync;
 

@@ -104,9 +104,11 @@ module wue_top_config (
     // Decide which request to take
     // Commit n may load set n mod 2 only after every bank has retired the
     // marker of step n - 2, which is one outstanding step at most.
+    // A commit also waits for row_ack to fall, because cfg_data holds the
+    // row read result until the APB side has taken it.
     assign set_free    = !outstanding[0][1] && !outstanding[1][1] && !outstanding[2][1] && !outstanding[3][1];
     assign row_take    = (state == IDLE) && row_sync && row_armed && !row_ack;
-    assign commit_take = (state == IDLE) && !row_take && commit_sync && commit_armed && !commit_ack && core_ready && set_free;
+    assign commit_take = (state == IDLE) && !row_take && !row_ack && commit_sync && commit_armed && !commit_ack && core_ready && set_free;
     assign row_allowed = cfg_halt && halted && drained;
 
     // Select the next parameter word
