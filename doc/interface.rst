@@ -69,13 +69,18 @@ Reset of the core domain alone
   buffers. Updates in flight are lost. The SRAM contents are kept, so the
   weights and moments survive, but a row in the middle of its
   read-modify-write may keep its old value or take its new one. The APB
-  registers keep their values. A commit or row access that is open on the
-  APB side when the core enters reset is cancelled: ``STATUS.COMMIT_PENDING``
-  and ``STATUS.ROW_BUSY`` clear, and ``IRQ_STATUS.CORE_RESET`` is set.
-  After the core reset you must commit parameters again before the next
-  step. The core side takes a new request only after it has seen the
-  request line low, so a request from before the reset is never carried
-  out twice.
+  registers keep their values. A commit that is open on the APB side when
+  the core enters reset is cancelled, and ``STATUS.COMMIT_PENDING`` clears.
+  A row access that meets a core reset is carried out or cancelled, and a
+  cancelled write may already have changed the row. ``STATUS.ROW_BUSY``
+  clears in either case. ``IRQ_STATUS.CORE_RESET`` is set when
+  ``CORE_READY`` falls while the APB domain is out of reset, so it stays
+  clear after power-up and when a core reset overlaps an APB reset. A step
+  done or a pair dropped within 16 ``pclk`` cycles before the reset may not
+  set its ``IRQ_STATUS`` bit. After the core reset you must commit
+  parameters again before the next step. The core side takes a new request
+  only after it has seen the request line low, so a request from before the
+  reset is never carried out twice.
 
 Reset of the APB domain alone
   The APB registers return to their reset values (``CTRL.HALT`` clears and
@@ -118,7 +123,8 @@ Gradient link
 
 A beat is accepted in a cycle in which ``grad_valid`` and ``grad_ready`` are
 both high. ``grad_ready`` comes from a register and does not depend on
-``grad_valid`` in the same cycle.
+``grad_valid`` in the same cycle. ``grad_valid`` may fall before the beat is
+accepted.
 
 Pair ``p`` (0 to 3) lies in ``grad_data[32p+31:32p]``:
 
@@ -158,9 +164,11 @@ for the first commit, and while you have not committed the parameters of the
 next step, the link stops at the step boundary.
 
 The first beat of a step is also held while two ended steps still owe
-their markers. This costs a few cycles only after a step of fewer than
-seven beats. A window full of entries of the current step always takes the
-next beat, including one with ``grad_last``.
+their markers, which alone costs cycles only after a step of fewer than
+seven beats. Each step needs its own commit, so when you commit each step
+as soon as ``COMMIT_PENDING`` clears, steps shorter than about 300 beats run
+below full rate. A window full of entries of the current step always takes
+the next beat, including one with ``grad_last``.
 
 Merge rule
 ----------
@@ -446,9 +454,10 @@ The plan's lane has an 11-bit row, but its two low bits would always equal
 ``k``. The lane carries the 9-bit bank row and two more flags, so that no bit
 is constant.
 
-``wout_valid`` is high when at least one lane is valid. A lane with no
-item is all zeros. The lanes are
-independent: a lane may run ahead of another by any number of items.
+``wout_valid`` is high when at least one lane is valid. In a beat, a lane
+with no item is all zeros. While ``wout_valid`` is low, ``wout_data`` is
+undefined. The lanes are independent: a lane may run ahead of another by
+any number of items.
 
 A step is done when its marker has been transferred on every lane. The
 block then increments ``STEP_COUNT`` and sets ``IRQ_STATUS.STEP_DONE``. This
@@ -560,15 +569,19 @@ nothing.
      - 1 reads the row into ``ROW_WEIGHT`` and ``ROW_MOMENTS``, 2 writes
        them to the row
 
+Bits not listed read 0, and writes to them are ignored.
+
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set whose enable in
 ``CTRL`` is set (``STEP_DONE`` with ``STEP_IRQ_EN``, ``PAIR_ERROR`` with
 ``ERROR_IRQ_EN``, ``CORE_RESET`` with ``RESET_IRQ_EN``). ``irq`` comes from
 a register.
 
-``STEP_COUNT``, ``ERROR_COUNT`` and the status bits are sampled from the
-core domain and lag it by up to 16 ``pclk`` cycles. ``STEP_COUNT`` wraps at
-16 bits. ``HALTED`` and ``DRAINED`` read 0 while ``CORE_READY`` is clear.
-Reads of ``COMMIT`` and ``ROW_CMD`` return 0 without an error.
+``STEP_COUNT``, ``ERROR_COUNT``, the status bits ``HALTED``, ``DRAINED`` and
+``CORE_READY``, and ``IRQ_STATUS.STEP_DONE`` and ``PAIR_ERROR`` are sampled
+from the core domain and lag it by up to 16 ``pclk`` cycles. ``HALTED``,
+``DRAINED``, ``STEP_COUNT`` and ``ERROR_COUNT`` read 0 while ``CORE_READY``
+is clear. ``STEP_COUNT`` wraps at 16 bits. Reads of ``COMMIT`` and
+``ROW_CMD`` return 0 without an error.
 
 Committing parameters
   Write the six parameter registers, then ``COMMIT``. The write to
@@ -587,11 +600,13 @@ Committing parameters
   ``n + 1``.
 
 Halt and drain
-  Set ``CTRL.HALT`` to stop the link at the next step boundary. If no step
-  is in progress the halt takes effect at once. Otherwise the beat with
-  ``grad_last`` is the last one accepted. ``STATUS.HALTED`` is then set and
-  ``grad_ready`` stays low. ``STATUS.DRAINED`` is set while no update or
-  marker is held anywhere in the block and no egress beat is waiting.
+  Set ``CTRL.HALT`` to stop the link at the next step boundary. If a step
+  is in progress, the beat with ``grad_last`` is the last one accepted. If
+  no step is in progress, the halt takes effect within 14 ``clk`` cycles of
+  the ``CTRL`` write, and a step whose first beat is accepted before then
+  runs to its end. ``STATUS.HALTED`` is then set and ``grad_ready`` stays
+  low. ``STATUS.DRAINED`` is set while no beat, update or marker is held
+  anywhere in the block and no egress beat is waiting.
   Clear ``CTRL.HALT`` to resume.
 
 Row access
@@ -604,9 +619,11 @@ Row access
   arrives, the access is dropped and ``ROW_ERROR`` is set, without
   ``apb_pslverr``. ``ROW_BUSY`` is set until the access is done, which takes
   at most 8 ``pclk`` cycles. Writes to ``ROW_INDEX``, ``ROW_WEIGHT`` and
-  ``ROW_MOMENTS`` are refused while ``ROW_BUSY`` is set. A row write changes
-  no moment or weight other than the row's, and does not advance the random
-  source.
+  ``ROW_MOMENTS`` are refused while ``ROW_BUSY`` is set. A write that clears
+  ``CTRL.HALT`` while ``ROW_BUSY`` is set is accepted, and the access is
+  carried out before any update of the resumed link reaches a row. A row
+  write changes no moment or weight other than the row's, and does not
+  advance the random source.
 
 Where requests meet
 -------------------
@@ -626,6 +643,9 @@ Where requests meet
      - never happens
    * - a commit while a commit is pending
      - refused with ``apb_pslverr``
+   * - a ``COMMIT`` accepted while ``ROW_BUSY`` is set
+     - carried out after the row access, and a row read returns the row's
+       own data
    * - a commit for step ``n + 2`` while step ``n`` still runs in a bank
      - held pending until that bank has applied step ``n``'s last update
    * - the first beat of a step whose parameters are not loaded
@@ -634,8 +654,9 @@ Where requests meet
      - takes effect after the beat with ``grad_last``
    * - ``ROW_CMD`` while the link runs or the block is not drained
      - refused with ``apb_pslverr``, ``ROW_ERROR`` set
-   * - ``ROW_CMD`` in the same cycle as a core reset
-     - cancelled, ``CORE_RESET`` set
+   * - a row access that meets a core reset
+     - carried out or cancelled, and a cancelled write may already have
+       changed the row
    * - a step done and a pair error in the same ``pclk`` cycle
      - both ``IRQ_STATUS`` bits set
    * - a write of 1 to an ``IRQ_STATUS`` bit in the cycle it is set again
@@ -700,11 +721,14 @@ share ``clk``, ``rst_n`` (synchronous, from the top's reset pipeline),
    * - ``cfg_set_loaded``
      - in
      - 1
-     - pulse: the parameters of one more step are loaded in every bank
+     - pulse: the parameters of one more step are loaded in every bank.
+       Pulses may come in consecutive cycles, at most two steps ahead of
+       the link.
    * - ``cfg_halt``
      - in
      - 1
-     - ``CTRL.HALT``, synchronized
+     - ``CTRL.HALT``, synchronized. At a step boundary ``grad_ready`` is low
+       within 6 cycles of its rise.
    * - ``sts_ready``
      - out
      - 1
@@ -712,7 +736,8 @@ share ``clk``, ``rst_n`` (synchronous, from the top's reset pipeline),
    * - ``sts_idle``
      - out
      - 1
-     - window, queues and input empty, every credit home
+     - high within 64 cycles once the window, queues and input are empty
+       and every credit is home
    * - ``sts_halted``
      - out
      - 1
@@ -720,7 +745,8 @@ share ``clk``, ``rst_n`` (synchronous, from the top's reset pipeline),
    * - ``sts_drop``
      - out
      - 3
-     - pairs dropped in this cycle
+     - pairs dropped in this cycle, counted when the beat is decoded,
+       which backpressure can delay
 
 .. list-table:: ``wue_bank``
    :header-rows: 1

@@ -194,8 +194,11 @@ The models had to fix these points, which the specification leaves open:
 #. The first beat of step ``n + 1`` is held while any entry of step
    ``n - 1`` or earlier is left in the window.
 #. The commit and row access crossings are four-phase handshakes.
-   ``COMMIT_PENDING`` clears when the APB side sees the acknowledge, and a
-   write to ``COMMIT`` is also refused while that acknowledge is still high.
+   ``COMMIT_PENDING`` clears when the APB side sees the acknowledge. A
+   write to ``COMMIT`` while that acknowledge is still high is accepted,
+   ``COMMIT_PENDING`` stays set, and the request is raised once the
+   acknowledge has fallen. The model lets software commit only after it has
+   seen the acknowledge fall, which gives the same order of requests.
 #. The loader captures the parameter registers only when the set is free
    and it still sees the request high. An APB reset drops both request lines
    one ``pclk`` cycle before it clears the other APB registers, so that a
@@ -211,8 +214,11 @@ The models had to fix these points, which the specification leaves open:
    that overlaps an APB reset raises no ``IRQ_STATUS.CORE_RESET``.
 #. A row access starts only while the core side itself is halted and
    drained, because the ``DRAINED`` bit that the APB side sampled may be
-   stale. The link does not resume while a row access has started, and a
-   write that clears ``CTRL.HALT`` is refused while ``ROW_BUSY`` is set.
+   stale. A write that clears ``CTRL.HALT`` while ``ROW_BUSY`` is set is
+   accepted, and the access is carried out before any update of the resumed
+   link reaches a row. In the model, software clears ``CTRL.HALT`` only
+   while ``ROW_BUSY`` is clear, and the link does not resume while a row
+   access is active.
 #. In the bank, the registered compare for the next head covers the row
    issued in this cycle and every stage that will still be before or in the
    write stage in the next cycle. The egress credit is taken at issue.
