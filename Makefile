@@ -6,7 +6,13 @@ LEVELS = wue_bank wue_ingress wue_top
 include flow/settings.mk
 
 BUILD_ROOT ?= build
-BUILD = $(BUILD_ROOT)/$(LEVEL)
+
+# Revision: base, or eco for the hold and transition ECO on the base revision's
+# routed database, built in a folder of its own with its own constraints
+REVISION ?= base
+REVISION_SUFFIX = $(if $(filter eco,$(REVISION)),_eco)
+BASE_BUILD = $(BUILD_ROOT)/$(LEVEL)
+BUILD = $(BASE_BUILD)$(REVISION_SUFFIX)
 LOGS = $(BUILD)/logs
 REPORTS = $(BUILD)/reports
 STAMPS = $(BUILD)/stamps
@@ -14,8 +20,8 @@ STAMP = scripts/stamp.sh
 CHECK_SDC_LOG = scripts/check_sdc_log.sh
 
 RTL_FILES = $(sort $(RTL_FILES_$(LEVEL)))
-SDC_FUNC = sdc/$(LEVEL).func.sdc
-SDC_SHIFT = sdc/$(LEVEL).shift.sdc
+SDC_FUNC = sdc/$(LEVEL)$(REVISION_SUFFIX).func.sdc
+SDC_SHIFT = sdc/$(LEVEL)$(REVISION_SUFFIX).shift.sdc
 
 # Every OpenROAD stage reads the kit through flow/platform.tcl
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(THREADS)

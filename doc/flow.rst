@@ -248,6 +248,33 @@ reruns its stage and every stage whose input then changes. The stamp script
 prints which inputs changed. A stage that fails leaves no output, so it runs
 again next time.
 
+ECO revision
+------------
+
+Both revisions are built from the same checkout. The base revision is the
+flow above, with 5 ps of hold uncertainty and a 160 ps transition limit.
+The ECO revision raises the hold uncertainty to 10 ps and lowers the
+transition limit to 120 ps, and is a script on the base revision's routed
+database: floorplan, pins, macros and the clock tree stay as they are, cells
+are added or resized, and the netlist stays equivalent to the RTL. You
+build it with ``REVISION=eco`` after the base revision of the same level::
+
+    make finish views LEVEL=wue_bank REVISION=eco
+    make finish LEVEL=wue_top REVISION=eco
+
+The revision writes to ``build/LEVEL_eco/`` and reads the constraints
+``sdc/LEVEL_eco.MODE.sdc``, which source the base revision's file and then
+set the two new values. Its ``eco`` stage (``flow/eco_start.tcl``) takes the
+base revision's ``6_final.odb``, removes the fill and extracts the wires.
+The ``eco-route`` rounds then run as in the base revision on that database,
+with slow edges buffered to 110 ps (95 ps at the top) in the first round
+and pins over 115 ps repaired in the later ones, hold repaired to the same
+6 ps margin over the new uncertainty, and no port register delayed, since
+the clock tree stays frozen. ``finish`` and ``views`` follow as in the base
+revision, and the top's revision places the partitions' ECO revision
+views. The sign-off configuration ``signoff/LEVEL_eco.toml`` compares the
+result with the base revision's final database (``[frozen]``).
+
 Synthesis
 ---------
 
@@ -288,8 +315,10 @@ There is one SDC for each level and mode in ``sdc/``, in ps and fF. The
 functional mode (``func``) runs ``clk`` at 1,111 ps and, at the top,
 ``pclk`` at 10 ns. Scan shift (``shift``) runs every clock at 10 ns with
 ``scan_en`` and ``test_mode`` held high. Every mode sets 33 ps of setup and
-5 ps of hold uncertainty, 5% derates on cells and nets, and 10% on the
-typical-only row memory.
+5 ps of hold uncertainty, a 160 ps transition limit, 5% derates on cells
+and nets, and 10% on the typical-only row memory. The ECO revision's files
+(``sdc/LEVEL_eco.MODE.sdc``) read these and set 10 ps of hold uncertainty
+and a 120 ps transition limit.
 
 Port delays count from the mean clock arrival at the registers
 (``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``), so they follow the

@@ -21,7 +21,7 @@ CHECK_OPENROAD = $(OPENROAD) -exit -no_init -threads $(THREADS)
 check-scan:
 	@mkdir -p $(CHECKS_DIR)
 	@echo "$(LEVEL): scan check of $(CHECK_DB_FINAL), files in $(CHECKS_DIR)/scan"
-	@$(CHECK_ENV) BLOCKS="$(BLOCKS)" CHAIN_FILE=$(BUILD)/scan_chains.txt OPENROAD=$(OPENROAD) \
+	@$(CHECK_ENV) BLOCKS="$(BLOCKS)" CHAIN_FILE=$(BASE_BUILD)/scan_chains.txt OPENROAD=$(OPENROAD) \
 	    YOSYS=$(YOSYS) PYTHON_EXE=$(PYTHON_EXE) scripts/check_scan.sh
 
 # SLVT share of the standard cells

@@ -1,6 +1,6 @@
 # Checks of the whole hierarchy
 
-FLAT_BUILD = $(BUILD_ROOT)/hierarchy
+FLAT_BUILD = $(BUILD_ROOT)/hierarchy$(REVISION_SUFFIX)
 FLAT_REPORTS = $(FLAT_BUILD)/reports
 FLAT_LOGS = $(FLAT_BUILD)/logs
 FLAT_LEVELS = wue_top wue_bank wue_ingress
@@ -19,8 +19,8 @@ STA ?= sta
 # The levels' own files are never prerequisites here, so that these checks
 # never start a rebuild of a level. The scripts fail on a missing file.
 ifeq ($(FLAT_STAGE),6_final)
-flat_netlist = $(BUILD_ROOT)/$(1)/6_final.v
-flat_spef = $(BUILD_ROOT)/$(1)/6_final.spef
+flat_netlist = $(BUILD_ROOT)/$(1)$(REVISION_SUFFIX)/6_final.v
+flat_spef = $(BUILD_ROOT)/$(1)$(REVISION_SUFFIX)/6_final.spef
 FLAT_WRITTEN =
 else ifeq ($(FLAT_STAGE),1_synth)
 flat_netlist = $(BUILD_ROOT)/$(1)/1_synth.v
@@ -75,7 +75,7 @@ $(FLAT_REPORTS)/flat_timing.%.rpt: $(FLAT_WRITTEN) FORCE
 	@mkdir -p $(FLAT_REPORTS) $(FLAT_LOGS)
 	@echo "flat timing $*: log in $(FLAT_LOGS)/flat_timing.$*.log"
 	@$(FLAT_ENV) CORNER=$(call flat_corner,$*) CORNERS=$(call flat_corner,$*) FLAT_MODE=$(call flat_mode,$*) \
-	    FLAT_SDC=sdc/wue_top.$(call flat_mode,$*).sdc FLAT_SKEW=$(if $(filter SS.func,$*),1,0) \
+	    FLAT_SDC=sdc/wue_top$(REVISION_SUFFIX).$(call flat_mode,$*).sdc FLAT_SKEW=$(if $(filter SS.func,$*),1,0) \
 	    $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_LOGS)/flat_timing.$*.log 2>&1 \
 	    || { grep -E "^(flat timing|hierarchy skew) .*: FAIL|^Error" $(FLAT_LOGS)/flat_timing.$*.log || tail -20 $(FLAT_LOGS)/flat_timing.$*.log; exit 1; }
 

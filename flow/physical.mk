@@ -111,6 +111,17 @@ $(BUILD)/6_2_route.odb: $(STAMPS)/route
 # Transition ECO on the routed database
 eco: $(BUILD)/6_3_eco.odb
 
+ifeq ($(REVISION),eco)
+# The ECO revision starts from the base revision's final database
+$(STAMPS)/eco: $(BASE_BUILD)/6_final.odb FORCE
+	@$(STAMP) $@ flow/eco_start.tcl flow/libraries.tcl $(BASE_BUILD)/6_final.odb
+
+$(BUILD)/6_3_eco.odb: $(STAMPS)/eco
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "$(LEVEL): start of the ECO revision, log in $(LOGS)/6_3_eco.log"
+	@ECO_BASE_DB=$(BASE_BUILD)/6_final.odb $(OPENROAD_RUN) flow/eco_start.tcl > $(LOGS)/6_3_eco.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/6_3_eco.log; exit 1; }
+	@grep -E "^eco_start:" $(LOGS)/6_3_eco.log
+else
 $(STAMPS)/eco: $(BUILD)/6_2_route.odb FORCE
 	@$(STAMP) $@ flow/eco.tcl flow/eco_apply.tcl flow/slew.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) \
 	    $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/6_2_route.odb $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF)
@@ -120,6 +131,7 @@ $(BUILD)/6_3_eco.odb: $(STAMPS)/eco
 	@$(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/6_3_eco.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/6_3_eco.log; exit 1; }
 	@$(OPENROAD_RUN) flow/eco_apply.tcl >> $(LOGS)/6_3_eco.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/6_3_eco.log; exit 1; }
 	@grep -E "^eco:|^(Design area|worst slack|tns)" $(LOGS)/6_3_eco.log | tail -12
+endif
 
 # Buffering and hold ECO with incremental routing, in rounds
 # Each round after the first repairs on the extraction of the round before it
@@ -216,7 +228,7 @@ $(BUILD)/views/$(LEVEL).%.lib: $(STAMPS)/views_%
 # Build the partitions' views ahead of the top
 # The recursive make decides by the partition's own stamps whether its views are stale.
 define block_views_rule
-$(BUILD_ROOT)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_ROOT)/$(1)/views/$(1).$(corner).lib) &: FORCE
+$(BUILD_ROOT)/$(1)$(REVISION_SUFFIX)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_ROOT)/$(1)$(REVISION_SUFFIX)/views/$(1).$(corner).lib) &: FORCE
 	@$$(MAKE) --no-print-directory views LEVEL=$(1)
 endef
 $(foreach block,$(BLOCKS),$(eval $(call block_views_rule,$(block))))

@@ -167,7 +167,7 @@ export CLOCK_ROOT_WIRE
 # window of 30 ps took 233 buffers on that tree, so the window keeps
 # 15 ps for the estimate instead. A level without it gets no such buffer.
 PORT_REGISTER_WINDOW_wue_ingress = 40
-PORT_REGISTER_WINDOW = $(PORT_REGISTER_WINDOW_$(LEVEL))
+PORT_REGISTER_WINDOW = $(if $(filter eco,$(REVISION)),,$(PORT_REGISTER_WINDOW_$(LEVEL)))
 export PORT_REGISTER_WINDOW
 
 # Buffering and hold ECO on the routed database (flow/eco_route.tcl)
@@ -178,7 +178,7 @@ export PORT_REGISTER_WINDOW
 # The top buffers to 135 ps: one net that it buffered at 150 ps read 164.1 ps
 # once its new wire was extracted (runs record route_top_5).
 ECO_SLEW_LIMIT_wue_top = 135
-ECO_SLEW_LIMIT = $(or $(ECO_SLEW_LIMIT_$(LEVEL)),150)
+ECO_SLEW_LIMIT_BASE = $(or $(ECO_SLEW_LIMIT_$(LEVEL)),150)
 ECO_HOLD_MARGIN = 6
 # The rounds after the first judge the nets that the repair made on their
 # extracted wires, and repair only pins over 155 ps: 5 ps below the limit
@@ -189,7 +189,7 @@ ECO_HOLD_MARGIN = 6
 # extracted wire, and buffers only what no size mends: on the top each
 # round's buffers had made new nets again, 24, then 6, then 1 (runs record
 # route_top_7).
-ECO_SLEW_CHECK = 155
+ECO_SLEW_CHECK_BASE = 155
 ECO_ROUTE_ROUNDS = 4
 # A slow net that no driver size mends, with a load at least this far (um,
 # Manhattan) from its driver, gets a buffer halfway along: the ingress's
@@ -199,6 +199,17 @@ ECO_SPLIT_DISTANCE = 30
 # violation that the router left is routed again with the nets that the
 # violation names (runs record route_bank_5).
 ECO_DRC_REACH = 2
+
+# ECO revision (REVISION=eco)
+# The same stage runs on the base revision's routed database, with fill
+# removed, against the ECO revision's 10 ps hold uncertainty and 120 ps
+# transition limit. The margins below the limit are those of the base
+# revision. The clock tree stays as built, so no port register is delayed.
+ECO_SLEW_LIMIT_REVISION_wue_top = 95
+ECO_SLEW_LIMIT_REVISION = $(or $(ECO_SLEW_LIMIT_REVISION_$(LEVEL)),110)
+ECO_SLEW_CHECK_REVISION = 115
+ECO_SLEW_LIMIT = $(if $(filter eco,$(REVISION)),$(ECO_SLEW_LIMIT_REVISION),$(ECO_SLEW_LIMIT_BASE))
+ECO_SLEW_CHECK = $(if $(filter eco,$(REVISION)),$(ECO_SLEW_CHECK_REVISION),$(ECO_SLEW_CHECK_BASE))
 export ECO_SLEW_LIMIT ECO_SLEW_CHECK ECO_HOLD_MARGIN ECO_SPLIT_DISTANCE ECO_DRC_REACH
 # A level may skip the stage with ECO_ROUTE_<level> = 0. No level does now:
 # the ingress had skipped it while its router's violations fell only from
@@ -217,9 +228,9 @@ TOP_LAYER_wue_top = M7
 MACRO_LEFS = $(MACRO_LEFS_$(LEVEL))
 MACRO_LIBS = $(MACRO_LIBS_$(LEVEL))
 BLOCKS = $(BLOCKS_$(LEVEL))
-BLOCK_LEFS = $(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)/views/$(block).lef)
-BLOCK_GDS = $(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)/6_final.gds)
-block_libs = $(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)/views/$(block).$(1).lib)
+BLOCK_LEFS = $(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)$(REVISION_SUFFIX)/views/$(block).lef)
+BLOCK_GDS = $(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)$(REVISION_SUFFIX)/6_final.gds)
+block_libs = $(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)$(REVISION_SUFFIX)/views/$(block).$(1).lib)
 BLOCK_LIBS_SS = $(call block_libs,SS)
 BLOCK_LIBS_TT = $(call block_libs,TT)
 BLOCK_LIBS_FF = $(call block_libs,FF)

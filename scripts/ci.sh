@@ -50,6 +50,14 @@ step "wue_ingress-early" signoff run signoff/wue_ingress.toml --early build/wue_
 step "wue_top-early" signoff run signoff/wue_top.toml --early build/wue_top/1_synth.v \
     --out build/ci/early-wue_top -j "$jobs"
 
+# Early constraint checks of the ECO revision
+step "wue_bank_eco-early" signoff run signoff/wue_bank_eco.toml --early build/wue_bank/4_1_global.odb \
+    --out build/ci/early-wue_bank_eco -j "$jobs"
+step "wue_ingress_eco-early" signoff run signoff/wue_ingress_eco.toml --early build/wue_ingress/1_synth.v \
+    --out build/ci/early-wue_ingress_eco -j "$jobs"
+step "wue_top_eco-early" signoff run signoff/wue_top_eco.toml --early build/wue_top/1_synth.v \
+    --out build/ci/early-wue_top_eco -j "$jobs"
+
 echo "CI: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

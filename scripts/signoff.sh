@@ -27,20 +27,28 @@ step() {
     grep -E "^SIGNOFF|PASS|FAIL" "$log" | tail -n 3
 }
 
-# Build the partitions to GDS with their views, then the top on them
-for level in wue_bank wue_ingress; do
-    step "$level-build" make finish views LEVEL="$level" THREADS="$threads"
-done
-step "wue_top-build" make finish LEVEL=wue_top THREADS="$threads"
-
-# Sign-off and own checks of every level
-for level in wue_bank wue_ingress wue_top; do
-    step "$level-signoff" signoff run "signoff/$level.toml" --out "build/signoff/$level" -j "$jobs"
-    step "$level-own" make check-own LEVEL="$level" THREADS="$threads"
+# Build both revisions: the partitions to GDS with their views, then the top on them
+for revision in base eco; do
+    suffix=""
+    [ "$revision" = eco ] && suffix="_eco"
+    for level in wue_bank wue_ingress; do
+        step "$level$suffix-build" make finish views LEVEL="$level" REVISION="$revision" THREADS="$threads"
+    done
+    step "wue_top$suffix-build" make finish LEVEL=wue_top REVISION="$revision" THREADS="$threads"
 done
 
-# Flat timing, skew and idle power of the whole hierarchy
-step "hierarchy" make hierarchy-checks THREADS="$threads"
+# Sign-off and own checks of every level and revision
+for revision in base eco; do
+    suffix=""
+    [ "$revision" = eco ] && suffix="_eco"
+    for level in wue_bank wue_ingress wue_top; do
+        step "$level$suffix-signoff" signoff run "signoff/$level$suffix.toml" --out "build/signoff/$level$suffix" -j "$jobs"
+        step "$level$suffix-own" make check-own LEVEL="$level" REVISION="$revision" THREADS="$threads"
+    done
+
+    # Flat timing, skew and idle power of the whole hierarchy
+    step "hierarchy$suffix" make hierarchy-checks REVISION="$revision" THREADS="$threads"
+done
 
 echo "signoff: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -1,0 +1,8 @@
+# wue_ingress scan shift, ECO revision
+
+# Constraints of the base revision
+source sdc/wue_ingress.shift.sdc
+
+# Hold margin and transition limit of the ECO revision
+set_clock_uncertainty -hold 10 [get_clocks clk]
+set_max_transition 120 [current_design]

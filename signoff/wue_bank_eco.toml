@@ -1,0 +1,22 @@
+include = ["signoff/wue_bank_eco.limits.toml", "signoff/wue_bank.common.toml"]
+design = "designs/wue_bank.json"
+
+[files]
+synth = "build/wue_bank/1_synth.v"
+odb = "build/wue_bank_eco/6_final.odb"
+gds = "build/wue_bank_eco/6_final.gds"
+
+# The ECO revision changes the routed database of the base revision
+[frozen]
+start = "build/wue_bank/6_final.odb"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+except = ["FILLER_*"]
+reason = "the fill cells are removed before the ECO and placed again after it"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/wue_bank_eco.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/wue_bank_eco.shift.sdc"]
