@@ -14,6 +14,12 @@ keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 except = ["FILLER_*"]
 reason = "the fill cells are removed before the ECO and placed again after it"
 
+# The ECO moves at most 2% of the instances
+[[goal]]
+figure = "moved_pct"
+value = "100 * cells_moved / placed_cells"
+max = 2.0
+
 [[mode]]
 name = "func"
 sdc = ["sdc/wue_top_eco.func.sdc"]
