@@ -396,3 +396,12 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 0
      - 0 (router, 4 passes; ECO round 1 clean)
      - 129,189 die
+   * - route_bank_6
+     - bank
+     - rebuilt from synthesis in an empty build folder on a new machine, to GDS and views; sign-off run with --record: SIGNOFF PASS, every figure as in route_bank_5
+     - +14.0, sign-off
+     - 0
+     - +8.3, sign-off
+     - 0
+     - 0 (router after ECO round 2; sign-off routing and drc passed)
+     - 17,465 die
