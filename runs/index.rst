@@ -405,3 +405,12 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 0
      - 0 (router after ECO round 2; sign-off routing and drc passed)
      - 17,465 die
+   * - eco_revision_bank_1
+     - bank
+     - ECO revision (10 ps hold uncertainty, 120 ps transition) on the database of route_bank_6: 123 cells added, 51 resized, 14 moved (0.023%), GDS, views; sign-off run with --record: SIGNOFF PASS, 29 checks
+     - +12.9, sign-off
+     - 0
+     - +7.7, sign-off
+     - 0
+     - 0 (router after rounds 1 and 2; sign-off routing and drc passed)
+     - 17,465 die

@@ -11,8 +11,6 @@ gds = "build/wue_top_eco/6_final.gds"
 [frozen]
 start = "build/wue_top/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "the fill cells are removed before the ECO and placed again after it"
 
 # The ECO moves at most 2% of the instances
 [[goal]]

@@ -10,55 +10,61 @@ holds the step parameters and gives indirect access to the rows.
 
 ![The top after routing: the ingress on the west behind its port channel, four banks to its east](runs/wue_top_final_7.png)
 
-The design is **not signed off**. Every level is routed to GDS and has been
-judged by a `signoff run` in both modes. The bank is signed off (SIGNOFF
-PASS, 27 checks) on a database that the committed flow builds from an
-empty build folder (runs/route_bank_5.rst). The ingress, through the
-buffering ECO with its slow nets split (runs/eco_route_4.rst), is SIGNOFF
-OPEN with 24 checks passing, electrical and DR-9 among them; it is open
-on clock-pin slew at four registers (84.6 ps at TT against 60 ps) and on
-its size bar. The top, built again on the current views of both
-partitions (runs/route_top_8.rst), passes every check that judges it,
-28 in all; its verdict is SIGNOFF OPEN only because the ingress's is.
-Flat timing of the whole hierarchy passes at SS and FF in both modes,
-skew through it reads 82.1 ps and idle power 2.3% of the sustained
-load. RTL freeze is declared (doc/plan.rst). The passes, their
-failures and what follows are recorded in runs/.
+The design is **not signed off**. Two revisions are delivered from one
+checkout: the base revision, closed with 5 ps of hold uncertainty and a
+160 ps transition limit, and the ECO revision, a hold and transition ECO
+on each routed database of the base revision with 10 ps and 120 ps
+(doc/flow.rst, ECO revision).
+
+In the base revision, the bank is signed off (SIGNOFF PASS, 27 checks) on
+a database that the committed flow builds from an empty build folder
+(runs/route_bank_6.rst). The ingress is SIGNOFF OPEN on clock-pin slew at
+four registers (84.6 ps at TT against 60 ps) and on its size bar
+(runs/eco_route_4.rst). The top's RTL changed after its last layout
+(commit `0b8f5f8`: a COMMIT during a row read kept the read data, and the
+step and error counts read 0 through a core reset), so the top has no
+layout of its current RTL; its last one (runs/route_top_8.rst) is of the
+RTL before that change. In the ECO revision, the bank is signed off (SIGNOFF PASS, 29 checks,
+runs/eco_revision_bank_1.rst): 123 cells added and 14 moved, setup
++12.9 ps and hold +7.7 ps against 10 ps of uncertainty. The ingress's and the top's ECO
+revisions are not built. RTL freeze is declared (doc/plan.rst), with the
+one change after it named there. The passes, their failures and what
+follows are recorded in runs/.
 
 ## Targets and measured results
 
-The testbench and mutant figures come from commit `274d656` (16 window
-entries and the cases generated for them); the top's line and branch
-coverage, 98.6% and 98.7%, from `03989e2`. The bank's figures come from
-runs/route_bank_5.rst (RTL of `777520f`, flow of `a580c17`, from
+The testbench and mutant figures come from commit `0b8f5f8` (the top's
+mutants and coverage from its `signoff run --only
+lock,design,bench,mutants,coverage`; the partitions' mutants from commit
+`274d656`, whose RTL they share). The bank's base-revision figures come
+from runs/route_bank_6.rst (RTL of `777520f`, flow of `5d33f4e`, from
 synthesis in an empty build folder), the ingress's from
-runs/eco_route_4.rst (RTL of `777520f`, flow of `a580c17`: synthesis to
-the swap ECO from an empty build folder as in runs/route_ingress_5.rst,
-then the buffering ECO of `ca842af`), the top's from runs/route_top_8.rst (flow of `a580c17`, from its
-floorplan on the views of those two runs; its synthesis, unchanged in
-its inputs, from the build before), and the hierarchy's from the final
-databases of those three runs. The databases of all three levels are
-those that the committed flow builds. A figure that rests on the SRAM's
-typical-only model is an estimate.
+runs/eco_route_4.rst (RTL of `777520f`, flow of `a580c17`, whose stages
+are those of the committed flow), and the bank's ECO revision from
+runs/eco_revision_bank_1.rst (flow of `8d9528d` on the database of
+runs/route_bank_6.rst). The top's and the hierarchy's figures come from
+runs/route_top_8.rst, on the top's RTL before `0b8f5f8`, and no longer
+describe the current RTL. A figure that rests on the SRAM's typical-only
+model is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Full rate, sustained segment | at least 3,990 pairs per 1,000 cycles | 4,000 | testbench `test=workload`, RTL |
 | Hot rows in every beat (DR-1) | full rate | 4,000 | testbench `test=hot`, RTL |
 | Random rows per bank (DR-5) | reported | 3,210 | testbench `test=random`, RTL |
-| Mutants caught, all / control | 85% / 70% | top 28 of 30 / 19 of 20, bank 26 of 30 / 19 of 20, ingress 29 of 30 / 19 of 20 (cases of `274d656`) | `signoff run --only mutants` |
-| Line and branch coverage | 90% | above 98% at every level | `signoff run --only coverage` |
+| Mutants caught, all / control | 85% / 70% | top 28 of 30 / 19 of 20 (`0b8f5f8`), bank 26 of 30 / 19 of 20, ingress 29 of 30 / 19 of 20 (`274d656`) | `signoff run --only mutants` |
+| Line and branch coverage | 90% | above 98% at every level (top 98.6% and 98.7% at `0b8f5f8`) | `signoff run --only coverage` |
 | Bank latency, port to state write | at most 24 cycles, fixed | 22 | testbench assertion |
-| Sign-off run, bank | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/route_bank_5.rst |
+| Sign-off run, bank | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/route_bank_6.rst |
 | Sign-off run, ingress | SIGNOFF PASS | SIGNOFF OPEN: clocks (clock-pin slew 84.6 ps at TT on 4 registers) and size open, 24 checks pass, electrical among them | runs/eco_route_4.rst |
-| Sign-off run, top, both modes | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, among them electrical, drc, slack, equiv, routing, clocks, ir, lvs, gatesim and mutants; levels open on the ingress's record | runs/route_top_8.rst |
-| Setup at SS, routed, sign-off | 1.111 ns | bank +14.0 ps, ingress +2.2 ps, top +26.6 ps | runs/route_bank_5.rst, runs/eco_route_4.rst, runs/route_top_8.rst |
+| Sign-off run, top, both modes | SIGNOFF PASS | no layout of the current RTL; on the RTL before `0b8f5f8`: SIGNOFF OPEN, 28 checks pass, levels open on the ingress's record | runs/route_top_8.rst |
+| Setup at SS, routed, sign-off | 1.111 ns | bank +14.0 ps, ingress +2.2 ps, top +26.6 ps (RTL before `0b8f5f8`) | runs/route_bank_6.rst, runs/eco_route_4.rst, runs/route_top_8.rst |
 | Hold, routed, sign-off | 5 ps uncertainty | bank +8.3 ps, ingress +6.3 ps, top +10.2 ps (both modes) | same |
 | Max transition | 160 ps | bank, ingress and top met (ingress: 34 pins over at SS before the buffering ECO, runs/route_ingress_5.rst) | same |
 | Port registers to the mean clock arrival (DR-9) | 55.6 ps | met at every level (ingress: 1 of 329 over, 56.4 ps, before the buffering ECO) | sign-off clocks check, same runs |
 | Clock-pin slew at TT | 60 ps | bank met (60.0 ps); ingress 6 of 11,791 pins over, worst 84.6 ps (40.6 ps before the buffering ECO); top met (59.2 ps, runs/route_top_8.rst) | `make check-own`, sign-off clocks check |
-| Routing and DRC | no violation | bank clean (runs/route_bank_5.rst); ingress clean; top clean on the capped via stacks (runs/route_top_8.rst; 1,134 M6.W.2 markers on the earlier grid, runs/route_top_5.rst) | sign-off |
-| Placed setup at SS | within 5% (-55 ps) | bank -4.1 ps, ingress -14.6 ps, top +8.9 ps | runs/route_bank_2.rst (repeated in runs/route_bank_5.rst), runs/route_ingress_5.rst, runs/route_top_8.rst |
+| Routing and DRC | no violation | bank clean (runs/route_bank_6.rst); ingress clean; top clean on the capped via stacks (runs/route_top_8.rst; 1,134 M6.W.2 markers on the earlier grid, runs/route_top_5.rst) | sign-off |
+| Placed setup at SS | within 5% (-55 ps) | bank -4.1 ps, ingress -14.6 ps, top +8.9 ps | runs/route_bank_2.rst (repeated in runs/route_bank_6.rst), runs/route_ingress_5.rst, runs/route_top_8.rst |
 | Power, sign-off | reported | bank 16.75 mW, ingress 3.39 mW (runs/eco_route_4.rst), top 75.34 mW (partitions counted with their own runs, runs/route_top_8.rst) | sign-off power check |
 | IR drop | 2.5% | bank and ingress pass; top 1.48% (runs/route_top_8.rst; VDD 1.48% and VSS 1.45% on the same grid in runs/route_top_7.rst) | sign-off ir check |
 | SLVT share | at most 35% of cells | bank 1.4%, ingress 4.8%, top 0.6% | `make check-slvt` |
@@ -69,8 +75,21 @@ typical-only model is an estimate.
 | Standard-cell idle power | 15% of full load | 6.230 mW idle against 271.7 mW sustained, 2.3% (runs/route_top_8.rst) | `make idle-power` |
 | Channels between partitions | at most 12 um | 6.048 and 6.48 um, and a 6.048 um port channel west of the ingress | top floorplan stage |
 | Top outline | 3:2 | 439.776 x 293.760 um (1.497), 129,189 um2 | top floorplan stage |
-| Cells after synthesis | bank 23,000, ingress 21,000, top's own 9,000 (bars 1.5 times twice that) | bank 55,457, ingress 86,501 at 16 window entries (over its bar), top 13,657 | `make synth` |
+| Cells after synthesis | bank 23,000, ingress 21,000, top's own 9,000 (bars 1.5 times twice that) | bank 55,457, ingress 86,501 at 16 window entries (over its bar), top 13,751 (`0b8f5f8`) | `make synth` |
 | Starting utilization | bank 52%, ingress 54% | 51.9%, 53.8% | floorplan stage |
+
+The ECO revision's own targets, on the base revision's routed databases:
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Hold uncertainty | 10 ps | bank +7.7 ps at sign-off; ingress and top not built | runs/eco_revision_bank_1.rst |
+| Max transition | 120 ps | bank met (307 pins over 120 ps on the base revision's wires); ingress and top not built | same |
+| Setup WNS after the ECO | not negative | bank +12.9 ps | same |
+| Instances moved | at most 2% | bank 14 of 60,812 (0.023%), 123 added, 51 resized | sign-off frozen check and goal |
+| Floorplan, pins, macros, clock tree frozen | no change | bank: ports, logic, clock tree, pins, pin order and outline unchanged | sign-off frozen check |
+| Equivalent to the unchanged RTL | proved | bank: equiv and rtl pass | sign-off equiv and rtl checks |
+| Hold-buffer area | under 10% of cell area | bank 893 buffers, 0.82% (891 and 0.82% in the base revision) | `make check-hold-area REVISION=eco` |
+| Sign-off run | SIGNOFF PASS at every level | bank SIGNOFF PASS, 29 checks; ingress and top not built | runs/eco_revision_bank_1.rst |
 
 ## What is closed and what is open
 
@@ -78,64 +97,66 @@ Closed:
 - The specification (doc/interface.rst), the plan (doc/plan.rst), the
   review table (doc/design_review.rst) and the floorplan (doc/floorplan.rst).
 - The RTL of every level at full size, and the reference model. RTL freeze
-  is declared at commit `777520f` (doc/plan.rst, RTL freeze).
+  is declared at commit `777520f`; the one change after it, in the top
+  (`0b8f5f8`), is named with its failing tests in doc/plan.rst.
+- A COMMIT during a row read: the loader waits until the read's
+  acknowledge has fallen, so ROW_WEIGHT and ROW_MOMENTS hold the row and
+  the commit is carried out after the read. STEP_COUNT, ERROR_COUNT,
+  HALTED and DRAINED read 0 while the core domain is in reset. Tests in
+  the protocol and resets runs fail on the RTL before the change and
+  pass on it.
 - The top-level testbench, twelve runs bit-exact against the model, and
   the mutant and coverage bars at every level, in CI.
 - Two Murphi models (`make model`).
-- Constraints for both modes at every level, and the early checks of
-  `signoff run --early`.
+- Constraints for both modes and both revisions at every level, and the
+  early checks of `signoff run --early` on both revisions' constraints.
 - The flow from synthesis to GDS (clock tree, global and detailed routing,
   swap ECO, buffering and hold ECO with incremental routing in rounds,
-  fill, extraction, GDS, views).
-- Every level routed to GDS and judged by one `signoff run` in both
-  modes, each with its row in runs/signoff.csv; the own checks at every
-  level; flat timing, skew through the hierarchy and idle power on the
-  final databases.
-- The bank: SIGNOFF PASS on its GDS (runs/route_bank_5.rst), rebuilt
-  from synthesis in an empty build folder by the committed flow. Its
-  router's M4 short at row memory 1, which four ECO rounds of that net
-  alone had kept, cleared when the ECO routed the violation's neighbours
-  within 2 um again too.
-- The ingress's slow pins and DR-9 (runs/eco_route_4.rst): the buffering
-  ECO now splits a slow net that no size mends with a buffer halfway,
-  and the ingress takes the stage again. No pin is over 160 ps (34
-  before) and every port register is within the DR-9 bar.
-- The top, built on the current partition views: every check that
-  judges it passes, 28 in all, among them electrical, drc, slack in both
-  modes, equivalence, routing, clocks, IR drop, crossings, LVS and
-  gate-level simulation (runs/route_top_8.rst); own checks pass. The buffering ECO
-  judges in each round after the first the nets that the round before it
-  made, on their extracted wires.
-- The buffering ECO stage keeps every unchanged wire: ending incremental
-  global routing had destroyed the wires of every net that the repairs
-  touched (runs/eco_route_2.rst).
-- Flat timing in both modes at SS and FF, skew through the hierarchy
-  (82.1 ps) and idle power (2.3%), on the final databases of all three
-  levels (runs/route_top_8.rst).
-- Clock-pin slew (DR-8) at the bank and the top: the clock tree stage
-  buffers a partition's clock port wire (the ingress read 149.4 ps before
-  that wire was buffered and 40.6 ps after, runs/route_ingress_5.rst).
+  fill, extraction, GDS, views), and the ECO revision on a routed
+  database (`REVISION=eco`, doc/flow.rst).
+- The bank in both revisions: SIGNOFF PASS in the base revision
+  (runs/route_bank_6.rst), rebuilt from synthesis in an empty build
+  folder; SIGNOFF PASS in the ECO revision on that database
+  (runs/eco_revision_bank_1.rst), with its own checks passing.
+- The ingress's slow pins and DR-9 in the base revision
+  (runs/eco_route_4.rst): no pin over 160 ps, every port register within
+  the DR-9 bar.
 - The project's own checks: scan shift simulation, SLVT share, hold-buffer
   area, clock-pin slew and routing layers (`make check-own`), flat timing,
   skew through the hierarchy and idle power (`make hierarchy-checks`), each
-  seen to fail on a bad input.
+  seen to fail on a bad input; both take `REVISION=eco`.
 
 Open (each with its figure in signoff/pending):
+- Top, base revision: no layout of the current RTL. The top must be
+  built again from synthesis on the partitions' views, and signed off
+  with flat timing, skew and idle power; its last layout
+  (runs/route_top_8.rst, SIGNOFF OPEN on the ingress's record only) is of
+  the RTL before `0b8f5f8`.
+- ECO revision of the ingress and of the top: not built. Each is built
+  with `REVISION=eco` on its level's routed base revision, the top's on
+  the partitions' ECO revision views.
 - Ingress, clock-pin slew (DR-8): four linger registers read 84.6 ps at
-  TT (6 of 11,791 clock pins over 60 ps in `make check-own`). The
+  TT (6 of 11,791 clock pins over 60 ps in `make check-own`), because the
   buffering ECO hung two delay buffers of early port registers on the
-  tree net that drives them, a BUFx12 net 70 um long; the net was routed
-  again, with guides on M1 to M3 only and 84 wire segments on each of M2
-  and M3 (12 and 13 on an unchanged net of the same level), and in the
-  trial's extraction its resistance doubled (runs/eco_route_4.rst; the
-  trial of runs/eco_route_3.rst had the same cause, not a neighbour's
-  reroute as first thought). The tree's non-default rules widen spacing,
-  not width, so they would not mend it. Next: the clock tree stage
-  delays every port cone register before routing, and the ECO hangs its
-  delay buffers off leaf nets only.
+  70 um tree net that drives them and the net was routed again on M1 to
+  M3 (runs/eco_route_4.rst).
 - Ingress: over its size bar.
-- Top: its verdict (SIGNOFF OPEN, levels) follows the ingress's
-  (runs/route_top_8.rst).
+
+Weaknesses:
+- A core reset clears the two event bits of the status snapshot while an
+  APB capture of that snapshot may be in flight, so a step done or a pair
+  dropped within 16 pclk cycles before a core reset may not set its
+  IRQ_STATUS bit (doc/interface.rst, Reset of the core domain alone).
+- A write that clears CTRL.HALT while ROW_BUSY is set relies on timing,
+  not an interlock: the loader takes the row request within about 13 clk
+  cycles, and the cleared halt needs at least two pclk cycles and a
+  synchronizer to reach the core. No test covers it.
+
+Hold buffers against their cap: the hold repair of the bank's base
+revision inserts 891 buffers, 0.82% of its standard-cell area against the
+10% cap, and its ECO revision, with twice the hold uncertainty, adds 2
+more (0.82%). The ingress's base revision holds 0.81% and the top's last
+layout 1.69%.
 
 ## Running it
 
@@ -152,9 +173,10 @@ passing, counts as signed off.
 | `make bench` | builds and runs the testbench |
 | `make model` | runs the Murphi models (outside CI) |
 | `make finish LEVEL=wue_bank` | runs the flow of one level to GDS (stages synth, floorplan, pdn, place, cts, global-route, route, eco, eco-route, finish) |
+| `make finish views LEVEL=wue_bank REVISION=eco` | builds a level's ECO revision on its base revision's final database |
 | `make views LEVEL=wue_bank` | writes a partition's LEF and its Liberty for each corner |
 | `make check-own LEVEL=wue_bank` | the project's own layout checks of one level |
-| `make signoff` | rebuilds every level to GDS and runs `signoff` and the own checks (hours) |
+| `make signoff` | rebuilds both revisions of every level to GDS and runs `signoff` and the own checks (hours) |
 | `tests/four_state/run.sh` | four-state check of the control outputs after reset |
 
 doc/flow.rst describes the flow's targets and variables.
