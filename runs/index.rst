@@ -414,3 +414,12 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 0
      - 0 (router after rounds 1 and 2; sign-off routing and drc passed)
      - 17,465 die
+   * - route_ingress_6
+     - ingress
+     - rebuilt from synthesis in an empty build folder on a new machine, to GDS and views; sign-off run with --record: SIGNOFF OPEN on clocks and size, every figure as in eco_route_4
+     - +2.2, sign-off
+     - 0
+     - +6.3, sign-off
+     - 0
+     - 0 (router, rounds 1 and 2; sign-off routing and drc passed)
+     - 22,731 die
