@@ -24,7 +24,7 @@ BLOCK_VIEWS = $(BLOCK_LEFS) $(BLOCK_LIBS_SS)
 FLOORPLAN_NEIGHBOURS_wue_ingress = build/wue_bank/2_floorplan.odb
 FLOORPLAN_NEIGHBOURS = $(FLOORPLAN_NEIGHBOURS_$(LEVEL))
 
-.PHONY: floorplan pdn place global-place cts global-route route eco eco-route finish views check-floorplan layout-png ci-flow
+.PHONY: floorplan pdn place global-place cts global-route route eco eco-route eco-clock finish views check-floorplan layout-png ci-flow
 
 # Floorplan, macros, pins, taps and scan flops
 floorplan: $(BUILD)/2_floorplan.odb
@@ -173,11 +173,25 @@ $(BUILD)/6_4_eco.odb: $(BUILD)/6_4_eco_$(ECO_ROUTE_ROUNDS).odb
 	@cp $< $@.new && mv $@.new $@
 	@echo "$(LEVEL): buffering and hold ECO, $(ECO_ROUTE_ROUNDS) rounds, $@ written"
 
+# Clock leaf ECO: a level with CLOCK_NDR_SLEW set gives its slow clock
+# leaves the tree's non-default rule and routes them again (flow/eco_clock.tcl)
+eco-clock: $(BUILD)/6_5_clock.odb
+
+$(STAMPS)/eco_clock: $(BUILD)/6_4_eco.odb $(BUILD)/6_4_eco_$(ECO_ROUTE_ROUNDS).spef FORCE
+	@$(STAMP) $@ flow/eco_clock.tcl flow/routing_layers.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) \
+	    -v CLOCK_NDR_SLEW=$(CLOCK_NDR_SLEW) $(SDC_FUNC) $(BUILD)/6_4_eco.odb $(BUILD)/6_4_eco_$(ECO_ROUTE_ROUNDS).spef $(BLOCK_LIBS_TT)
+
+$(BUILD)/6_5_clock.odb: $(STAMPS)/eco_clock
+	@echo "$(LEVEL): clock leaf ECO, log in $(LOGS)/6_5_clock.log"
+	@CLOCK_SPEF=$(BUILD)/6_4_eco_$(ECO_ROUTE_ROUNDS).spef $(OPENROAD_RUN) flow/eco_clock.tcl > $(LOGS)/6_5_clock.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/6_5_clock.log; exit 1; }
+	@grep -E "^eco_clock:|DRT-0199" $(LOGS)/6_5_clock.log | tail -12
+
 # Fill, netlist, parasitics and GDS
 finish: $(BUILD)/6_final.gds
 
-# A level with ECO_ROUTE=0 finishes from the swaps of the ECO alone.
-FINISH_DB = $(BUILD)/$(if $(filter 0,$(ECO_ROUTE)),6_3_eco.odb,6_4_eco.odb)
+# A level with ECO_ROUTE=0 finishes from the swaps of the ECO alone, and one
+# with CLOCK_NDR_SLEW set from the clock leaf ECO.
+FINISH_DB = $(BUILD)/$(if $(filter 0,$(ECO_ROUTE)),6_3_eco.odb,$(if $(CLOCK_NDR_SLEW),6_5_clock.odb,6_4_eco.odb))
 export FINISH_DB
 
 $(STAMPS)/finish: $(FINISH_DB) FORCE

@@ -170,6 +170,17 @@ PORT_REGISTER_WINDOW_wue_ingress = 40
 PORT_REGISTER_WINDOW = $(if $(filter eco,$(REVISION)),,$(PORT_REGISTER_WINDOW_$(LEVEL)))
 export PORT_REGISTER_WINDOW
 
+# Clock leaves whose clock pins read over this many ps at TT on the last
+# buffering round's extraction get the tree's non-default rule and are routed
+# again (flow/eco_clock.tcl). Sign-off allows 60 ps at TT; 5 ps is kept for
+# the difference between the flow's extraction and the sign-off's. Only the
+# top sets it: one of its registers sits in the channel under a bank and is
+# clocked over the bank (runs record route_top_9). The ECO revision keeps the
+# base revision's wires, so it never runs the stage.
+CLOCK_NDR_SLEW_wue_top = 55
+CLOCK_NDR_SLEW = $(if $(filter eco,$(REVISION)),,$(CLOCK_NDR_SLEW_$(LEVEL)))
+export CLOCK_NDR_SLEW
+
 # Buffering and hold ECO on the routed database (flow/eco_route.tcl)
 # Slow edges are buffered to 150 ps, 10 ps inside the 160 ps limit, for the
 # extraction of the new wires. Hold is repaired at FF in both modes to the
