@@ -100,9 +100,21 @@ side::
        with ``ECO_ROUTE_LEVEL = 0`` skips the stage and finishes from
        ``6_3_eco.odb``; no level does now (the ingress did until its slow
        nets were split, runs/eco_route_4.rst).
+   * - ``eco-clock``
+     - clock leaf ECO (``6_5_clock.odb``, ``flow/eco_clock.tcl``), only at a
+       level that sets ``CLOCK_NDR_SLEW`` (the top, 55 ps): each clock net
+       with a pin over that slew at TT on the last round's extraction gets
+       the tree's rule ``CTS_NDR_0`` (double spacing, same width), loses its
+       wire and is routed again in detail within its own guides; every
+       other wire is kept. It serves clock nets that cross a bank between
+       the north strip and a channel, where no buffer can stand: on the top
+       two such nets read 67.0 and 93.5 ps before it and the worst clock pin
+       51.5 ps after it (runs/route_top_9.rst). The ECO revision never runs
+       it.
    * - ``finish``
      - fill, final database, netlist, SPEF and GDS (``6_final.*``) and the
-       layout picture
+       layout picture, from ``6_5_clock.odb`` where the clock leaf ECO ran
+       and from ``6_4_eco.odb`` elsewhere
    * - ``views``
      - a partition's LEF abstract and one Liberty view for each corner,
        each written in a session of its own

@@ -423,3 +423,12 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 0
      - 0 (router, rounds 1 and 2; sign-off routing and drc passed)
      - 22,731 die
+   * - route_top_9
+     - top
+     - repaired RTL of 0b8f5f8 from synthesis to GDS on the views of route_bank_6 and route_ingress_6, with the new clock leaf ECO (two clock nets across bank 2 given double spacing, worst clock pin 67.0 to 51.5 ps at TT); flat timing met in all four sessions, skew 91.4 ps, idle power 2.3%; sign-off run: SIGNOFF OPEN on levels only (the ingress)
+     - +48.7, sign-off
+     - 0
+     - +7.5, sign-off; flat +6.3 at FF
+     - 0
+     - 0 (router, 4 passes; ECO round 1 and clock leaf ECO clean)
+     - 129,189 die

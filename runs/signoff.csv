@@ -72,16 +72,16 @@ wue_top,bench_idle_start_ns,20774.6
 wue_top,bench_isolated_latency_cycles,39
 wue_top,bench_pairs_per_kcycle,4000
 wue_top,bench_random_pairs_per_kcycle,3210
-wue_top,cell_area_um2,2418.02
+wue_top,cell_area_um2,2410.99
 wue_top,core_area_um2,126038
 wue_top,die_area_um2,129189
 wue_top,excepted_endpoints,752
 wue_top,exceptions,16
-wue_top,hold_slack_ns,0.010235
+wue_top,hold_slack_ns,0.007472
 wue_top,max_delays_ns,1
 wue_top,period_ns,1.111
-wue_top,power_mw,75.3422
-wue_top,setup_slack_ns,0.026572
-wue_top,synth_cells,13652
+wue_top,power_mw,75.2854
+wue_top,setup_slack_ns,0.048683
+wue_top,synth_cells,13746
 wue_top,timed_endpoints,11902
-wue_top,wire_length_um,207876
+wue_top,wire_length_um,206071

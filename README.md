@@ -8,7 +8,7 @@ moments of each of the tile's 2,048 rows in four banks (sixteen 128 x 64
 row macros), and returns every updated weight to tile memory. An APB slave
 holds the step parameters and gives indirect access to the rows.
 
-![The top after routing: the ingress on the west behind its port channel, four banks to its east](runs/wue_top_final_7.png)
+![The top after routing: the ingress on the west behind its port channel, four banks to its east](runs/wue_top_final_9.png)
 
 The design is **not signed off**. Two revisions are delivered from one
 checkout: the base revision, closed with 5 ps of hold uncertainty and a
@@ -16,18 +16,18 @@ checkout: the base revision, closed with 5 ps of hold uncertainty and a
 on each routed database of the base revision with 10 ps and 120 ps
 (doc/flow.rst, ECO revision).
 
-In the base revision, the bank is signed off (SIGNOFF PASS, 27 checks) on
-a database that the committed flow builds from an empty build folder
-(runs/route_bank_6.rst). The ingress is SIGNOFF OPEN on clock-pin slew at
+In the base revision, every level is built by the committed flow from an
+empty build folder. The bank is signed off (SIGNOFF PASS, 27 checks,
+runs/route_bank_6.rst). The ingress is SIGNOFF OPEN on clock-pin slew at
 four registers (84.6 ps at TT against 60 ps) and on its size bar
-(runs/eco_route_4.rst). The top's RTL changed after its last layout
-(commit `0b8f5f8`: a COMMIT during a row read kept the read data, and the
-step and error counts read 0 through a core reset), so the top has no
-layout of its current RTL; its last one (runs/route_top_8.rst) is of the
-RTL before that change. In the ECO revision, the bank is signed off (SIGNOFF PASS, 29 checks,
-runs/eco_revision_bank_1.rst): 123 cells added and 14 moved, setup
-+12.9 ps and hold +7.7 ps against 10 ps of uncertainty. The ingress's and the top's ECO
-revisions are not built. RTL freeze is declared (doc/plan.rst), with the
+(runs/route_ingress_6.rst). The top, laid out on the RTL repaired in commit
+`0b8f5f8` (a COMMIT during a row read kept the read data, and the step
+and error counts read 0 through a core reset), is SIGNOFF OPEN only on
+the ingress's verdict: every check that judges the top passes
+(runs/route_top_9.rst). In the ECO revision, the bank is signed off
+(SIGNOFF PASS, 29 checks, runs/eco_revision_bank_1.rst): 123 cells added
+and 14 moved, setup +12.9 ps and hold +7.7 ps against 10 ps of
+uncertainty. The ingress's and the top's ECO revisions are not built. RTL freeze is declared (doc/plan.rst), with the
 one change after it named there. The passes, their failures and what
 follows are recorded in runs/.
 
@@ -37,14 +37,13 @@ The testbench and mutant figures come from commit `0b8f5f8` (the top's
 mutants and coverage from its `signoff run --only
 lock,design,bench,mutants,coverage`; the partitions' mutants from commit
 `274d656`, whose RTL they share). The bank's base-revision figures come
-from runs/route_bank_6.rst (RTL of `777520f`, flow of `5d33f4e`, from
-synthesis in an empty build folder), the ingress's from
-runs/eco_route_4.rst (RTL of `777520f`, flow of `a580c17`, whose stages
-are those of the committed flow), and the bank's ECO revision from
-runs/eco_revision_bank_1.rst (flow of `8d9528d` on the database of
-runs/route_bank_6.rst). The top's and the hierarchy's figures come from
-runs/route_top_8.rst, on the top's RTL before `0b8f5f8`, and no longer
-describe the current RTL. A figure that rests on the SRAM's typical-only
+from runs/route_bank_6.rst and the ingress's from runs/route_ingress_6.rst
+(RTL of `777520f`, flow of `5d33f4e`, from synthesis in an empty build
+folder; the ingress's figures are those of runs/eco_route_4.rst), and the
+bank's ECO revision from runs/eco_revision_bank_1.rst (flow of `8d9528d`
+on the database of runs/route_bank_6.rst). The top's and the hierarchy's
+figures come from runs/route_top_9.rst (RTL of `0b8f5f8`, flow of
+`fda767d`, on the two partitions' databases above). A figure that rests on the SRAM's typical-only
 model is an estimate.
 
 | Target | Limit | Measured | Run |
@@ -56,23 +55,23 @@ model is an estimate.
 | Line and branch coverage | 90% | above 98% at every level (top 98.6% and 98.7% at `0b8f5f8`) | `signoff run --only coverage` |
 | Bank latency, port to state write | at most 24 cycles, fixed | 22 | testbench assertion |
 | Sign-off run, bank | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/route_bank_6.rst |
-| Sign-off run, ingress | SIGNOFF PASS | SIGNOFF OPEN: clocks (clock-pin slew 84.6 ps at TT on 4 registers) and size open, 24 checks pass, electrical among them | runs/eco_route_4.rst |
-| Sign-off run, top, both modes | SIGNOFF PASS | no layout of the current RTL; on the RTL before `0b8f5f8`: SIGNOFF OPEN, 28 checks pass, levels open on the ingress's record | runs/route_top_8.rst |
-| Setup at SS, routed, sign-off | 1.111 ns | bank +14.0 ps, ingress +2.2 ps, top +26.6 ps (RTL before `0b8f5f8`) | runs/route_bank_6.rst, runs/eco_route_4.rst, runs/route_top_8.rst |
-| Hold, routed, sign-off | 5 ps uncertainty | bank +8.3 ps, ingress +6.3 ps, top +10.2 ps (both modes) | same |
+| Sign-off run, ingress | SIGNOFF PASS | SIGNOFF OPEN: clocks (clock-pin slew 84.6 ps at TT on 4 registers) and size open, 24 checks pass, electrical among them | runs/route_ingress_6.rst |
+| Sign-off run, top, both modes | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, levels open on the ingress's record | runs/route_top_9.rst |
+| Setup at SS, routed, sign-off | 1.111 ns | bank +14.0 ps, ingress +2.2 ps, top +48.7 ps | runs/route_bank_6.rst, runs/route_ingress_6.rst, runs/route_top_9.rst |
+| Hold, routed, sign-off | 5 ps uncertainty | bank +8.3 ps, ingress +6.3 ps, top +7.5 ps (both modes) | same |
 | Max transition | 160 ps | bank, ingress and top met (ingress: 34 pins over at SS before the buffering ECO, runs/route_ingress_5.rst) | same |
 | Port registers to the mean clock arrival (DR-9) | 55.6 ps | met at every level (ingress: 1 of 329 over, 56.4 ps, before the buffering ECO) | sign-off clocks check, same runs |
-| Clock-pin slew at TT | 60 ps | bank met (60.0 ps); ingress 6 of 11,791 pins over, worst 84.6 ps (40.6 ps before the buffering ECO); top met (59.2 ps, runs/route_top_8.rst) | `make check-own`, sign-off clocks check |
-| Routing and DRC | no violation | bank clean (runs/route_bank_6.rst); ingress clean; top clean on the capped via stacks (runs/route_top_8.rst; 1,134 M6.W.2 markers on the earlier grid, runs/route_top_5.rst) | sign-off |
-| Placed setup at SS | within 5% (-55 ps) | bank -4.1 ps, ingress -14.6 ps, top +8.9 ps | runs/route_bank_2.rst (repeated in runs/route_bank_6.rst), runs/route_ingress_5.rst, runs/route_top_8.rst |
-| Power, sign-off | reported | bank 16.75 mW, ingress 3.39 mW (runs/eco_route_4.rst), top 75.34 mW (partitions counted with their own runs, runs/route_top_8.rst) | sign-off power check |
-| IR drop | 2.5% | bank and ingress pass; top 1.48% (runs/route_top_8.rst; VDD 1.48% and VSS 1.45% on the same grid in runs/route_top_7.rst) | sign-off ir check |
-| SLVT share | at most 35% of cells | bank 1.4%, ingress 4.8%, top 0.6% | `make check-slvt` |
-| Hold-buffer area | under 10% of cell area | bank 0.82%, ingress 0.81%, top 1.69% | `make check-hold-area` |
+| Clock-pin slew at TT | 60 ps | bank met (60.0 ps); ingress 6 of 11,791 pins over, worst 84.6 ps (40.6 ps before the buffering ECO); top met (51.5 ps at every clock-tree pin, 37.4 ps at register clock pins in sign-off, after the clock leaf ECO; 93.5 ps before it, runs/route_top_9.rst) | `make check-own`, sign-off clocks check |
+| Routing and DRC | no violation | bank clean (runs/route_bank_6.rst); ingress clean (runs/route_ingress_6.rst); top clean (runs/route_top_9.rst) | sign-off |
+| Placed setup at SS | within 5% (-55 ps) | bank -4.1 ps, ingress -14.6 ps, top +5.1 ps | runs/route_bank_6.rst, runs/route_ingress_6.rst, runs/route_top_9.rst |
+| Power, sign-off | reported | bank 16.75 mW, ingress 3.39 mW, top 75.29 mW (partitions counted with their own runs) | sign-off power check, same runs |
+| IR drop | 2.5% | bank and ingress pass; top 1.48% (runs/route_top_9.rst) | sign-off ir check |
+| SLVT share | at most 35% of cells | bank 1.4%, ingress 4.8%, top 0.7% | `make check-slvt` |
+| Hold-buffer area | under 10% of cell area | bank 0.82%, ingress 0.81%, top 1.77% | `make check-hold-area` |
 | Scan shift through every chain | every bit after the chain's length | bank 4, ingress 4, top 5 chains passed | `make check-scan` |
-| Skew through the hierarchy | 100 ps | 82.1 ps at SS (runs/route_top_8.rst) | `make hierarchy-skew` |
-| Flat timing, SS and FF, func and shift | no negative slack | met in all four (runs/route_top_8.rst); worst setup +2.2 ps (SS func, inside the ingress), worst hold +6.3 ps (FF func) | `make flat-timing` |
-| Standard-cell idle power | 15% of full load | 6.230 mW idle against 271.7 mW sustained, 2.3% (runs/route_top_8.rst) | `make idle-power` |
+| Skew through the hierarchy | 100 ps | 91.4 ps at SS (runs/route_top_9.rst) | `make hierarchy-skew` |
+| Flat timing, SS and FF, func and shift | no negative slack | met in all four (runs/route_top_9.rst); worst setup +2.2 ps (SS func, inside the ingress), worst hold +6.3 ps (FF func) | `make flat-timing` |
+| Standard-cell idle power | 15% of full load | 6.173 mW idle against 271.6 mW sustained, 2.3% (runs/route_top_9.rst) | `make idle-power` |
 | Channels between partitions | at most 12 um | 6.048 and 6.48 um, and a 6.048 um port channel west of the ingress | top floorplan stage |
 | Top outline | 3:2 | 439.776 x 293.760 um (1.497), 129,189 um2 | top floorplan stage |
 | Cells after synthesis | bank 23,000, ingress 21,000, top's own 9,000 (bars 1.5 times twice that) | bank 55,457, ingress 86,501 at 16 window entries (over its bar), top 13,751 (`0b8f5f8`) | `make synth` |
@@ -112,6 +111,7 @@ Closed:
   early checks of `signoff run --early` on both revisions' constraints.
 - The flow from synthesis to GDS (clock tree, global and detailed routing,
   swap ECO, buffering and hold ECO with incremental routing in rounds,
+  clock leaf ECO,
   fill, extraction, GDS, views), and the ECO revision on a routed
   database (`REVISION=eco`, doc/flow.rst).
 - The bank in both revisions: SIGNOFF PASS in the base revision
@@ -119,27 +119,34 @@ Closed:
   folder; SIGNOFF PASS in the ECO revision on that database
   (runs/eco_revision_bank_1.rst), with its own checks passing.
 - The ingress's slow pins and DR-9 in the base revision
-  (runs/eco_route_4.rst): no pin over 160 ps, every port register within
-  the DR-9 bar.
+  (runs/route_ingress_6.rst): no pin over 160 ps, every port register
+  within the DR-9 bar.
+- The top in the base revision on the repaired RTL (runs/route_top_9.rst):
+  every check of its sign-off run that judges the top passes, and its
+  own checks, flat timing in all four sessions, skew through the
+  hierarchy and idle power pass. A clock leaf ECO stage gives clock nets
+  that cross a bank to reach a channel the tree's double spacing; it
+  brought the top's worst clock pin from 93.5 to 51.5 ps at TT.
 - The project's own checks: scan shift simulation, SLVT share, hold-buffer
   area, clock-pin slew and routing layers (`make check-own`), flat timing,
   skew through the hierarchy and idle power (`make hierarchy-checks`), each
   seen to fail on a bad input; both take `REVISION=eco`.
 
 Open (each with its figure in signoff/pending):
-- Top, base revision: no layout of the current RTL. The top must be
-  built again from synthesis on the partitions' views, and signed off
-  with flat timing, skew and idle power; its last layout
-  (runs/route_top_8.rst, SIGNOFF OPEN on the ingress's record only) is of
-  the RTL before `0b8f5f8`.
+- Top, base revision: SIGNOFF OPEN on the ingress's verdict alone
+  (levels), runs/route_top_9.rst.
 - ECO revision of the ingress and of the top: not built. Each is built
   with `REVISION=eco` on its level's routed base revision, the top's on
-  the partitions' ECO revision views.
+  the partitions' ECO revision views. The ingress's first round needs
+  about 38 GB for its router and repairs 557 drivers and 155 slow nets
+  before it; started beside the top's runs, it was ended by the
+  out-of-memory killer; started again alone, it was still running when
+  these figures were written, and has no result here.
 - Ingress, clock-pin slew (DR-8): four linger registers read 84.6 ps at
   TT (6 of 11,791 clock pins over 60 ps in `make check-own`), because the
   buffering ECO hung two delay buffers of early port registers on the
   70 um tree net that drives them and the net was routed again on M1 to
-  M3 (runs/eco_route_4.rst).
+  M3 (runs/eco_route_4.rst, repeated in runs/route_ingress_6.rst).
 - Ingress: over its size bar.
 
 Weaknesses:
@@ -151,12 +158,18 @@ Weaknesses:
   not an interlock: the loader takes the row request within about 13 clk
   cycles, and the cleared halt needs at least two pclk cycles and a
   synchronizer to reach the core. No test covers it.
+- The top's placement puts a few of its own cells in the 6.5 um channels
+  between the banks: the register ``u_config.cfg_valid[0]``, and a clock
+  repeater of bank 2's clock path. Their clock nets cross bank 2 from the
+  north strip with no buffer, and met the 60 ps clock-pin limit only
+  once the clock leaf ECO had given them double spacing (51.5 ps at TT).
+  Nothing keeps clock repeaters out of those channels.
 
 Hold buffers against their cap: the hold repair of the bank's base
 revision inserts 891 buffers, 0.82% of its standard-cell area against the
 10% cap, and its ECO revision, with twice the hold uncertainty, adds 2
-more (0.82%). The ingress's base revision holds 0.81% and the top's last
-layout 1.69%.
+more (0.82%). The ingress's base revision holds 0.81% and the top's
+1.77% (runs/route_top_9.rst).
 
 ## Running it
 
@@ -172,7 +185,7 @@ passing, counts as signed off.
 | `make ci` | the checks of every landing (the test command that CI runs); about an hour from an empty build folder, most of it in mutants and synthesis |
 | `make bench` | builds and runs the testbench |
 | `make model` | runs the Murphi models (outside CI) |
-| `make finish LEVEL=wue_bank` | runs the flow of one level to GDS (stages synth, floorplan, pdn, place, cts, global-route, route, eco, eco-route, finish) |
+| `make finish LEVEL=wue_bank` | runs the flow of one level to GDS (stages synth, floorplan, pdn, place, cts, global-route, route, eco, eco-route, eco-clock at the top, finish) |
 | `make finish views LEVEL=wue_bank REVISION=eco` | builds a level's ECO revision on its base revision's final database |
 | `make views LEVEL=wue_bank` | writes a partition's LEF and its Liberty for each corner |
 | `make check-own LEVEL=wue_bank` | the project's own layout checks of one level |
