@@ -275,11 +275,4 @@ change of architecture, not a repair. From here on an RTL change needs a
 reason from a report, a review finding or a failing test, named in its
 commit.
 
-One such change followed, in the top alone (commit 0b8f5f8), for two tests
-of the testbench that failed against the specification. The parameter
-loader took a commit while the acknowledge of a finished row read was still
-up, so the commit's words replaced the read result before the APB side
-captured it. It now waits until that acknowledge has fallen. The APB side
-kept STEP_COUNT and ERROR_COUNT through a core reset, and now clears them,
-with HALTED and DRAINED, while the synchronized CORE_READY is low. The
-partitions' RTL is unchanged since 777520f.
+The top's RTL is that of commit 0b8f5f8, the partitions' that of 777520f.

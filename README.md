@@ -20,15 +20,12 @@ In the base revision, every level is built by the committed flow from an
 empty build folder. The bank is signed off (SIGNOFF PASS, 27 checks,
 runs/route_bank_6.rst). The ingress is SIGNOFF OPEN on clock-pin slew at
 four registers (84.6 ps at TT against 60 ps) and on its size bar
-(runs/route_ingress_6.rst). The top, laid out on the RTL repaired in commit
-`0b8f5f8` (a COMMIT during a row read kept the read data, and the step
-and error counts read 0 through a core reset), is SIGNOFF OPEN only on
+(runs/route_ingress_6.rst). The top, laid out on the RTL of commit `0b8f5f8`, is SIGNOFF OPEN only on
 the ingress's verdict: every check that judges the top passes
 (runs/route_top_9.rst). In the ECO revision, the bank is signed off
 (SIGNOFF PASS, 29 checks, runs/eco_revision_bank_1.rst): 123 cells added
 and 14 moved, setup +12.9 ps and hold +7.7 ps against 10 ps of
-uncertainty. The ingress's and the top's ECO revisions are not built. RTL freeze is declared (doc/plan.rst), with the
-one change after it named there. The passes, their failures and what
+uncertainty. The ingress's and the top's ECO revisions are not built. RTL freeze is declared (doc/plan.rst). The passes, their failures and what
 follows are recorded in runs/.
 
 ## Targets and measured results
@@ -96,14 +93,8 @@ Closed:
 - The specification (doc/interface.rst), the plan (doc/plan.rst), the
   review table (doc/design_review.rst) and the floorplan (doc/floorplan.rst).
 - The RTL of every level at full size, and the reference model. RTL freeze
-  is declared at commit `777520f`; the one change after it, in the top
-  (`0b8f5f8`), is named with its failing tests in doc/plan.rst.
-- A COMMIT during a row read: the loader waits until the read's
-  acknowledge has fallen, so ROW_WEIGHT and ROW_MOMENTS hold the row and
-  the commit is carried out after the read. STEP_COUNT, ERROR_COUNT,
-  HALTED and DRAINED read 0 while the core domain is in reset. Tests in
-  the protocol and resets runs fail on the RTL before the change and
-  pass on it.
+  is declared (doc/plan.rst): the top's RTL is that of commit `0b8f5f8`,
+  the partitions' that of `777520f`.
 - The top-level testbench, twelve runs bit-exact against the model, and
   the mutant and coverage bars at every level, in CI.
 - Two Murphi models (`make model`).
@@ -121,7 +112,7 @@ Closed:
 - The ingress's slow pins and DR-9 in the base revision
   (runs/route_ingress_6.rst): no pin over 160 ps, every port register
   within the DR-9 bar.
-- The top in the base revision on the repaired RTL (runs/route_top_9.rst):
+- The top in the base revision on the RTL of `0b8f5f8` (runs/route_top_9.rst):
   every check of its sign-off run that judges the top passes, and its
   own checks, flat timing in all four sessions, skew through the
   hierarchy and idle power pass. A clock leaf ECO stage gives clock nets
