@@ -58,7 +58,8 @@ side::
        changed or moved, and of each net in the router's violation report,
        are removed, and only those nets are routed again, globally and in
        detail, with the nets of every unchanged cell in the same row up to
-       0.3 um beside a new, moved or resized one, whose pins' access points
+       ``ECO_NEIGHBOUR_REACH`` (0.3 um; 0 in the ingress's ECO revision)
+       beside a new, moved or resized one, whose pins' access points
        the new neighbour can take (DRT-1231 on the ingress,
        runs/route_ingress_5.rst), and with every net that reads over the
        limit on its extracted wire, since the repair times a net on its own
@@ -282,7 +283,10 @@ The ``eco-route`` rounds then run as in the base revision on that database,
 with slow edges buffered to 110 ps (95 ps at the top) in the first round
 and pins over 115 ps repaired in the later ones, hold repaired to the same
 6 ps margin over the new uncertainty, and no port register delayed, since
-the clock tree stays frozen. ``finish`` and ``views`` follow as in the base
+the clock tree stays frozen. In the ingress's revision no neighbour's net
+is routed again (``ECO_NEIGHBOUR_REACH`` = 0): with the neighbours, its
+first round routed 5,799 nets again and its router still left 689
+violations after 16 passes (runs/eco_revision_ingress_1.rst). ``finish`` and ``views`` follow as in the base
 revision, and the top's revision places the partitions' ECO revision
 views. The sign-off configuration ``signoff/LEVEL_eco.toml`` compares the
 result with the base revision's final database (``[frozen]``).

@@ -369,7 +369,7 @@ foreach inst [$block getInsts] {
     }
 }
 # The nets of each unchanged cell beside a new, moved or resized one, in
-# its row and up to 0.3 um from it
+# its row and up to ECO_NEIGHBOUR_REACH um from it; none at 0
 # A new neighbour can take a pin's access point: on the ingress the router
 # stopped with DRT-1231 on the scan enable pin of an unchanged register
 # beside one of the delay buffers of the port registers (runs record
@@ -379,9 +379,9 @@ foreach inst [$block getInsts] {
 # registers behind it read 84.6 ps of clock slew at TT (runs record
 # eco_route_3). A clock net is routed again only when its pins change.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set reach [expr {int(0.3 * $dbu)}]
+set reach [expr {int($::env(ECO_NEIGHBOUR_REACH) * $dbu)}]
 set neighbour_boxes {}
-foreach box $changed_boxes {
+foreach box [expr {$reach > 0 ? $changed_boxes : {}}] {
     lappend neighbour_boxes [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
 }
 set neighbours 0

@@ -145,7 +145,7 @@ eco_round_input = $(if $(filter 1,$(1)),$(BUILD)/6_3_eco.odb,$(BUILD)/6_4_eco_$(
 define eco_round_rules
 $$(STAMPS)/eco_route_$(1): $(call eco_round_input,$(1)) FORCE
 	@$$(STAMP) $$@ flow/eco_route.tcl $$(if $$(PORT_REGISTER_WINDOW),flow/port_registers.tcl) $$(PORT_REGISTER_WINDOW_STAMP) flow/slew.tcl flow/routing_layers.tcl flow/modes.tcl flow/libraries.tcl $$(PHYSICAL_SETTINGS) $$(GRT_CROWDED_STAMP) \
-	    -v ECO_SLEW_LIMIT=$$(ECO_SLEW_LIMIT) -v ECO_SLEW_CHECK=$$(ECO_SLEW_CHECK) -v ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) -v ECO_SPLIT_DISTANCE=$$(ECO_SPLIT_DISTANCE) -v ECO_DRC_REACH=$$(ECO_DRC_REACH) \
+	    -v ECO_SLEW_LIMIT=$$(ECO_SLEW_LIMIT) -v ECO_SLEW_CHECK=$$(ECO_SLEW_CHECK) -v ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) -v ECO_SPLIT_DISTANCE=$$(ECO_SPLIT_DISTANCE) -v ECO_DRC_REACH=$$(ECO_DRC_REACH) -v ECO_NEIGHBOUR_REACH=$$(ECO_NEIGHBOUR_REACH) \
 	    $$(SDC_FUNC) $$(SDC_SHIFT) $(call eco_round_input,$(1)) $$(BLOCK_LIBS_SS) $$(BLOCK_LIBS_FF)
 
 $$(BUILD)/6_4_eco_$(1).odb: $$(STAMPS)/eco_route_$(1)

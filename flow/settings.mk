@@ -210,6 +210,12 @@ ECO_SPLIT_DISTANCE = 30
 # violation that the router left is routed again with the nets that the
 # violation names (runs record route_bank_5).
 ECO_DRC_REACH = 2
+# The nets of unchanged cells up to this many um beside a new, moved or
+# resized cell in its row are routed again, for the pin access points that
+# the new neighbour may take. The router's stop on a pin without access
+# (DRT-1231) is handled apart: that pin's net loses its wire and the
+# router starts again.
+ECO_NEIGHBOUR_REACH_BASE = 0.3
 
 # ECO revision (REVISION=eco)
 # The same stage runs on the base revision's routed database, with fill
@@ -219,9 +225,18 @@ ECO_DRC_REACH = 2
 ECO_SLEW_LIMIT_REVISION_wue_top = 95
 ECO_SLEW_LIMIT_REVISION = $(or $(ECO_SLEW_LIMIT_REVISION_$(LEVEL)),110)
 ECO_SLEW_CHECK_REVISION = 115
+# The ingress's revision routes no neighbour again: its first round
+# resized 557 drivers and split 155 nets in its crowded area, and of the
+# 5,799 nets it routed again 4,541 were neighbours; after 16 passes in
+# about 2 h 40 min the router still left 689 violations, and 2,073 of the
+# 2,117 after its ninth pass lay within x 40 to 80 um and y 100 to 160 um
+# (runs record eco_revision_ingress_1).
+ECO_NEIGHBOUR_REACH_REVISION_wue_ingress = 0
+ECO_NEIGHBOUR_REACH_REVISION = $(or $(ECO_NEIGHBOUR_REACH_REVISION_$(LEVEL)),$(ECO_NEIGHBOUR_REACH_BASE))
+ECO_NEIGHBOUR_REACH = $(if $(filter eco,$(REVISION)),$(ECO_NEIGHBOUR_REACH_REVISION),$(ECO_NEIGHBOUR_REACH_BASE))
 ECO_SLEW_LIMIT = $(if $(filter eco,$(REVISION)),$(ECO_SLEW_LIMIT_REVISION),$(ECO_SLEW_LIMIT_BASE))
 ECO_SLEW_CHECK = $(if $(filter eco,$(REVISION)),$(ECO_SLEW_CHECK_REVISION),$(ECO_SLEW_CHECK_BASE))
-export ECO_SLEW_LIMIT ECO_SLEW_CHECK ECO_HOLD_MARGIN ECO_SPLIT_DISTANCE ECO_DRC_REACH
+export ECO_SLEW_LIMIT ECO_SLEW_CHECK ECO_HOLD_MARGIN ECO_SPLIT_DISTANCE ECO_DRC_REACH ECO_NEIGHBOUR_REACH
 # A level may skip the stage with ECO_ROUTE_<level> = 0. No level does now:
 # the ingress had skipped it while its router's violations fell only from
 # 11,130 to 2,278 in nine passes around 93 slew buffers (runs record
