@@ -286,7 +286,9 @@ and pins over 115 ps repaired in the later ones, hold repaired to the same
 the clock tree stays frozen. In the ingress's revision no neighbour's net
 is routed again (``ECO_NEIGHBOUR_REACH`` = 0): with the neighbours, its
 first round routed 5,799 nets again and its router still left 689
-violations after 16 passes (runs/eco_revision_ingress_1.rst). ``finish`` and ``views`` follow as in the base
+violations after 16 passes (runs/eco_revision_ingress_1.rst); without
+them it routes 2,078, and its router's violations fell at much the same
+rate in the same area (runs/eco_revision_ingress_2.rst). ``finish`` and ``views`` follow as in the base
 revision, and the top's revision places the partitions' ECO revision
 views. The sign-off configuration ``signoff/LEVEL_eco.toml`` compares the
 result with the base revision's final database (``[frozen]``).

@@ -230,7 +230,9 @@ ECO_SLEW_CHECK_REVISION = 115
 # 5,799 nets it routed again 4,541 were neighbours; after 16 passes in
 # about 2 h 40 min the router still left 689 violations, and 2,073 of the
 # 2,117 after its ninth pass lay within x 40 to 80 um and y 100 to 160 um
-# (runs record eco_revision_ingress_1).
+# (runs record eco_revision_ingress_1). Without them the round routes
+# 2,078 nets, but its router's violations fall at much the same rate, in
+# the same area (runs record eco_revision_ingress_2).
 ECO_NEIGHBOUR_REACH_REVISION_wue_ingress = 0
 ECO_NEIGHBOUR_REACH_REVISION = $(or $(ECO_NEIGHBOUR_REACH_REVISION_$(LEVEL)),$(ECO_NEIGHBOUR_REACH_BASE))
 ECO_NEIGHBOUR_REACH = $(if $(filter eco,$(REVISION)),$(ECO_NEIGHBOUR_REACH_REVISION),$(ECO_NEIGHBOUR_REACH_BASE))

@@ -414,6 +414,24 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 0
      - 0 (router after rounds 1 and 2; sign-off routing and drc passed)
      - 17,465 die
+   * - eco_revision_ingress_1
+     - ingress
+     - ECO revision on the database of route_ingress_6: round 1's repair (557 drivers resized, 155 nets split, 526 cells added, 5,799 nets to route, 4,541 of them neighbours); detailed routing stopped after 16 passes
+     - not run
+     - not run
+     - not run
+     - not run
+     - 689 (router, pass 16)
+     - 22,731 die
+   * - eco_revision_ingress_2
+     - ingress
+     - the same without neighbours' nets (2,078 nets to route); detailed routing still running at the record
+     - not run
+     - not run
+     - not run
+     - not run
+     - 903 (router, pass 14)
+     - 22,731 die
    * - route_ingress_6
      - ingress
      - rebuilt from synthesis in an empty build folder on a new machine, to GDS and views; sign-off run with --record: SIGNOFF OPEN on clocks and size, every figure as in eco_route_4

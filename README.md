@@ -25,7 +25,11 @@ the ingress's verdict: every check that judges the top passes
 (runs/route_top_9.rst). In the ECO revision, the bank is signed off
 (SIGNOFF PASS, 29 checks, runs/eco_revision_bank_1.rst): 123 cells added
 and 14 moved, setup +12.9 ps and hold +7.7 ps against 10 ps of
-uncertainty. The ingress's and the top's ECO revisions are not built. RTL freeze is declared (doc/plan.rst). The passes, their failures and what
+uncertainty. The ingress's ECO revision is not built: the router of
+its first buffering round does not end within a session, in one crowded
+area (runs/eco_revision_ingress_1.rst and runs/eco_revision_ingress_2.rst).
+The top's ECO revision needs the ingress's and is not built either. RTL
+freeze is declared (doc/plan.rst). The passes, their failures and what
 follows are recorded in runs/.
 
 ## Targets and measured results
@@ -40,7 +44,11 @@ folder; the ingress's figures are those of runs/eco_route_4.rst), and the
 bank's ECO revision from runs/eco_revision_bank_1.rst (flow of `8d9528d`
 on the database of runs/route_bank_6.rst). The top's and the hierarchy's
 figures come from runs/route_top_9.rst (RTL of `0b8f5f8`, flow of
-`fda767d`, on the two partitions' databases above). A figure that rests on the SRAM's typical-only
+`fda767d`, on the two partitions' databases above). Every level's
+buffering ECO rounds read a script changed at `e7d1213` (the neighbour
+rule became a setting, unchanged at 0.3 um outside the ingress's ECO
+revision), so a build from this checkout runs them again; the figures
+here come from databases built before that change. A figure that rests on the SRAM's typical-only
 model is an estimate.
 
 | Target | Limit | Measured | Run |
@@ -78,14 +86,14 @@ The ECO revision's own targets, on the base revision's routed databases:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hold uncertainty | 10 ps | bank +7.7 ps at sign-off; ingress and top not built | runs/eco_revision_bank_1.rst |
-| Max transition | 120 ps | bank met (307 pins over 120 ps on the base revision's wires); ingress and top not built | same |
+| Hold uncertainty | 10 ps | bank +7.7 ps at sign-off; ingress not built (round 1's routing does not end, runs/eco_revision_ingress_2.rst); top not built | runs/eco_revision_bank_1.rst |
+| Max transition | 120 ps | bank met (307 pins over 120 ps on the base revision's wires); ingress: 315 driver pins over 120 ps on the base revision's wires (265 resized, 50 left to `repair_design`), not built; top not built | same |
 | Setup WNS after the ECO | not negative | bank +12.9 ps | same |
 | Instances moved | at most 2% | bank 14 of 60,812 (0.023%), 123 added, 51 resized | sign-off frozen check and goal |
 | Floorplan, pins, macros, clock tree frozen | no change | bank: ports, logic, clock tree, pins, pin order and outline unchanged | sign-off frozen check |
 | Equivalent to the unchanged RTL | proved | bank: equiv and rtl pass | sign-off equiv and rtl checks |
 | Hold-buffer area | under 10% of cell area | bank 893 buffers, 0.82% (891 and 0.82% in the base revision) | `make check-hold-area REVISION=eco` |
-| Sign-off run | SIGNOFF PASS at every level | bank SIGNOFF PASS, 29 checks; ingress and top not built | runs/eco_revision_bank_1.rst |
+| Sign-off run | SIGNOFF PASS at every level | bank SIGNOFF PASS, 29 checks; ingress and top not built, no run | runs/eco_revision_bank_1.rst |
 
 ## What is closed and what is open
 
@@ -126,13 +134,20 @@ Closed:
 Open (each with its figure in signoff/pending):
 - Top, base revision: SIGNOFF OPEN on the ingress's verdict alone
   (levels), runs/route_top_9.rst.
-- ECO revision of the ingress and of the top: not built. Each is built
-  with `REVISION=eco` on its level's routed base revision, the top's on
-  the partitions' ECO revision views. The ingress's first round needs
-  about 38 GB for its router and repairs 557 drivers and 155 slow nets
-  before it; started beside the top's runs, it was ended by the
-  out-of-memory killer; started again alone, it was still running when
-  these figures were written, and has no result here.
+- ECO revision of the ingress: not built. Its first buffering round
+  resizes 557 drivers (265 of them over 120 ps on the base revision's
+  wires, and 50 more over it left to `repair_design`), splits 155 slow nets and adds 526 cells, and its router needs
+  about 40 GB. Routing 5,799 nets again, the router still left 689
+  violations after 16 passes in 2 h 40 min (runs/eco_revision_ingress_1.rst);
+  without the neighbours' nets (2,078 nets) it left 903 after 14 passes,
+  falling at much the same rate (runs/eco_revision_ingress_2.rst). Nearly
+  all lie in one area, x 40 to 80 um and y 100 to 160 um, at the southern
+  edge of the crowded area that placement holds to 45%, where cell density
+  reaches 66% and 155 of the resized drivers stand. That build was still
+  routing when these figures were written.
+- ECO revision of the top: not built, since it places the ingress's ECO
+  revision views; its sign-off run and the hierarchy's checks with
+  `REVISION=eco` follow it.
 - Ingress, clock-pin slew (DR-8): four linger registers read 84.6 ps at
   TT (6 of 11,791 clock pins over 60 ps in `make check-own`), because the
   buffering ECO hung two delay buffers of early port registers on the
