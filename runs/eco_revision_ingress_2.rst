@@ -41,9 +41,10 @@ router's trouble: after the ninth pass 1,824 of the 1,972 violations lie
 in the same area, x 40 to 80 um and y 100 to 160 um (765 end-of-line
 keep-out, 623 shorts, 241 spacing). So the neighbours are not the cause;
 what the area takes is the round's own repair: 155 of the resized
-drivers, most of the split buffers (their split points read from the log
-lie at y 130 to 215 um, x 47 to 95 um) and the slow nets routed again
-through it.
+drivers, 52 of the 155 split buffers (their split points, read from the
+log, lie between x 10.9 and 95.6 um and y 45.5 and 215.6 um, 67 of them
+in the crowded area to the north) and the slow nets routed again through
+it.
 
 State at this record: round 1's routing was still running, with no
 database, layout picture or sign-off result. The build folder keeps each
