@@ -20,8 +20,8 @@ In the base revision, every level is built by the committed flow from an
 empty build folder. The bank is signed off (SIGNOFF PASS, 27 checks,
 runs/route_bank_6.rst). The ingress is SIGNOFF OPEN on clock-pin slew at
 four registers (84.6 ps at TT against 60 ps) and on its size bar
-(runs/route_ingress_6.rst). The top, laid out on the RTL of commit `0b8f5f8`, is SIGNOFF OPEN only on
-the ingress's verdict: every check that judges the top passes
+(runs/route_ingress_6.rst). The top, laid out on the RTL of commit
+`0b8f5f8`, is SIGNOFF OPEN only on the ingress's verdict: every check that judges the top passes
 (runs/route_top_9.rst). In the ECO revision, the bank is signed off
 (SIGNOFF PASS, 29 checks, runs/eco_revision_bank_1.rst): 123 cells added
 and 14 moved, setup +12.9 ps and hold +7.7 ps against 10 ps of
