@@ -279,6 +279,11 @@ The revision writes to ``build/LEVEL_eco/`` and reads the constraints
 ``sdc/LEVEL_eco.MODE.sdc``, which source the base revision's file and then
 set the two new values. Its ``eco`` stage (``flow/eco_start.tcl``) takes the
 base revision's ``6_final.odb``, removes the fill and extracts the wires.
+It then swaps the driver of every edge over 110 ps on those wires to its
+SLVT twin, with the test controls freed, as the base revision's swap ECO
+does at 150 ps. A twin has its cell's footprint and pins, so no wire
+changes and the extraction stays true. On the ingress's base revision the
+swaps left 315 of the 894 nets over 110 ps in a trial.
 The ``eco-route`` rounds then run as in the base revision on that database,
 with slow edges buffered to 110 ps (95 ps at the top) in the first round
 and pins over 115 ps repaired in the later ones, hold repaired to the same

@@ -114,12 +114,15 @@ eco: $(BUILD)/6_3_eco.odb
 ifeq ($(REVISION),eco)
 # The ECO revision starts from the base revision's final database
 $(STAMPS)/eco: $(BASE_BUILD)/6_final.odb FORCE
-	@$(STAMP) $@ flow/eco_start.tcl flow/libraries.tcl $(BASE_BUILD)/6_final.odb
+	@$(STAMP) $@ flow/eco_start.tcl flow/slew.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) \
+	    -v ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) $(SDC_SHIFT) $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF) $(BASE_BUILD)/6_final.odb
 
 $(BUILD)/6_3_eco.odb: $(STAMPS)/eco
 	@mkdir -p $(LOGS) $(REPORTS)
 	@echo "$(LEVEL): start of the ECO revision, log in $(LOGS)/6_3_eco.log"
-	@ECO_BASE_DB=$(BASE_BUILD)/6_final.odb $(OPENROAD_RUN) flow/eco_start.tcl > $(LOGS)/6_3_eco.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/6_3_eco.log; exit 1; }
+	@ECO_START_STEP=find ECO_BASE_DB=$(BASE_BUILD)/6_final.odb $(OPENROAD_RUN) flow/eco_start.tcl > $(LOGS)/6_3_eco.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/6_3_eco.log; exit 1; }
+	@ECO_START_STEP=apply $(OPENROAD_RUN) flow/eco_start.tcl >> $(LOGS)/6_3_eco.log 2>&1 || { grep -E "FAIL|Error" $(LOGS)/6_3_eco.log; exit 1; }
+	@rm -f $(BUILD)/6_3_eco_unswapped.odb
 	@grep -E "^eco_start:" $(LOGS)/6_3_eco.log
 else
 $(STAMPS)/eco: $(BUILD)/6_2_route.odb FORCE
