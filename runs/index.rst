@@ -432,6 +432,15 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - not run
      - 903 (router, pass 14)
      - 22,731 die
+   * - eco_revision_ingress_3
+     - ingress
+     - ECO revision with slow drivers first swapped to SLVT (864 swaps; round 1 routes 692 nets); detailed routing stopped after 17 passes, stalled at 250 to 330 violations in x 40 to 80 um, y 115 to 145 um
+     - +6.5, flow, before routing
+     - not run
+     - +6.0, flow, before routing
+     - none reported
+     - 331 (router, pass 17)
+     - 22,731 die
    * - route_ingress_6
      - ingress
      - rebuilt from synthesis in an empty build folder on a new machine, to GDS and views; sign-off run with --record: SIGNOFF OPEN on clocks and size, every figure as in eco_route_4
