@@ -97,17 +97,8 @@ export UPPER_LAYER_ROOM
 # where placement is to be spread instead (PLACE_CROWDED_DENSITY below).
 GRT_CROWDED_REGION_wue_ingress = 40 150 80 205
 GRT_CROWDED_ROOM_wue_ingress =
-# The ingress's ECO revision keeps M2 to M4 back south of that region in its
-# buffering rounds, where only the nets that a round changes are routed
-# globally. Incremental global routing counts the guides of the unchanged
-# nets, not their wires, and led the changed nets through x 40 to 80 um,
-# y 115 to 145 um with no overflow; there the detailed router of round 1
-# still left 250 to 330 violations after 15 to 18 passes, 746 of 801 of
-# them in that area after the eighth (runs record eco_revision_ingress_3).
-GRT_CROWDED_REGION_REVISION_wue_ingress = 40 115 80 145
-GRT_CROWDED_ROOM_REVISION_wue_ingress = M2 0.6 M3 0.5 M4 0.45
-GRT_CROWDED_REGION = $(if $(filter eco,$(REVISION)),$(GRT_CROWDED_REGION_REVISION_$(LEVEL)),$(GRT_CROWDED_REGION_$(LEVEL)))
-GRT_CROWDED_ROOM = $(if $(filter eco,$(REVISION)),$(GRT_CROWDED_ROOM_REVISION_$(LEVEL)),$(GRT_CROWDED_ROOM_$(LEVEL)))
+GRT_CROWDED_REGION = $(GRT_CROWDED_REGION_$(LEVEL))
+GRT_CROWDED_ROOM = $(GRT_CROWDED_ROOM_$(LEVEL))
 export GRT_CROWDED_REGION GRT_CROWDED_ROOM
 # Global placement's density limit in that region, in percent, when set.
 # On the ingress, 45% there lowered the placer's overflow estimate from 68.3

@@ -441,6 +441,15 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - none reported
      - 331 (router, pass 17)
      - 22,731 die
+   * - eco_revision_ingress_4
+     - ingress
+     - as eco_revision_ingress_3 with M2 to M4 kept back in x 40 to 80 um, y 115 to 145 um in global routing; router's curve unchanged, stopped after 8 passes, 596 of 704 violations in x 50 to 70 um, y 130 to 140 um
+     - +6.5, flow, before routing
+     - not run
+     - +6.0, flow, before routing
+     - none reported
+     - 704 (router, pass 8)
+     - 22,731 die
    * - route_ingress_6
      - ingress
      - rebuilt from synthesis in an empty build folder on a new machine, to GDS and views; sign-off run with --record: SIGNOFF OPEN on clocks and size, every figure as in eco_route_4
