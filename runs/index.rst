@@ -414,6 +414,15 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - 0
      - 0 (router after rounds 1 and 2; sign-off routing and drc passed)
      - 17,465 die
+   * - eco_revision_bank_2
+     - bank
+     - ECO revision with slow drivers first swapped to SLVT (104 swaps), on the database of route_bank_6: 25 cells added, 12 resized, 3 moved (0.005%), GDS, views; sign-off run with --record: SIGNOFF PASS, 29 checks
+     - +12.4, sign-off
+     - 0
+     - +8.2, sign-off
+     - 0
+     - 0 (router after round 1; sign-off routing and drc passed)
+     - 17,465 die
    * - eco_revision_ingress_1
      - ingress
      - ECO revision on the database of route_ingress_6: round 1's repair (557 drivers resized, 155 nets split, 526 cells added, 5,799 nets to route, 4,541 of them neighbours); detailed routing stopped after 16 passes

@@ -29,19 +29,19 @@ wue_bank_eco,bench_idle_start_ns,20774.6
 wue_bank_eco,bench_isolated_latency_cycles,39
 wue_bank_eco,bench_pairs_per_kcycle,4000
 wue_bank_eco,bench_random_pairs_per_kcycle,3210
-wue_bank_eco,cell_area_um2,7933.33
+wue_bank_eco,cell_area_um2,7924.83
 wue_bank_eco,core_area_um2,16323.1
 wue_bank_eco,die_area_um2,17465.2
 wue_bank_eco,excepted_endpoints,0
 wue_bank_eco,exceptions,4
-wue_bank_eco,hold_slack_ns,0.007664
-wue_bank_eco,moved_pct,0.0230218
+wue_bank_eco,hold_slack_ns,0.0082
+wue_bank_eco,moved_pct,0.0049412
 wue_bank_eco,period_ns,1.111
-wue_bank_eco,power_mw,16.7565
-wue_bank_eco,setup_slack_ns,0.012875
+wue_bank_eco,power_mw,16.7587
+wue_bank_eco,setup_slack_ns,0.012412
 wue_bank_eco,synth_cells,55457
 wue_bank_eco,timed_endpoints,24016
-wue_bank_eco,wire_length_um,271968
+wue_bank_eco,wire_length_um,271944
 wue_ingress,bench_busy_end_ns,26382.4
 wue_ingress,bench_busy_start_ns,24108.1
 wue_ingress,bench_cycles,26108
