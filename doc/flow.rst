@@ -293,7 +293,12 @@ is routed again (``ECO_NEIGHBOUR_REACH`` = 0): with the neighbours, its
 first round routed 5,799 nets again and its router still left 689
 violations after 16 passes (runs/eco_revision_ingress_1.rst); without
 them it routes 2,078, and its router's violations fell at much the same
-rate in the same area (runs/eco_revision_ingress_2.rst). ``finish`` and ``views`` follow as in the base
+rate in the same area (runs/eco_revision_ingress_2.rst). The start of
+the ingress's revision also removes the wires of every signal net with a
+pin in one box of pin-dense logic (``ECO_START_CLEAR_BOX``, x 48 to 72 um,
+y 128 to 142 um), where round 1's router stalled after the SLVT swaps
+(runs/eco_revision_ingress_3.rst and runs/eco_revision_ingress_4.rst);
+round 1's router lays those nets out anew from their guides. ``finish`` and ``views`` follow as in the base
 revision, and the top's revision places the partitions' ECO revision
 views. The sign-off configuration ``signoff/LEVEL_eco.toml`` compares the
 result with the base revision's final database (``[frozen]``).

@@ -30,6 +30,38 @@ if {$::env(ECO_START_STEP) == "apply"} {
         incr count
     }
     close $fh
+    # Remove the wires of the signal nets with a pin in ECO_START_CLEAR_BOX
+    # (x0 y0 x1 y1 um, none when empty), so that the first round's detailed
+    # router lays them out anew from their guides. Clock nets keep theirs.
+    set cleared 0
+    if {[info exists ::env(ECO_START_CLEAR_BOX)] && $::env(ECO_START_CLEAR_BOX) != ""} {
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        lassign $::env(ECO_START_CLEAR_BOX) x0 y0 x1 y1
+        foreach net [$block getNets] {
+            if {[$net getSigType] != "SIGNAL" || [$net getWire] == "NULL" || [$net getNonDefaultRule] != "NULL"} {
+                continue
+            }
+            set inside 0
+            set clock 0
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getSigType] == "CLOCK"} {
+                    set clock 1
+                    break
+                }
+                set box [[$iterm getInst] getBBox]
+                set cx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                set cy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+                if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
+                    set inside 1
+                }
+            }
+            if {$inside && !$clock} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+        puts "eco_start: wires of $cleared signal nets with a pin in {$::env(ECO_START_CLEAR_BOX)} um removed"
+    }
     write_db $build_dir/6_3_eco.odb.new
     file rename -force $build_dir/6_3_eco.odb.new $build_dir/6_3_eco.odb
     puts "eco_start: $count swaps applied, $::env(LEVEL) written"

@@ -115,7 +115,7 @@ ifeq ($(REVISION),eco)
 # The ECO revision starts from the base revision's final database
 $(STAMPS)/eco: $(BASE_BUILD)/6_final.odb FORCE
 	@$(STAMP) $@ flow/eco_start.tcl flow/slew.tcl flow/modes.tcl flow/libraries.tcl $(PHYSICAL_SETTINGS) \
-	    -v ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) $(SDC_SHIFT) $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF) $(BASE_BUILD)/6_final.odb
+	    -v ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) -v "ECO_START_CLEAR_BOX=$(ECO_START_CLEAR_BOX)" $(SDC_SHIFT) $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF) $(BASE_BUILD)/6_final.odb
 
 $(BUILD)/6_3_eco.odb: $(STAMPS)/eco
 	@mkdir -p $(LOGS) $(REPORTS)

@@ -234,6 +234,17 @@ ECO_SLEW_CHECK_REVISION = 115
 # 2,078 nets, but its router's violations fall at much the same rate, in
 # the same area (runs record eco_revision_ingress_2).
 ECO_NEIGHBOUR_REACH_REVISION_wue_ingress = 0
+# With the slow drivers swapped to SLVT first, the ingress revision's first
+# round still left its router stalled at 250 to 330 violations, nearly all
+# in a 20 x 10 um box of pin-dense logic (891 cells, 58% of the area, 1,510
+# nets with a pin there), whose wires stood fixed around the nets that the
+# round routed again (runs records eco_revision_ingress_3 and 4). The start
+# of that revision removes the wires of every signal net with a pin in this
+# box (x0 y0 x1 y1, um), and the first round's router lays them out anew;
+# no other level sets it.
+ECO_START_CLEAR_BOX_wue_ingress = 48 128 72 142
+ECO_START_CLEAR_BOX = $(if $(filter eco,$(REVISION)),$(ECO_START_CLEAR_BOX_$(LEVEL)))
+export ECO_START_CLEAR_BOX
 ECO_NEIGHBOUR_REACH_REVISION = $(or $(ECO_NEIGHBOUR_REACH_REVISION_$(LEVEL)),$(ECO_NEIGHBOUR_REACH_BASE))
 ECO_NEIGHBOUR_REACH = $(if $(filter eco,$(REVISION)),$(ECO_NEIGHBOUR_REACH_REVISION),$(ECO_NEIGHBOUR_REACH_BASE))
 ECO_SLEW_LIMIT = $(if $(filter eco,$(REVISION)),$(ECO_SLEW_LIMIT_REVISION),$(ECO_SLEW_LIMIT_BASE))

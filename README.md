@@ -23,11 +23,12 @@ four registers (84.6 ps at TT against 60 ps) and on its size bar
 (runs/route_ingress_6.rst). The top, laid out on the RTL of commit
 `0b8f5f8`, is SIGNOFF OPEN only on the ingress's verdict: every check that judges the top passes
 (runs/route_top_9.rst). In the ECO revision, the bank is signed off
-(SIGNOFF PASS, 29 checks, runs/eco_revision_bank_1.rst): 123 cells added
-and 14 moved, setup +12.9 ps and hold +7.7 ps against 10 ps of
-uncertainty. The ingress's ECO revision is not built: the router of
-its first buffering round does not end within a session, in one crowded
-area (runs/eco_revision_ingress_1.rst and runs/eco_revision_ingress_2.rst).
+(SIGNOFF PASS, 29 checks, runs/eco_revision_bank_2.rst): 104 drivers
+swapped to SLVT, 25 cells added and 3 moved, setup +12.4 ps and hold
++8.2 ps against 10 ps of uncertainty. The ingress's ECO revision is not
+built: the router of its first buffering round has not ended within a
+session in four builds, stalling in one box of pin-dense logic
+(runs/eco_revision_ingress_1.rst to runs/eco_revision_ingress_4.rst).
 The top's ECO revision needs the ingress's and is not built either. RTL
 freeze is declared (doc/plan.rst). The passes, their failures and what
 follows are recorded in runs/.
@@ -41,14 +42,18 @@ lock,design,bench,mutants,coverage`; the partitions' mutants from commit
 from runs/route_bank_6.rst and the ingress's from runs/route_ingress_6.rst
 (RTL of `777520f`, flow of `5d33f4e`, from synthesis in an empty build
 folder; the ingress's figures are those of runs/eco_route_4.rst), and the
-bank's ECO revision from runs/eco_revision_bank_1.rst (flow of `8d9528d`
+bank's ECO revision from runs/eco_revision_bank_2.rst (flow of `40de834`
 on the database of runs/route_bank_6.rst). The top's and the hierarchy's
 figures come from runs/route_top_9.rst (RTL of `0b8f5f8`, flow of
 `fda767d`, on the two partitions' databases above). Every level's
 buffering ECO rounds read a script changed at `e7d1213` (the neighbour
 rule became a setting, unchanged at 0.3 um outside the ingress's ECO
-revision), so a build from this checkout runs them again; the figures
-here come from databases built before that change. A figure that rests on the SRAM's typical-only
+revision), so a build from this checkout runs the base revisions' rounds
+again; the base revisions' figures come from databases built before that
+change. The start of the ECO revision (`flow/eco_start.tcl`) gained a
+setting for the ingress after the bank's ECO revision was built, unset at
+the other levels, so a build from this checkout runs the bank's ECO
+revision again too. A figure that rests on the SRAM's typical-only
 model is an estimate.
 
 | Target | Limit | Measured | Run |
@@ -86,14 +91,15 @@ The ECO revision's own targets, on the base revision's routed databases:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hold uncertainty | 10 ps | bank +7.7 ps at sign-off; ingress not built (round 1's routing does not end, runs/eco_revision_ingress_2.rst); top not built | runs/eco_revision_bank_1.rst |
-| Max transition | 120 ps | bank met (307 pins over 120 ps on the base revision's wires); ingress: 315 driver pins over 120 ps on the base revision's wires (265 resized, 50 left to `repair_design`), not built; top not built | same |
-| Setup WNS after the ECO | not negative | bank +12.9 ps | same |
-| Instances moved | at most 2% | bank 14 of 60,812 (0.023%), 123 added, 51 resized | sign-off frozen check and goal |
+| Hold uncertainty | 10 ps | bank +8.2 ps at sign-off; ingress not built (round 1's routing does not end, runs/eco_revision_ingress_4.rst); top not built | runs/eco_revision_bank_2.rst |
+| Max transition | 120 ps | bank met (107 nets over 110 ps on the base revision's wires, 27 after the SLVT swaps); ingress: 894 nets over 110 ps and 420 over 120 ps on the base revision's wires, 315 over 110 ps after 864 swaps, not built; top not built | same, runs/eco_revision_ingress_3.rst |
+| Setup WNS after the ECO | not negative | bank +12.4 ps | runs/eco_revision_bank_2.rst |
+| Instances moved | at most 2% | bank 3 of 60,812 (0.005%), 25 added, 12 resized, 104 swapped to SLVT | sign-off frozen check and goal |
 | Floorplan, pins, macros, clock tree frozen | no change | bank: ports, logic, clock tree, pins, pin order and outline unchanged | sign-off frozen check |
 | Equivalent to the unchanged RTL | proved | bank: equiv and rtl pass | sign-off equiv and rtl checks |
 | Hold-buffer area | under 10% of cell area | bank 893 buffers, 0.82% (891 and 0.82% in the base revision) | `make check-hold-area REVISION=eco` |
-| Sign-off run | SIGNOFF PASS at every level | bank SIGNOFF PASS, 29 checks; ingress and top not built, no run | runs/eco_revision_bank_1.rst |
+| SLVT share | at most 35% of cells | bank 1.6% | `make check-slvt REVISION=eco` |
+| Sign-off run | SIGNOFF PASS at every level | bank SIGNOFF PASS, 29 checks; ingress and top not built, no run | runs/eco_revision_bank_2.rst |
 
 ## What is closed and what is open
 
@@ -116,7 +122,7 @@ Closed:
 - The bank in both revisions: SIGNOFF PASS in the base revision
   (runs/route_bank_6.rst), rebuilt from synthesis in an empty build
   folder; SIGNOFF PASS in the ECO revision on that database
-  (runs/eco_revision_bank_1.rst), with its own checks passing.
+  (runs/eco_revision_bank_2.rst), with its own checks passing.
 - The ingress's slow pins and DR-9 in the base revision
   (runs/route_ingress_6.rst): no pin over 160 ps, every port register
   within the DR-9 bar.
@@ -134,17 +140,21 @@ Closed:
 Open (each with its figure in signoff/pending):
 - Top, base revision: SIGNOFF OPEN on the ingress's verdict alone
   (levels), runs/route_top_9.rst.
-- ECO revision of the ingress: not built. Its first buffering round
-  resizes 557 drivers (265 of them over 120 ps on the base revision's
-  wires, and 50 more over it left to `repair_design`), splits 155 slow nets and adds 526 cells, and its router needs
-  about 40 GB. Routing 5,799 nets again, the router still left 689
-  violations after 16 passes in 2 h 40 min (runs/eco_revision_ingress_1.rst);
-  without the neighbours' nets (2,078 nets) it left 903 after 14 passes,
-  falling at much the same rate (runs/eco_revision_ingress_2.rst). Nearly
-  all lie in one area, x 40 to 80 um and y 100 to 160 um, at the southern
-  edge of the crowded area that placement holds to 45%, where cell density
-  reaches 66% and 155 of the resized drivers stand. That build was still
-  routing when these figures were written.
+- ECO revision of the ingress: not built. Its router needs about 39 GB.
+  The base revision's wires hold 894 nets over the revision's 110 ps
+  margin. In the first two builds, round 1 resized 557 drivers, split 155
+  nets and routed 5,799 or 2,078 nets again, and the router still left
+  689 and 903 violations after 16 and 14 passes
+  (runs/eco_revision_ingress_1.rst and runs/eco_revision_ingress_2.rst).
+  With the slow drivers swapped to SLVT first (864 swaps, 315 nets left),
+  round 1 resizes 253 drivers, splits 64 nets and routes 692 again; its
+  router falls faster but stalls at 250 to 330 violations after pass 14
+  (runs/eco_revision_ingress_3.rst). Keeping routing room back in global
+  routing left that curve as it was (runs/eco_revision_ingress_4.rst).
+  The violations lie in one 20 x 10 um box of pin-dense logic at x 50 to
+  70 um, y 130 to 140 um: 891 cells on 58% of its area, 1,510 nets with a
+  pin there. The start of the revision now removes the wires of those
+  nets so that round 1 lays them out anew; that build has no result here.
 - ECO revision of the top: not built, since it places the ingress's ECO
   revision views; its sign-off run and the hierarchy's checks with
   `REVISION=eco` follow it.
