@@ -459,6 +459,15 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - none reported
      - 704 (router, pass 8)
      - 22,731 die
+   * - eco_revision_ingress_5
+     - ingress
+     - as eco_revision_ingress_3, with the wires of 2,333 nets in x 48 to 72 um, y 128 to 142 um removed at the start; detailed routing still running at the record
+     - +6.5, flow, before routing
+     - not run
+     - +6.0, flow, before routing
+     - none reported
+     - 152 (router, pass 14)
+     - 22,731 die
    * - route_ingress_6
      - ingress
      - rebuilt from synthesis in an empty build folder on a new machine, to GDS and views; sign-off run with --record: SIGNOFF OPEN on clocks and size, every figure as in eco_route_4

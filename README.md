@@ -27,8 +27,8 @@ four registers (84.6 ps at TT against 60 ps) and on its size bar
 swapped to SLVT, 25 cells added and 3 moved, setup +12.4 ps and hold
 +8.2 ps against 10 ps of uncertainty. The ingress's ECO revision is not
 built: the router of its first buffering round has not ended within a
-session in four builds, stalling in one box of pin-dense logic
-(runs/eco_revision_ingress_1.rst to runs/eco_revision_ingress_4.rst).
+session in five builds, stalling in one box of pin-dense logic
+(runs/eco_revision_ingress_1.rst to runs/eco_revision_ingress_5.rst).
 The top's ECO revision needs the ingress's and is not built either. RTL
 freeze is declared (doc/plan.rst). The passes, their failures and what
 follows are recorded in runs/.
@@ -91,7 +91,7 @@ The ECO revision's own targets, on the base revision's routed databases:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hold uncertainty | 10 ps | bank +8.2 ps at sign-off; ingress not built (round 1's routing does not end, runs/eco_revision_ingress_4.rst); top not built | runs/eco_revision_bank_2.rst |
+| Hold uncertainty | 10 ps | bank +8.2 ps at sign-off; ingress not built (round 1's routing has not ended, runs/eco_revision_ingress_5.rst); top not built | runs/eco_revision_bank_2.rst |
 | Max transition | 120 ps | bank met (107 nets over 110 ps on the base revision's wires, 27 after the SLVT swaps); ingress: 894 nets over 110 ps and 420 over 120 ps on the base revision's wires, 315 over 110 ps after 864 swaps, not built; top not built | same, runs/eco_revision_ingress_3.rst |
 | Setup WNS after the ECO | not negative | bank +12.4 ps | runs/eco_revision_bank_2.rst |
 | Instances moved | at most 2% | bank 3 of 60,812 (0.005%), 25 added, 12 resized, 104 swapped to SLVT | sign-off frozen check and goal |
@@ -154,7 +154,10 @@ Open (each with its figure in signoff/pending):
   The violations lie in one 20 x 10 um box of pin-dense logic at x 50 to
   70 um, y 130 to 140 um: 891 cells on 58% of its area, 1,510 nets with a
   pin there. The start of the revision now removes the wires of those
-  nets so that round 1 lays them out anew; that build has no result here.
+  nets so that round 1 lays them out anew: in that build the router
+  reached 152 violations after 14 passes (261 before) and was still
+  routing at these figures, with no database
+  (runs/eco_revision_ingress_5.rst).
 - ECO revision of the top: not built, since it places the ingress's ECO
   revision views; its sign-off run and the hierarchy's checks with
   `REVISION=eco` follow it.
