@@ -83,3 +83,17 @@ Own checks (``make check-own LEVEL=wue_bank REVISION=eco``): scan through
 (0.82%), clock pins within 60.0 ps at TT, no signal wire above M5: all five
 pass. The check against the RTL (rtl) rests 100 of 18,538 compare points,
 in the squarer's result bits, on 20,000 random cycles, as before.
+
+Start rerun on the flow of ``9ec13ca``
+--------------------------------------
+
+Commit ``9ec13ca`` added the setting ``ECO_START_CLEAR_BOX`` to the
+revision's start script, unset at the bank, so the start's stamp changed.
+``make build/wue_bank_eco/6_3_eco.odb LEVEL=wue_bank REVISION=eco`` ran the
+start again on the same base database: 107 nets over 110 ps, 104 swaps in
+the first pass and none in the second, 27 nets left, as above. The new
+``6_3_eco.odb`` has the SHA-256 of the one this record's rounds were built
+on (``30a0957d...``), and so has the swap list (``fe6c7376...``). The
+rounds' stamps hash that database, so ``make finish views LEVEL=wue_bank
+REVISION=eco`` then ran nothing: the figures and the sign-off run above
+stand for the flow of this checkout.

@@ -51,9 +51,10 @@ rule became a setting, unchanged at 0.3 um outside the ingress's ECO
 revision), so a build from this checkout runs the base revisions' rounds
 again; the base revisions' figures come from databases built before that
 change. The start of the ECO revision (`flow/eco_start.tcl`) gained a
-setting for the ingress after the bank's ECO revision was built, unset at
-the other levels, so a build from this checkout runs the bank's ECO
-revision again too. A figure that rests on the SRAM's typical-only
+setting for the ingress after the bank's ECO revision was built; run
+again on the bank, it wrote a database with the same SHA-256 as before,
+so the bank's ECO rounds, finish and views stand for this checkout
+(runs/eco_revision_bank_2.rst). A figure that rests on the SRAM's typical-only
 model is an estimate.
 
 | Target | Limit | Measured | Run |
