@@ -65,7 +65,9 @@ side::
        limit on its extracted wire, since the repair times a net on its own
        estimate and not on the routed detour (runs/eco_route_3.rst). Should
        the router still stop with DRT-1231, the wire of that pin's net is
-       removed and the router started again, up to three times. Where ``PORT_REGISTER_WINDOW`` is set,
+       removed and the router started again, up to three times. Where
+       ``ECO_DR_END_ITER`` is set (30 in the ingress's ECO revision only),
+       the router ends after that many passes. Where ``PORT_REGISTER_WINDOW`` is set,
        every register in a port's combinational cone, forward from an
        input or backward to an output, that reads more than the window
        before the mean clock arrival on the extracted wires gets a BUFx2
@@ -298,8 +300,14 @@ the ingress's revision also removes the wires of every signal net with a
 pin in one box of pin-dense logic (``ECO_START_CLEAR_BOX``, x 48 to 72 um,
 y 128 to 142 um), where round 1's router stalled after the SLVT swaps
 (runs/eco_revision_ingress_3.rst and runs/eco_revision_ingress_4.rst);
-round 1's router lays those nets out anew from their guides. ``finish`` and ``views`` follow as in the base
-revision, and the top's revision places the partitions' ECO revision
+round 1's router lays those nets out anew from their guides. In the
+ingress's revision the router of each round ends after 30 passes
+(``ECO_DR_END_ITER``), so that the round writes its database with what
+violations are left, and the next round routes again every net within
+2 um of them: in round 1 the router fell to 33 violations after 30 passes
+and to 21 after 40, in eight spots beside power vias, while its passes
+grew to 20 minutes (runs/eco_revision_ingress_6.rst). ``finish`` and
+``views`` follow as in the base revision, and the top's revision places the partitions' ECO revision
 views. The sign-off configuration ``signoff/LEVEL_eco.toml`` compares the
 result with the base revision's final database (``[frozen]``).
 

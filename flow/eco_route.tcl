@@ -548,9 +548,17 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 # each such pin's net is removed and the router started again, up to three
 # times; the pins are read from this stage's log.
 set log_file $::env(LOGS)/6_4_eco_route_$round.log
+# A level with ECO_DR_END_ITER set ends the router after that many passes,
+# with what violations are left, so that the round writes its database; the
+# next round routes again the nets within ECO_DRC_REACH of each violation.
+set end_iter {}
+if {[info exists ::env(ECO_DR_END_ITER)] && $::env(ECO_DR_END_ITER) ne ""} {
+    set end_iter [list -droute_end_iter $::env(ECO_DR_END_ITER)]
+    puts "eco_route: the router ends after $::env(ECO_DR_END_ITER) passes"
+}
 for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $reports/6_4_eco_route_drc_$round.rpt \
-            -output_maze $build_dir/6_4_maze.log -verbose 1 -drc_report_iter_step 8} message]} {
+            -output_maze $build_dir/6_4_maze.log -verbose 1 -drc_report_iter_step 8 {*}$end_iter} message]} {
         break
     }
     if {![string match *DRT-1231* $message] || $attempt > 3} {

@@ -245,6 +245,15 @@ ECO_NEIGHBOUR_REACH_REVISION_wue_ingress = 0
 ECO_START_CLEAR_BOX_wue_ingress = 48 128 72 142
 ECO_START_CLEAR_BOX = $(if $(filter eco,$(REVISION)),$(ECO_START_CLEAR_BOX_$(LEVEL)))
 export ECO_START_CLEAR_BOX
+# With that box laid out anew, the first round's router fell to 33
+# violations after 30 passes and to 21 after 40, in eight spots at x 55 to
+# 60 um, y 130 to 138 um beside power vias, where it stayed while its passes
+# grew to 20 minutes; the round wrote no database within a session (runs
+# record eco_revision_ingress_6). The revision's rounds there end the router
+# after 30 passes; the next round routes again the nets near what is left.
+ECO_DR_END_ITER_REVISION_wue_ingress = 30
+ECO_DR_END_ITER = $(if $(filter eco,$(REVISION)),$(ECO_DR_END_ITER_REVISION_$(LEVEL)))
+export ECO_DR_END_ITER
 ECO_NEIGHBOUR_REACH_REVISION = $(or $(ECO_NEIGHBOUR_REACH_REVISION_$(LEVEL)),$(ECO_NEIGHBOUR_REACH_BASE))
 ECO_NEIGHBOUR_REACH = $(if $(filter eco,$(REVISION)),$(ECO_NEIGHBOUR_REACH_REVISION),$(ECO_NEIGHBOUR_REACH_BASE))
 ECO_SLEW_LIMIT = $(if $(filter eco,$(REVISION)),$(ECO_SLEW_LIMIT_REVISION),$(ECO_SLEW_LIMIT_BASE))
