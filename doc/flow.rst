@@ -305,8 +305,8 @@ ingress's revision the router of each round ends after 30 passes
 (``ECO_DR_END_ITER``), so that the round writes its database with what
 violations are left, and the next round routes again every net within
 2 um of them: in round 1 the router fell to 33 violations after 30 passes
-and to 21 after 40, in eight spots beside power vias, while its passes
-grew to 20 minutes (runs/eco_revision_ingress_6.rst). ``finish`` and
+and to 21 after 40, in eight spots, five of them against VDD or VSS
+shapes, while its passes grew to 20 minutes (runs/eco_revision_ingress_6.rst). ``finish`` and
 ``views`` follow as in the base revision, and the top's revision places the partitions' ECO revision
 views. The sign-off configuration ``signoff/LEVEL_eco.toml`` compares the
 result with the base revision's final database (``[frozen]``).

@@ -247,9 +247,9 @@ ECO_START_CLEAR_BOX = $(if $(filter eco,$(REVISION)),$(ECO_START_CLEAR_BOX_$(LEV
 export ECO_START_CLEAR_BOX
 # With that box laid out anew, the first round's router fell to 33
 # violations after 30 passes and to 21 after 40, in eight spots at x 55 to
-# 60 um, y 130 to 138 um beside power vias, where it stayed while its passes
-# grew to 20 minutes; the round wrote no database within a session (runs
-# record eco_revision_ingress_6). The revision's rounds there end the router
+# 60 um, y 130 to 138 um, five of them against VDD or VSS shapes; there it
+# stayed while its passes grew to 20 minutes, and the round wrote no
+# database within a session (runs record eco_revision_ingress_6). The revision's rounds there end the router
 # after 30 passes; the next round routes again the nets near what is left.
 ECO_DR_END_ITER_REVISION_wue_ingress = 30
 ECO_DR_END_ITER = $(if $(filter eco,$(REVISION)),$(ECO_DR_END_ITER_REVISION_$(LEVEL)))

@@ -468,6 +468,15 @@ from the clock tree stage on. Hold is the worst at SS and FF.
      - none reported
      - 152 (router, pass 14)
      - 22,731 die
+   * - eco_revision_ingress_6
+     - ingress
+     - the flow of eco_revision_ingress_5 again from round 1: detailed routing fell to 33 violations after 30 passes and 21 after 40, in eight spots in x 55 to 60 um, y 130 to 138 um; stopped in pass 43 after 3 h 7 min, no database
+     - +6.5, flow, before routing
+     - not run
+     - +6.0, flow, before routing
+     - none reported
+     - 21 (router, pass 42)
+     - 22,731 die
    * - route_ingress_6
      - ingress
      - rebuilt from synthesis in an empty build folder on a new machine, to GDS and views; sign-off run with --record: SIGNOFF OPEN on clocks and size, every figure as in eco_route_4

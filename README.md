@@ -27,8 +27,9 @@ four registers (84.6 ps at TT against 60 ps) and on its size bar
 swapped to SLVT, 25 cells added and 3 moved, setup +12.4 ps and hold
 +8.2 ps against 10 ps of uncertainty. The ingress's ECO revision is not
 built: the router of its first buffering round has not ended within a
-session in five builds, stalling in one box of pin-dense logic
-(runs/eco_revision_ingress_1.rst to runs/eco_revision_ingress_5.rst).
+session in six builds, and in the last it stood at 21 violations in eight
+spots of one box of pin-dense logic after 43 passes
+(runs/eco_revision_ingress_1.rst to runs/eco_revision_ingress_6.rst).
 The top's ECO revision needs the ingress's and is not built either. RTL
 freeze is declared (doc/plan.rst). The passes, their failures and what
 follows are recorded in runs/.
@@ -48,12 +49,13 @@ figures come from runs/route_top_9.rst (RTL of `0b8f5f8`, flow of
 `fda767d`, on the two partitions' databases above). Every level's
 buffering ECO rounds read a script changed at `e7d1213` (the neighbour
 rule became a setting, unchanged at 0.3 um outside the ingress's ECO
-revision), so a build from this checkout runs the base revisions' rounds
-again; the base revisions' figures come from databases built before that
-change. The start of the ECO revision (`flow/eco_start.tcl`) gained a
-setting for the ingress after the bank's ECO revision was built; run
-again on the bank, it wrote a database with the same SHA-256 as before,
-so the bank's ECO rounds, finish and views stand for this checkout
+revision) and again at `c851190` (a bound on the router's passes, set
+only in the ingress's ECO revision), so a build from this checkout runs
+the rounds of every level's base revision and of the bank's ECO revision
+again; their figures come from databases built before those changes. The
+start of the ECO revision (`flow/eco_start.tcl`) gained a setting for the
+ingress after the bank's ECO revision was built; run again on the bank,
+it wrote a database with the same SHA-256 as before
 (runs/eco_revision_bank_2.rst). A figure that rests on the SRAM's typical-only
 model is an estimate.
 
@@ -92,7 +94,7 @@ The ECO revision's own targets, on the base revision's routed databases:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hold uncertainty | 10 ps | bank +8.2 ps at sign-off; ingress not built (round 1's routing has not ended, runs/eco_revision_ingress_5.rst); top not built | runs/eco_revision_bank_2.rst |
+| Hold uncertainty | 10 ps | bank +8.2 ps at sign-off; ingress not built (round 1's routing has not ended, runs/eco_revision_ingress_6.rst); top not built | runs/eco_revision_bank_2.rst |
 | Max transition | 120 ps | bank met (107 nets over 110 ps on the base revision's wires, 27 after the SLVT swaps); ingress: 894 nets over 110 ps and 420 over 120 ps on the base revision's wires, 315 over 110 ps after 864 swaps, not built; top not built | same, runs/eco_revision_ingress_3.rst |
 | Setup WNS after the ECO | not negative | bank +12.4 ps | runs/eco_revision_bank_2.rst |
 | Instances moved | at most 2% | bank 3 of 60,812 (0.005%), 25 added, 12 resized, 104 swapped to SLVT | sign-off frozen check and goal |
@@ -155,10 +157,15 @@ Open (each with its figure in signoff/pending):
   The violations lie in one 20 x 10 um box of pin-dense logic at x 50 to
   70 um, y 130 to 140 um: 891 cells on 58% of its area, 1,510 nets with a
   pin there. The start of the revision now removes the wires of those
-  nets so that round 1 lays them out anew: in that build the router
-  reached 152 violations after 14 passes (261 before) and was still
-  routing at these figures, with no database
-  (runs/eco_revision_ingress_5.rst).
+  nets so that round 1 lays them out anew: the router then fell to 33
+  violations after 30 passes and 21 after 40, in eight spots at x 55 to
+  60 um, y 130 to 138 um, five of them against VDD or VSS shapes, while
+  its passes grew to 20 minutes, and it was stopped in pass 43 with no
+  database (runs/eco_revision_ingress_5.rst and
+  runs/eco_revision_ingress_6.rst). Each round's router in that revision
+  now ends after 30 passes, so that round 1 writes its database and
+  round 2 routes again the nets near what is left; that build was
+  running at these figures and has no result here.
 - ECO revision of the top: not built, since it places the ingress's ECO
   revision views; its sign-off run and the hierarchy's checks with
   `REVISION=eco` follow it.
