@@ -172,10 +172,8 @@ recorded in runs/. Every level repairs setup after placement, on
 its tree and at global routing (``SETUP_REPAIR=0`` skips the last two), and
 slew and load after global routing (``GRT_REPAIR_DESIGN=0`` skips that).
 The top and the ingress repair slew on their trees and at global routing
-below the limit (``REPAIR_SLEW_MARGIN``), because extracted wires
-read slower than the estimates did: the top to 25% below, the ingress to
-35% below, so that its routed wires also stay under the ECO revision's
-120 ps. Once its tree is built, the ingress
+to 25% below the limit (``REPAIR_SLEW_MARGIN``), because extracted wires
+read slower than the estimates did. Once its tree is built, the ingress
 puts a buffer beside its clock port, driving every load of the port, and a
 chain of buffers every 60 um on the wire to any load farther away
 (``CLOCK_ROOT_WIRE``). Once the functional constraints are read on its
@@ -286,7 +284,8 @@ base revision's ``6_final.odb``, removes the fill and extracts the wires.
 It then swaps the driver of every edge over 110 ps on those wires to its
 SLVT twin, with the test controls freed, as the base revision's swap ECO
 does at 150 ps. A twin has its cell's footprint and pins, so no wire
-changes and the extraction stays true.
+changes and the extraction stays true. On the ingress's base revision the
+swaps left 315 of the 894 nets over 110 ps in a trial.
 The ``eco-route`` rounds then run as in the base revision on that database,
 with slow edges buffered to 110 ps (95 ps at the top) in the first round
 and pins over 115 ps repaired in the later ones, hold repaired to the same
@@ -296,10 +295,12 @@ is routed again (``ECO_NEIGHBOUR_REACH`` = 0): with the neighbours, its
 first round routed 5,799 nets again and its router still left 689
 violations after 16 passes (runs/eco_revision_ingress_1.rst); without
 them it routes 2,078, and its router's violations fell at much the same
-rate in the same area (runs/eco_revision_ingress_2.rst). A level may name one box
-(``ECO_START_CLEAR_BOX``, x0 y0 x1 y1 in um) whose signal nets lose their
-wires at the revision's start, for round 1's router to lay them out anew;
-no level names one now. In the
+rate in the same area (runs/eco_revision_ingress_2.rst). The start of
+the ingress's revision also removes the wires of every signal net with a
+pin in one box of pin-dense logic (``ECO_START_CLEAR_BOX``, x 48 to 72 um,
+y 128 to 142 um), where round 1's router stalled after the SLVT swaps
+(runs/eco_revision_ingress_3.rst and runs/eco_revision_ingress_4.rst);
+round 1's router lays those nets out anew from their guides. In the
 ingress's revision the router of each round ends after 30 passes
 (``ECO_DR_END_ITER``), so that the round writes its database with what
 violations are left, and the next round routes again every net within

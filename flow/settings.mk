@@ -143,14 +143,8 @@ REPAIR_SLEW_MARGIN_wue_top = 25
 # repeaters (BUFx4 to BUFx6f, 50 to 65 um to their loads) in its crowded
 # quarter, where the router led the wires round on M2 and M3, and 412 pins
 # stayed over the limit after the swap ECO (runs record route_ingress_3), so
-# the ingress repairs below the limit as well. At 25% (120 ps) its routed
-# database held 894 nets over 110 ps on their extracted wires, 265 of them
-# over 120 ps, and the ECO revision's first round resized 557 drivers and
-# split 155 nets in its crowded area, where the router did not end within a
-# session (runs records eco_revision_ingress_1 to 6). The ingress repairs to
-# 35% (104 ps), so that its routed wires stay under the ECO revision's
-# 120 ps limit without that round's changes.
-REPAIR_SLEW_MARGIN_wue_ingress = 35
+# the ingress repairs to the same margin.
+REPAIR_SLEW_MARGIN_wue_ingress = 25
 REPAIR_SLEW_MARGIN = $(REPAIR_SLEW_MARGIN_$(LEVEL))
 export REPAIR_SLEW_MARGIN
 
@@ -240,21 +234,23 @@ ECO_SLEW_CHECK_REVISION = 115
 # 2,078 nets, but its router's violations fall at much the same rate, in
 # the same area (runs record eco_revision_ingress_2).
 ECO_NEIGHBOUR_REACH_REVISION_wue_ingress = 0
-# A level may name one box (x0 y0 x1 y1, um) whose signal nets lose their
-# wires at the revision's start, for round 1's router to lay them out anew.
-# The ingress had named one of pin-dense logic, where round 1's router had
-# stalled around the wires of its resized drivers (runs records
-# eco_revision_ingress_3 to 6); that box belonged to its layout before it
-# repaired slew to 35% below the limit, and no level names one now.
+# With the slow drivers swapped to SLVT first, the ingress revision's first
+# round still left its router stalled at 250 to 330 violations, nearly all
+# in a 20 x 10 um box of pin-dense logic (891 cells, 58% of the area, 1,510
+# nets with a pin there), whose wires stood fixed around the nets that the
+# round routed again (runs records eco_revision_ingress_3 and 4). The start
+# of that revision removes the wires of every signal net with a pin in this
+# box (x0 y0 x1 y1, um), and the first round's router lays them out anew;
+# no other level sets it.
+ECO_START_CLEAR_BOX_wue_ingress = 48 128 72 142
 ECO_START_CLEAR_BOX = $(if $(filter eco,$(REVISION)),$(ECO_START_CLEAR_BOX_$(LEVEL)))
 export ECO_START_CLEAR_BOX
-# With such a box laid out anew, the ingress revision's first router fell
-# to 33 violations after 30 passes and to 21 after 40, in eight spots, five
-# of them against VDD or VSS shapes; there it stayed while its passes grew
-# to 20 minutes, and the round wrote no database within a session (runs
-# record eco_revision_ingress_6). The ingress revision's rounds end the
-# router after 30 passes, so that a round always writes its database; the
-# next round routes again the nets near what is left.
+# With that box laid out anew, the first round's router fell to 33
+# violations after 30 passes and to 21 after 40, in eight spots at x 55 to
+# 60 um, y 130 to 138 um, five of them against VDD or VSS shapes; there it
+# stayed while its passes grew to 20 minutes, and the round wrote no
+# database within a session (runs record eco_revision_ingress_6). The revision's rounds there end the router
+# after 30 passes; the next round routes again the nets near what is left.
 ECO_DR_END_ITER_REVISION_wue_ingress = 30
 ECO_DR_END_ITER = $(if $(filter eco,$(REVISION)),$(ECO_DR_END_ITER_REVISION_$(LEVEL)))
 export ECO_DR_END_ITER
